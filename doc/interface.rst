@@ -193,7 +193,7 @@ state         word j: x(j) in bits 23:0, previous prompt byte in bits 31:24
 config        configuration word ``index``
 est0          word 0: sum of p; word 1: sum of p^2/2^16; word 2: epoch count in
               the window in bits 5:0, next sequence number in bits 15:8;
-              word 3 unused
+              word 3 written as zero
 est1          words 0 to 2: R(0) to R(2) as covariance floats; word 3: smoothed
               C/N0 in bits 7:0, lock counter in bits 11:8, locked in bit 12,
               first window seen in bit 13
@@ -227,7 +227,8 @@ start packet                                           the channel's next epoch 
                                                        0) and is a first epoch; a second start
                                                        before that epoch has the same effect as one
 start and write in one packet                          the word is written first; the next epoch uses
-                                                       it
+                                                       it. Initial values are always formed from the
+                                                       words in force when the first epoch issues
 two-port access to one SRAM address in one cycle       never issued (interlock); asserted in the RTL
 reciprocal unit                                        fixed issue slots, one reserved for the Kalman
                                                        engine in every eight cycles; no request waits

@@ -120,15 +120,15 @@ whose value is 2^(f - 32). MAXF is {e = 63, m = 2^17 - 1}.
 4.3 Normalization
 -----------------
 
-``norm(T, e)`` takes any integer T and integer e and returns the float
-nearest below T x 2^(e - 48):
+``norm(T, e)`` takes any integer T and integer e. Within the exponent range
+it returns the float nearest below T x 2^(e - 48):
 
 1. If T = 0 the result is zero.
 2. If T lies outside [-2^17, 2^17), T becomes T >> r and e becomes e + r, for
    the smallest r that brings T inside.
 3. While T is not normalized, T becomes 2T and e becomes e - 1.
-4. If e < 0 the result is zero. If e > 63 the result is MAXF for T > 0 and
-   {e = 63, m = -2^17} for T < 0.
+4. If e < 0 the result is zero for either sign. If e > 63 the result is MAXF
+   for T > 0 and {e = 63, m = -2^17} for T < 0.
 
 4.4 Operations
 --------------
@@ -143,7 +143,8 @@ fmul(a, b)          zero if a or b is zero; else norm((a.m x b.m) >> 17, a.e + b
 fadd3(a, b, c)      signed sum of up to three floats, each with a sign of +1 or -1:
                     let emax be the largest exponent of the non-zero operands (zero if
                     none); each non-zero operand x gives A = (4 x.m) >> (emax - x.e);
-                    T is the signed sum of the A; the result is norm(T, emax - 2)
+                    a sign of -1 is applied after the alignment shift; T is the
+                    signed sum of the A; the result is norm(T, emax - 2)
 fshift(x, s)        x x 2^-s: zero if x is zero or x.e - s < 0, else {x.e - s, x.m}
 fscale(x, f)        x x 2^(f - 32) for a configuration exponent f: zero if x is zero,
                     else norm(x.m, x.e + f - 32)
@@ -163,13 +164,14 @@ normalized mantissa m (2^16 <= m < 2^17):
 
 1. i = m[15:10], and the seed is y0 = TABLE[i], where
    TABLE[i] = floor(65536 / (129 + 2i) + 1/2), a 64-entry table of values
-   from 508 down to 259.
+   from 508 (i = 0) down to 257 (i = 63).
 2. t = m x y0, and d = 2^26 - t.
 3. y1 = y0 x d.
 4. The result is norm(y1 >> 17, 63 - x.e).
 
-One Newton step on a six-bit seed gives a relative error below 2^-15. The
-unit accepts one operand per cycle and returns it four cycles later.
+One Newton step on a six-bit seed gives a result that is never above 1/x
+and lies within a relative 2^-13 of it (the largest error over all mantissas
+is 7.6e-5, at m = 68610). The unit accepts one operand per cycle and returns it four cycles later.
 
 5 Discriminators
 ================
@@ -204,8 +206,9 @@ reaching the reciprocal returns MAXF (finding DR-3).
 -----------
 
 Each epoch adds p = min(P >> 15, 65535) to the sum S2 and (p x p) >> 16 to
-the sum S4, and increments the window count. When the count reaches
-N = 2^(window + 2) (4 to 32 epochs), the window ends in this epoch. Then
+the sum S4, and increments the window count. When the count after the
+increment is N = 2^(window + 2) (4 to 32 epochs) or more, with N from the
+window field in force for this epoch, the window ends in this epoch. Then
 m2 = S2 >> (window + 2), m4 = S4 >> (window + 2), and S2, S4 and the count
 return to zero.
 
@@ -230,6 +233,11 @@ At a window end:
    sum of two powers of two, as in the reference on bit-serial FIR filters
    with power-of-two coefficients, section 2.
 
+A window with Ps = 0 gives cn0 = 0, which enters the smoothing like any
+other value. Outside a window end the record and the sideband carry the stored
+C (0 before the first window end) and the stored locked flag, with
+``lock[1]`` low.
+
 6.3 Lock
 --------
 
@@ -237,14 +245,16 @@ At a window end, if Ps = 0 or C < 2 lossthr, the lock counter and the locked
 flag clear and ``lock[1]`` is set in this update. Otherwise, if
 C >= 2 lockthr, the counter increments (saturating at 15) and the locked flag
 is set when the counter is 3 or more. Between the two thresholds nothing
-changes. ``lock[0]`` is the locked flag after the update.
+changes. The tests use C after the smoothing of this window end. ``lock[0]`` is the locked flag after the update.
 
 6.4 Measurement variances
 -------------------------
 
 Until a channel's first window ends, R(0) to R(2) hold the value of
 ``rinit``, a deliberately large variance, so that the first epochs cannot be
-accepted as precise. At every window end,
+accepted as precise. They are written as the float of ``rinit`` when a first
+epoch takes its initial values, so a later change of ``rinit`` takes effect
+at the next start. At every window end,
 g = fmul(itof(Pn), recip(itof(Ps))), and R(i) becomes fscale(g, rscale_i),
 raised to the float of ``rmin_i`` if it is less. The new values apply to the
 update in which the window ends.
@@ -272,7 +282,8 @@ previous pass:
 1. S = fadd3(P(i,i), R(i)); if less(S, R(i)), S = R(i).
 2. y = recip(S).
 3. K(j) = fmul(P(j,i), y) for j = 0 to 3. In M3 of a first epoch every K(j)
-   is zero, so M3 leaves x and P unchanged.
+   is zero, so M3 leaves x and P exactly as M2 wrote them. S, ``var2`` and
+   ``res2`` are formed as usual.
 4. P(j,k) becomes fadd3(P(j,k), -fmul(K(j), P(i,k))) for all j and k, every
    product using the row i that was read.
 5. Every diagonal entry P(j,j) that is less than the float of ``pmin`` is set
@@ -298,7 +309,14 @@ With a(0) = 2, a(1) = 2, a(2) = 3 and s(0) = s02, s(1) = s12, s(2) = s23:
 4. x(j) becomes sat_24(x(j) + (x(a(j)) >> s(j))) for j < 3, all from the old
    x, and x(3) is unchanged.
 
-A coupling with a shift of 15 contributes nothing.
+A coupling with a shift of 15 omits its term, so neither fshift nor the
+shift of x is formed (x >> 15 would be -1 for a negative x). Q(j,j) is the
+float of q_j, or zero when q_j = 0.
+
+Note that every shift rounds toward minus infinity, so a negative state or
+C/N0 difference carries a bias of up to one LSB per step. A small negative
+frequency state therefore moves the code phase by one LSB per epoch through
+the F(0,2) coupling until the next code measurement corrects it.
 
 7.4 Lanes and schedule
 ----------------------

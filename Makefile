@@ -1,0 +1,29 @@
+# -----------------------------------------------------------------------------
+# Makefile  Build, test and sign-off entry points
+# -----------------------------------------------------------------------------
+THREADS ?= 4
+PYTHON  ?= python3
+CONFIG  := signoff/risley_cpf.toml
+
+.PHONY: all test model-test cases xcheck function signoff
+
+all: place
+
+# Tests
+test:
+	THREADS=$(THREADS) scripts/ci_test.sh
+
+model-test:
+	$(PYTHON) model/test_model.py
+
+cases:
+	$(PYTHON) tests/gen_cases.py
+
+xcheck:
+	checks/xcheck
+
+function:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
+
+# Physical flow
+include flow/flow.mk
