@@ -445,9 +445,15 @@ synchronous. All other flops of the domain take the synchronized reset as a
 synchronous reset. This times every path into the retained FIFO pointers and
 storage, so an assertion edge cannot leave a pointer half-updated. In test mode
 the synchronizer is bypassed and the port drives the reset directly.
+``cor_ready`` and ``nav_valid`` are gated by their domain's synchronized
+reset, so they fall on the second rising edge after assertion, one edge before
+the registers behind them clear.
 
-The FIFO write pointer and its storage are cleared only when the core domain
-is in reset and sees the navigation reset asserted through its synchronizer.
+The FIFO write pointer is cleared only when the core domain is in reset and
+sees the navigation reset asserted through its synchronizer. The FIFO storage
+has no reset, because an entry is read only after it has been written. The
+synchronizers that carry each domain's pointer and reset state into the other
+have no reset, so that each side sees the other during its own reset.
 The read pointer is cleared only when the navigation domain is in reset and
 sees the core reset asserted. A reset of one domain alone therefore never
 moves the other domain's pointer. After a navigation reset alone the read side
@@ -455,7 +461,8 @@ samples the synchronized write pointer in its first cycle out of reset and
 steps its read pointer one record per cycle up to that value, with
 ``nav_valid`` low. Records written before that sample belong to the reset and
 are dropped. The core discards the records that complete while it sees the
-reset. The minimum reset length of the block interface document, section 7,
+reset. The free count seen by the write side holds its last value during a
+navigation reset alone, which the discard rule makes harmless. The minimum reset length of the block interface document, section 7,
 covers two edges in the own domain, the synchronizer into the other domain and
 one further edge there.
 

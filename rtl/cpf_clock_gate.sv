@@ -1,0 +1,19 @@
+// -----------------------------------------------------------------------------
+// cpf_clock_gate.sv  Integrated clock gate with scan enable
+// -----------------------------------------------------------------------------
+
+module cpf_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gclk
+);
+
+  sky130_fd_sc_hd__sdlclkp_2 u_gate (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (test_enable),
+    .GCLK (gclk)
+  );
+
+endmodule
