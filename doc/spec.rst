@@ -113,7 +113,9 @@ reference on bit-serial FIR filters with power-of-two coefficients, section
 3.2.
 
 A float is normalized when m = 0 and e = 0 (zero), or 2^16 <= m < 2^17, or
--2^17 <= m < -2^16. Every operation below returns a normalized float. An
+-2^17 <= m < -2^16. Every operation below returns a normalized float, and every float
+that the block stores or passes between units is normalized, so the operations
+need only be exact for normalized operands. An
 exponent field f of the configuration stands for the float {e = f, m = 2^16},
 whose value is 2^(f - 32). MAXF is {e = 63, m = 2^17 - 1}.
 
