@@ -47,8 +47,9 @@ channel is not busy. A packet is applied when it issues. An epoch is paired
 with the next epoch in the stream, if one is present and not busy, and the
 pair passes through the front end (discriminators and estimators) and then the
 Kalman engine. A pair that finds only one epoch runs with an empty second
-half. Each update ends in one two-word record, written to the output FIFO,
-and one sideband beat.
+half. Each update ends in one two-word record, written to the output FIFO in the
+cycle in which the channel's busy bit clears, and one sideband beat that
+leaves with it, so records and beats keep the order of acceptance.
 
 A channel is busy from the cycle its epoch issues until its last write-back,
 in every bank, has been performed. A second epoch of the same channel waits at
@@ -332,29 +333,34 @@ vector arithmetic is done in ``cpf_kalman`` beside the lanes. A lane has two
 pipeline stages: the 18 x 18 product, then the three-operand add with
 normalization.
 
-The loop of one pass, from its first read to its last write-back, is given in
-the following table (cycle offsets within the pass's 8-cycle slot).
+The loop of a pass is counted from the clock edge at which the macro samples
+its first read to the edge at which its last write-back request is
+registered. For an M pass it is given in the following table (cycle offsets
+within the pass's 8-cycle slot, the first read request at offset 0).
 
-============================================  ======  =============
-Step                                          Cycles  Running total
-============================================  ======  =============
-SRAM read of column i, registered at the pins 1       1
-S = P(i,i) + R(i), exponent align             1       2
-reciprocal of S, registered once per lane     4       6
-K(j) = P(j,i) x 1/S                           2       8
-products K(j) P(i,k), one per cycle, and the
-subtraction in the second lane stage          3 + 2   13
-write-back register, last entry               1       14
-============================================  ======  =============
+==============================================  =======  =============
+Step                                            Offset   Loop cycles
+==============================================  =======  =============
+macro samples the read of column i              1        0
+read data at the pins, S = P(i,i) + R(i)        2        1
+reciprocal request, engine's reserved cycle     3        2
+1/S registered once per lane                    7        6
+K(j) = P(j,i) x 1/S issued to the lanes         8        7
+products K(j) P(i,k), one column per cycle,
+with the subtraction in the second lane stage   10 to 13 9 to 12
+last write-back request registered              15       14
+==============================================  =======  =============
 
-In T the reads are at slot offsets 4 to 7 (columns 3, 2, 0, 1) and the eight
-lane issues at offsets 5 to 12, so every pass uses the lanes only at offsets
-5 to 12. Two channels are interleaved, so consecutive passes of one channel
-are 16 cycles apart, which covers the 14-cycle loop with two cycles to spare,
-and consecutive slots never share a lane cycle. The RTL asserts, for every
-pass, that its last write-back follows its first read by at most 14 cycles,
-that no lane is issued twice in one cycle, and that no SRAM address is read
-on port 1 and written on port 0 in the same cycle.
+A T pass reads columns 3, 2, 0, 1 at offsets 4 to 7, issues its eight lane
+operations at offsets 6 to 13 and closes in 10 cycles. Every pass therefore
+uses the lanes only at offsets 6 to 13. Two channels are interleaved, so
+consecutive passes of one channel are at least 16 cycles apart, which covers
+the 14-cycle loop with two cycles to spare, and consecutive slots never share
+a lane cycle. The RTL asserts, for every pass, that its last write-back
+follows its first read by at most 14 cycles, that no lane is issued twice in
+one cycle, and that no SRAM address is read on port 1 and written on port 0
+in the same cycle. The bank schedule and the datapath timing are given in the
+micro-architecture document.
 
 ``LANES`` is a parameter of ``cpf_kalman`` over 2 to 6. Rows are assigned
 to lanes in turn, and a lane with more than one row takes its operations in
@@ -409,8 +415,11 @@ pointer, so a word is read only after it has been held for at least two
 ``clk_nav`` edges. A word select bit in the ``clk_nav`` domain sends word 0,
 then word 1, and the read pointer advances after word 1.
 
-When a pair issues, the output unit reserves two entries and the pair waits
-until two are free, counting records in flight. A record that completes while
+When a pair enters the Kalman engine, the output unit reserves one entry for
+each of its epochs, and the pair waits until the FIFO's free count exceeds
+the records in flight by two. Reserving at the engine rather than at issue
+lets the front end of the next pair run meanwhile, which keeps the rounds in
+which every estimator window ends at the full rate. A record that completes while
 the core sees ``rst_nav_n`` asserted, through its synchronizer, is not written
 and its reservation is released in the same cycle. With ``nav_ready`` high a
 pair's entries are free well before the pair after next needs them.

@@ -102,8 +102,17 @@ module cpf_async_fifo (
     end
   end
 
+  // Checks start after the first reset, so a random start state is not judged
+  logic assert_armed = 1'b0;
+
+  always_ff @(posedge wclk) begin
+    if (!wrst_n) begin
+      assert_armed <= 1'b1;
+    end
+  end
+
   // A writer never overruns
-  assert property (@(posedge wclk) disable iff (!wrst_n)
+  assert property (@(posedge wclk) disable iff (!wrst_n || !assert_armed)
     !(w_en && !w_peer_reset && w_free == 3'd0));
 
   // ---------------------------------------------------------------------------

@@ -389,31 +389,40 @@ module cpf_discriminator
   // Assertions
   // ---------------------------------------------------------------------------
 
+  // Checks start after the first reset, so a random start state is not judged
+  logic assert_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      assert_armed <= 1'b1;
+    end
+  end
+
   // every request is answered four cycles later with its own tag, and
   // nothing else arrives under this unit's requester code
-  answered_in_four : assert property (@(posedge clk) disable iff (!rst_n)
+  answered_in_four : assert property (@(posedge clk) disable iff (!rst_n || !assert_armed)
     response == $past(recip_req_valid, 4));
 
-  answer_tag : assert property (@(posedge clk) disable iff (!rst_n)
+  answer_tag : assert property (@(posedge clk) disable iff (!rst_n || !assert_armed)
     response |-> recip_rsp_tag == $past(recip_req_tag, 4));
 
   // answers arrive in order and only for requests in flight
-  answer_in_order : assert property (@(posedge clk) disable iff (!rst_n)
+  answer_in_order : assert property (@(posedge clk) disable iff (!rst_n || !assert_armed)
     response |-> busy && recip_rsp_tag[1:0] == response_count && response_count < request_count);
 
-  request_in_grant : assert property (@(posedge clk) disable iff (!rst_n)
+  request_in_grant : assert property (@(posedge clk) disable iff (!rst_n || !assert_armed)
     recip_req_valid |-> recip_grant);
 
   // each quotient's numerator is converted before its reciprocal returns
-  numerator_ready : assert property (@(posedge clk) disable iff (!rst_n)
+  numerator_ready : assert property (@(posedge clk) disable iff (!rst_n || !assert_armed)
     response |-> step >= 4'd11 && (response_count != 2'd2 || step >= 4'd14));
 
   // the shared normalizer has one user per cycle
-  normalizer_shared : assert property (@(posedge clk) disable iff (!rst_n)
+  normalizer_shared : assert property (@(posedge clk) disable iff (!rst_n || !assert_armed)
     quotient_product |-> !busy || step < 4'd6 || step > 4'd12);
 
   // a reciprocal is never negative (it underflows to zero for the largest divisors)
-  reciprocal_positive : assert property (@(posedge clk) disable iff (!rst_n)
+  reciprocal_positive : assert property (@(posedge clk) disable iff (!rst_n || !assert_armed)
     response |-> !recip_rsp_y[17]);
 
 endmodule

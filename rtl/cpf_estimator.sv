@@ -410,8 +410,10 @@ module cpf_estimator
 
   always_ff @(posedge gclk)
     if (handoff && job_window_end) begin
-      window_rscale  <= job_rscale;
-      window_rmin    <= job_rmin;
+      for (int i = 0; i < 3; i++) begin
+        window_rscale[i] <= job_rscale[i];
+        window_rmin[i]   <= job_rmin[i];
+      end
       window_smootha <= job_smootha;
       window_smoothb <= job_smoothb;
       window_lockthr <= job_lockthr;
@@ -555,7 +557,8 @@ module cpf_estimator
 
   always_ff @(posedge gclk)
     if (handoff)
-      variance <= job_variance;
+      for (int i = 0; i < 3; i++)
+        variance[i] <= job_variance[i];
     else if (scaled_valid)
       variance[scale_index] <= f_less(scaled, scaled_floor) ? scaled_floor : scaled;
 
@@ -580,35 +583,44 @@ module cpf_estimator
   // Assertions
   // ---------------------------------------------------------------------------
 
+  // Checks start after the first reset, so a random start state is not judged
+  logic assert_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      assert_armed <= 1'b1;
+    end
+  end
+
   // every request is answered four cycles later with its own tag, and
   // nothing else arrives under this unit's requester code
-  answered_in_four : assert property (@(posedge clk) disable iff (!rst_n)
+  answered_in_four : assert property (@(posedge clk) disable iff (!rst_n || !assert_armed)
     response == $past(recip_req_valid, 4));
 
-  answer_tag : assert property (@(posedge clk) disable iff (!rst_n)
+  answer_tag : assert property (@(posedge clk) disable iff (!rst_n || !assert_armed)
     response |-> recip_rsp_tag == $past(recip_req_tag, 4));
 
-  request_in_grant : assert property (@(posedge clk) disable iff (!rst_n)
+  request_in_grant : assert property (@(posedge clk) disable iff (!rst_n || !assert_armed)
     recip_req_valid |-> recip_grant);
 
   // an answer arrives only for the window in progress, after its noise float
-  answer_expected : assert property (@(posedge clk) disable iff (!rst_n)
+  answer_expected : assert property (@(posedge clk) disable iff (!rst_n || !assert_armed)
     response |-> window_busy && !request_pending && !reciprocal_held && window_step >= 3'd3);
 
   // the window stage settles C/N0 and lock before the variances are done
-  lock_before_variance : assert property (@(posedge clk) disable iff (!rst_n)
+  lock_before_variance : assert property (@(posedge clk) disable iff (!rst_n || !assert_armed)
     ratio_normal |-> window_step == 3'd4);
 
   // stored window counts stay below 32, which bounds the sums to 21 bits
-  stored_count_bound : assert property (@(posedge clk) disable iff (!rst_n)
+  stored_count_bound : assert property (@(posedge clk) disable iff (!rst_n || !assert_armed)
     accept && !in_first |-> in_est0_w2[5] == 1'b0 && in_est0_w0[31:21] == '0 && in_est0_w1[31:21] == '0);
 
   // the shared normalizer has one user per cycle
-  normalizer_shared : assert property (@(posedge clk) disable iff (!rst_n)
+  normalizer_shared : assert property (@(posedge clk) disable iff (!rst_n || !assert_armed)
     window_busy |-> !(ratio_product && scale_active) && (window_step != 3'd0 || !(ratio_product || scale_active)));
 
   // a reciprocal is never negative
-  reciprocal_positive : assert property (@(posedge clk) disable iff (!rst_n)
+  reciprocal_positive : assert property (@(posedge clk) disable iff (!rst_n || !assert_armed)
     response |-> !recip_rsp_y[17]);
 
 endmodule

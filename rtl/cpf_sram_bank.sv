@@ -71,6 +71,15 @@ module cpf_sram_bank #(
     end
   end
 
+  // Checks start after the first reset, so a random start state is not judged
+  logic assert_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      assert_armed <= 1'b1;
+    end
+  end
+
   // Port 1 read register
   if (DUAL) begin : gen_read1
     logic read1_pending;
@@ -90,7 +99,7 @@ module cpf_sram_bank #(
     end
 
     // Same-address write and read are never issued together
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !assert_armed)
       !(!macro_csb0 && !web0 && !macro_csb1 && addr0 == macro_addr1));
   end else begin : gen_read1_tied
     assign rdata1 = '0;

@@ -1,0 +1,288 @@
+.. ---------------------------------------------------------------------------
+.. microarchitecture.rst  Core pipeline, slot offsets and bank schedule
+.. ---------------------------------------------------------------------------
+
+=============================
+Risley-CPF micro-architecture
+=============================
+
+1 Design
+========
+
+The core is a pipeline of four stages: the ingest, the front end, the pass
+engine and the output. The ingest holds the correlator words and decides
+every issue. The front end reads the channel words that the discriminator
+and the estimator need, runs both units and writes their results back. The
+pass engine (``cpf_scheduler`` sequencing, ``cpf_kalman`` datapath) runs the
+eight slots of each pair. The output unit assembles the records and keeps
+the FIFO reservation.
+
+The front end holds two pair contexts, so one pair can be in its state
+stage while the previous one waits for the estimator or for the engine. A
+context is allocated when a pair issues and is freed when its last channel
+has entered the engine. All times below are clock cycles of ``clk_core``.
+
+2 Ingest
+========
+
+The skid buffer holds two words, head first. ``cor_ready`` comes from a
+register and is high when at least one place is free after the current
+cycle, gated by the synchronized core reset. The head issues in the cycle
+in which the decision is taken; nothing in the decision depends on a later
+cycle.
+
+The issue rules are given in the following table.
+
+==============================  ===============================================================
+Head word                       Issues when
+==============================  ===============================================================
+epoch                           its channel is not busy, the state stage is idle and a
+                                context is free
+second word, with the head      it is an epoch, its channel differs from the head's and is not
+                                busy; otherwise the pair runs with an empty second half
+configuration packet            its channel is not busy and no earlier packet write is pending
+==============================  ===============================================================
+
+The epoch words stay in the skid buffer, marked in service, until the
+discriminator has taken both jobs and the new prompt bytes have been
+written. They then leave together. A packet leaves in its issue cycle; its
+write waits in a one-entry buffer for a free cycle of the configuration
+bank and goes ahead of every later read of that bank by the front end.
+
+The busy bit of a channel is set in the issue cycle and cleared in the cycle
+of the last covariance write request of its T pass, which is the last
+write-back of the channel in any bank. The start mark of a channel is read
+and cleared when its epoch issues.
+
+3 Front end
+===========
+
+3.1 State stage
+---------------
+
+After an issue the state bank is read for words 0 to 3 of channel A, then
+of channel B, and the new prompt bytes are then written (byte mask
+``1000``) to the same words in the same order. Bits 31:24 of the words read
+form the previous prompt. A start channel sends a zero previous prompt to
+the discriminator. Each discriminator job is sent as soon as its four words
+have been read, A before B.
+
+3.2 Estimator stage
+-------------------
+
+The estimator takes eleven words in one cycle. They are read into one
+staging register set (configuration words 0 to 3, est0 words 0 to 2, est1
+words 0 to 3) for one job at a time, in job order across both contexts. A
+job is sent when its staging words and its discriminator power are
+present, and when fewer than two results are in flight or waiting for
+write-back.
+
+Estimator results arrive in job order and are taken into one of two
+write-back buffers, because a window-end job can finish just ahead of the
+next job. A buffer is written back in index order, est0 words 0 to 2 and
+est1 words 0 to 3 in parallel. A job counts as ready for
+the engine in the cycle after its est1 word 0 write is issued, because the
+engine reads R(0) from the bank at the start of the channel's M1 slot.
+
+4 Pass engine
+=============
+
+A pair runs 8 slots of 8 cycles for ``LANES`` from 4 to 6 and 8 slots of 16
+cycles for 2 and 3, in the order A-M1, B-M1, A-M2, B-M2, A-M3, B-M3, A-T,
+B-T. A slot of 16 cycles consists of two sub-slots of 8 cycles, each of
+which runs the LANES = 4 schedule for the rows of one lane group (row j on
+lane j mod LANES in sub-slot j div LANES). The second sub-slot repeats the
+reads of its rows and of row i and uses S, 1/S and r of the first.
+
+A new slot starts at least 8 cycles after the previous one. The first slot
+of a pair starts when channel A is ready and the FIFO has room for the
+pair's records (section 7). B-M1 starts when channel B is ready, so the
+engine may wait between A-M1 and B-M1. Every later slot
+starts 8 cycles after its predecessor, and every pass of a channel
+therefore starts at least 16 cycles after its previous pass. The empty half
+of a single-epoch pair occupies its slots without any access.
+
+5 Bank schedule
+===============
+
+Offsets count from the first cycle of a slot, in which the first request
+registers hold the access. The accesses of one pass are given in the
+following table (M for M1 to M3 with i = 0, 1, 2, T for the time update).
+
+======  =====================  =============================================================
+Pass    Offsets                Access
+======  =====================  =============================================================
+M       0                      cov port 1: column i of every row of the sub-slot and of row i
+M       1 to 3                 cov port 1: the other columns in ascending order
+M       0 (first sub-slot)     est1: word i, R(i)
+M1      0 to 2 (first)         config: words 0, 1, 2
+M1      1 to 4 (first)         state: words 0 to 3 (x)
+M, T    12 to 15               cov port 0: write-back of each row, in read order
+T       4 to 7                 cov port 1: columns 3, 2, 0, 1 of the rows and of rows 2, 3
+T       4 to 7 (first)         state: words 0 to 3 (x), byte mask ``0111``
+======  =====================  =============================================================
+
+Consecutive slots are at least 8 cycles apart, so the engine's accesses of
+two passes never meet on a port. Port 1 reads and port 0 writes of one bank
+in one cycle belong to different channels or to a read that precedes the
+write of the same address by at least one cycle.
+
+The front end uses each single-port bank in every cycle the engine leaves
+free. The priorities of each port are given in the following table.
+
+=========  ================================================================
+Bank       Priority, highest first
+=========  ================================================================
+state      initialization sweep, engine, state stage
+config     initialization sweep, engine, packet write, staging read
+est0       initialization sweep, write-back, staging read
+est1       initialization sweep, engine, write-back, staging read
+cov0-3     initialization sweep, engine (no other user)
+=========  ================================================================
+
+6 Kalman datapath
+=================
+
+6.1 M pass
+----------
+
+The timing of an M pass is given in the following table. The read data of a
+request in cycle n is at the pins in cycle n + 2, the reciprocal answers 4
+cycles after its request and a lane 2 cycles after its issue.
+
+======  ==============================================================================
+Offset  Step
+======  ==============================================================================
+2       P(j,i), R(i) at the pins; S = fadd3(P(i,i), R(i)), raised to R(i), registered
+2-5     row entries into the lane buffers (initial values on a start channel's M1)
+3       reciprocal request in the engine's reserved cycle
+7       1/S into one register per lane (zero for M3 of a start channel); r(i) registered
+8       lane MUL: K(j) = fmul(P(j,i), 1/S); innovation and variance to the output
+10-13   lane MSUB per column, diagonal raised to pmin; K(j) taken from the lane output
+10-13   x(j) + K(j) r issued one row per cycle; x(j) written at offset 14 + j
+12-15   lane results written back
+======  ==============================================================================
+
+The product K(j) r is formed in five stages: the operands are registered,
+two 18 x 12 half products are formed, they are added, the sum is scaled by
+2^(e - 48) and saturated, and the result is added to x(j) with saturation.
+K(0) is taken from lane 0's output in the cycle it appears, the other gains
+from their registers. S is formed as a sum of two positive floats, because
+P(i,i) is a clamped diagonal or an initial value and R(i) never falls below
+its floor. A P(i,i) that is zero or negative gives S = R(i), which is what
+the floor on S gives in that case.
+
+6.2 T pass
+----------
+
+The timing of a T pass is given in the following table.
+
+======  ==============================================================================
+Offset  Step
+======  ==============================================================================
+1-3     x(0), x(1), x(2) from the old x, one per cycle, each summed a cycle later
+6-9     lane ADD3: G = P + 2^-s P(a,k) for columns 3, 2, 0, 1, straight from the pins
+8-11    G entries into lane buffer slots 0 to 3
+10-13   lane ADD3 along the row: G(j,k) + 2^-s G(j,a(k)) + Q(j,j), raised to pmin
+12-15   lane results written back
+======  ==============================================================================
+
+Each lane has five buffer registers. A T pass uses slots 0 to 3 in column
+order, and an M pass uses slots 4, 0, 2, 3 for its four columns, so an M
+pass that starts 8 cycles after a T pass overwrites each slot only after
+the T pass has read it for the last time. Row i is taken from lane i's
+buffer for LANES from 4 to 6 and from a separate four-entry buffer for 2
+and 3.
+
+6.3 Loop
+--------
+
+The loop of a pass is counted from the clock edge at which the macro
+samples its first read to the edge at which the last write-back request is
+registered. It is 14 cycles for an M pass and 10 for a T pass, and the RTL
+asserts that it never exceeds 14 cycles for LANES = 4. The lanes are used at
+offsets 6 to 13 only, so two passes 8 cycles apart never issue to one lane
+in the same cycle, which the RTL also asserts.
+
+6.4 Reciprocal issue cycles
+---------------------------
+
+The grants come from registers of the scheduler. Offset 3 of every slot
+belongs to the engine; every other cycle goes to the discriminator and the
+estimator in turn, the discriminator first after reset. While no slot runs,
+the two alternate in every cycle.
+
+7 Output
+========
+
+The record fields of a channel are taken one cycle after its M1 slot
+starts: the channel and start flag from the slot, C/N0, lock, window end and
+sequence from the front-end context. Each M pass adds its innovation and
+variance at offset 8 of its first sub-slot. The record is written to the
+FIFO as one 128-bit entry in the cycle after the last covariance write-back
+of the channel's T pass, which is also the cycle in which its busy bit
+clears, so a record marks the end of its update.
+
+The sideband beat leaves with the record, whether the record is written or
+discarded. Its channel, C/N0 and lock are taken from the record word 0 and
+pass through the transport register of ``cpf_sideband`` to its west-edge
+register. Beats and records therefore keep one order, the order of
+acceptance.
+
+The reservation counter counts records between the start of their pair in
+the engine and their write. A pair enters the engine only when ``w_free``
+is at least two above the counter, and then adds one record per epoch. A
+write or a discard removes one. Taking the reservation at the engine
+rather than at the issue lets the front end of the next pair run while the
+records of the pair before are still in the FIFO, which keeps window-end
+rounds, where the estimator takes longer, at the full rate. A record is discarded
+when the FIFO reports the navigation side in reset, or when it has no free
+entry, which happens only while the FIFO is flushed after a navigation
+reset. While the navigation side is in reset, pairs enter the engine without the
+room check, so channel states keep advancing.
+
+8 Initialization sweep
+======================
+
+After a core reset the scheduler writes address n of every bank in cycle n
+of the sweep (256 cycles). The values written are given in the following
+table. ``cor_ready`` rises in the cycle after the last write.
+
+==========  ===================================================================
+Bank        Word written at index k
+==========  ===================================================================
+cov j       {pinit_j of the default configuration, 2^16} for k = j, else zero
+state       zero
+config      default configuration word k
+est0        zero
+est1        {rinit = 36, 2^16} for k = 0 to 2, zero for k = 3
+==========  ===================================================================
+
+9 Clock gating
+==============
+
+The ingest runs on the free clock. Each other unit has one
+``cpf_clock_gate`` enabled by a register of the unit, as the following
+table shows.
+
+=============  ==================================================================
+Unit           Enable register set from
+=============  ==================================================================
+scheduler      a word entering or present in the skid buffer, or any pair, sweep,
+               packet, write-back or bank request in progress
+kalman         a pair in the engine (``engine_busy``) or the x pipeline busy
+output         a pair in the engine or a FIFO write pending
+sideband       the output unit's record valid and the two own stages
+=============  ==================================================================
+
+10 Throughput
+=============
+
+The engine takes 64 cycles per pair, which sets the 32-cycle interval. The
+two front-end contexts let the front end of a pair start up to two pairs
+ahead of the engine, so a pair has about 120 cycles from its issue to its
+first slot. This covers a front end of about 90 cycles in a window-end
+round (state words, discriminator, a window-end estimator job). A pair
+enters the engine only when the records of the pair that entered two pairs
+earlier have been written and read by the navigation side, about 85 cycles
+after that pair's first slot, well before the engine is free.
