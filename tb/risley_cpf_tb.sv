@@ -64,6 +64,7 @@ module risley_cpf_tb;
   localparam int EV_CHECK_BEATS = 15;
   localparam int EV_READY_HIGH  = 16;
   localparam int EV_WAIT_READY  = 17;
+  localparam int EV_TEST_MODE   = 18;
 
   // ===========================================================================
   // Clocks
@@ -194,6 +195,7 @@ module risley_cpf_tb;
   bit  core_both [MAX_RESETS];
   int  core_nav_reset [MAX_RESETS];
   bit  core_in_reset;
+  int  core_act_edges;
   int  core_assert_edges;
   int  core_release_edges;
   bit  core_live;
@@ -515,6 +517,7 @@ module risley_cpf_tb;
       core_nav_reset[core_resets] = -1;
       core_resets++;
       core_in_reset = 1'b1;
+      core_act_edges = test_mode ? 0 : ACT_EDGES;
       core_assert_edges = 0;
       core_switched = 1'b0;
       beat_switched = 1'b0;
@@ -641,8 +644,9 @@ module risley_cpf_tb;
         fail("sideband fields unknown in a beat");
 
       // cor_ready in reset and during the sweep
-      if (cor_ready && core_in_reset && core_assert_edges > ACT_EDGES)
-        fail($sformatf("cor_ready high %0d core edges after rst_core_n fell", core_assert_edges));
+      if (cor_ready && core_in_reset && core_assert_edges > core_act_edges)
+        fail($sformatf("cor_ready high %0d core edges after rst_core_n fell%s", core_assert_edges,
+                       test_mode ? " in test mode" : ""));
       if (cor_ready && !core_in_reset && core_release_edges <= SWEEP_CYCLES)
         fail($sformatf("cor_ready high %0d core edges after rst_core_n rose, inside the sweep",
                        core_release_edges));
@@ -878,6 +882,10 @@ module risley_cpf_tb;
         end
       end
       EV_WAIT_READY: wait_ready();
+      EV_TEST_MODE: begin
+        @(negedge clk_core);
+        test_mode = a0[0];
+      end
       default: fail($sformatf("unknown event code %0d", code));
     endcase
   endtask
@@ -939,6 +947,7 @@ module risley_cpf_tb;
     core_resets = 0;
     nav_resets = 0;
     core_in_reset = 1'b0;
+    core_act_edges = ACT_EDGES;
     nav_in_reset = 1'b0;
     core_assert_edges = 0;
     core_release_edges = 0;

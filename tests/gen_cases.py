@@ -46,6 +46,7 @@ MARK_BEATS = 14
 CHECK_BEATS = 15     # at least a0 beats since the mark
 READY_HIGH = 16      # cor_ready high for the next a0 core cycles
 WAIT_READY = 17      # until cor_ready is high
+TEST_MODE = 18       # test_mode set to a0
 
 CORE = 1
 NAV = 2
@@ -190,12 +191,13 @@ class Run:
         data = (junk << 36) | (write << 35) | (start << 34) | ((index & 3) << 32) | (value & 0xFFFFFFFF)
         self.segments[-1].append((gap, 1, channel, data))
 
-    def configure(self, channel, words, start=1):
+    def configure(self, channel, words, start=1, rng=None):
+        rng = self.rng if rng is None else rng
         for index, value in enumerate(words):
             if value is not None:
-                self.packet(channel, write=1, index=index, value=value)
+                self.packet(channel, write=1, index=index, value=value, junk=rng.getrandbits(60))
         if start:
-            self.packet(channel, start=1)
+            self.packet(channel, start=1, junk=rng.getrandbits(60))
 
     def new_segment(self):
         self.segments.append([])
@@ -554,8 +556,25 @@ def build_limits():
                    config_word1(s02=0, s12=0), config_word2(rmin=(0, 0, 0), rinit=0, s23=0),
                    config_word3(rscale=(0, 0, 0)))
 
+    # Both cases below use fixed inputs and their own junk bits, so that the
+    # noise drawn for the channels above stays as it was.
+    quiet = random.Random(141)
+
+    # small integers ahead of every conversion: E - L, E + L, P, PI x PQ,
+    # cross and dot between 32 and 63 in magnitude
+    sources[16] = Sequence([(7, 0, 6, 7, 3, 0), (5, 5, 5, 7, 1, 2), (3, 0, 7, 5, 7, 0),
+                            (4, 4, 4, 3, 6, 3), (0, 6, 6, 6, 6, 0), (2, 5, -7, 4, -3, -6)])
+    configs[16] = (config_word0(window=0), None, None, None)
+
+    # a code variance far below R(0), so every gain K(0) underflows to zero
+    sources[17] = Sequence([(12000, 0, 16000, 0, 8000, 0), (8000, 0, 16000, 0, 12000, 0),
+                            (11000, 0, 16000, 0, 9000, 0), (6000, 0, 16000, 0, 13000, 0)])
+    configs[17] = (config_word0(pinit=(20, 32, 32, 24), pmin=0, window=0),
+                   config_word1(q=(0, 0, 16, 12), s02=15),
+                   config_word2(rmin=(63, 12, 12), rinit=63), None)
+
     for channel in sorted(configs):
-        run.configure(channel, configs[channel])
+        run.configure(channel, configs[channel], rng=quiet if channel >= 16 else None)
 
     channels = sorted(sources)
     for _ in range(20):
@@ -675,6 +694,17 @@ def build_reset_core():
     run.new_segment()
     run.epoch(5, signals[5].next())
     segment_traffic(run, signals, 30, 6)
+    run.event(WAIT_WORDS, 20)
+
+    # test mode bypasses the synchronizer, so the reset acts at once
+    run.event(TEST_MODE, 1)
+    run.event(WAIT_CORE, 40)
+    run.event(ASSERT, CORE)
+    run.event(WAIT_NS, 0)
+    run.event(RELEASE, CORE)
+    post_reset_segment(run, signals, 20, 60)
+    run.event(WAIT_DRAIN)
+    run.event(TEST_MODE, 0)
     run.cycles = 60 * 20 * len(run.segments)
     return run
 
