@@ -48,7 +48,7 @@
   "model": "model/cpf_model.py",
   "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8"],
   "platform": "sky130hd",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
+  "flow": {"config": "Makefile", "sdc": ["constraints/flow.sdc"]},
   "goal": {"figure": "bench_update_cycles", "claimed": 32.0},
   "lineage": {"kind": "own", "documents": ["Bit-serial FIR filters with power-of-two coefficients"]}
 }

@@ -33,6 +33,7 @@ core clock                             81.84 MHz (12.219 ns)
 navigation clock                       50 MHz, asynchronous
 sustained update interval              32 core cycles per channel
 covariance lanes (``LANES``)           4 (2 to 6 supported)
+size at synthesis                      72,543 cells, 0.446 mm2 (run synth-01)
 covariance loop, read to write-back    14 cycles or fewer
 SRAM macros                            8 x 256 words x 32 bits
 output FIFO                            4 records of 128 bits
@@ -65,8 +66,10 @@ high, the block sustains one update every 32 core cycles.
 =======
 
 The units are listed in data order in the following table, with their
-instance names in ``risley_cpf``. The cell counts are planning estimates for
-``LANES = 4``; measured counts are kept with the synthesis runs.
+instance names in ``risley_cpf``. The plan's size of about 36,000
+cells assumed area-mapped arithmetic. The delay-oriented mapping needed at ss
+gives 72,543 cells in 0.446 mm2, which is inside the plan's area range; the
+count per unit is kept with run synth-01.
 
 ====================  =====================  =====================  ====================================================
 Module                Instance               Clock gate             Function

@@ -1,0 +1,231 @@
+.. ---------------------------------------------------------------------------
+.. physical.rst  Floorplan, power, clocks and constraints
+.. ---------------------------------------------------------------------------
+
+=======================================
+Risley-CPF physical design and timing
+=======================================
+
+Risley-CPF is built flat in sky130hd with eight ``sky130_sram_1kbyte_1rw1r_32x256_8``
+macros. The banks stand in two rows along the north and south core edges, and
+the logic fills the band between them. The flow is the team's own Yosys and
+OpenROAD scripts in ``flow/``, one script per stage, driven by ``make``.
+
+1 Floorplan
+===========
+
+1.1 Outline
+-----------
+
+The core width is fixed by the bank rows: two turned banks (397.5 um wide
+once turned), two upright banks (479.78 um), three 70 um gaps and two 15 um
+tie strips give 1,994.56 um on the 0.46 um site grid. The height follows from
+the measured standard-cell area A, taken after scan flop replacement and
+before any repair, so that utilization over the usable area is 45%.
+
+Usable area is the core less the banks with their 10 um halos, the tie strips,
+the write channels and the centre gap's routing channel. These keep-outs take
+X = 885,700 um2 in each row, independent of the band height, so the core
+height is
+
+   H = (A / 0.45 + 2 X) / 1,994.56 um
+
+rounded up to the 2.72 um row pitch. The die adds about 10 um on each side
+(10.12 um and 10.88 um on the site and row grids). The floorplan stage
+computes H from the netlist and prints a warning when the aspect leaves the
+planned range of 1.3 to 1.5. The following table gives the outline over the
+planned range of A.
+
+=============  ===========  ========  ===========
+A (mm2)        H (um)       Aspect    Band (um)
+=============  ===========  ========  ===========
+0.40           1,334        1.50      324
+0.45           1,390        1.44      380
+0.50           1,445        1.38      436
+=============  ===========  ========  ===========
+
+The current netlist measures A = 486,569 um2 with its scan flops. The core is
+then 1,994.56 um by 1,430.72 um (aspect 1.39, band 421.2 um) and the die
+2,014.80 um by 1,452.48 um.
+
+1.2 Banks
+---------
+
+Banks are found by master name and by the ``u_bank_*`` wrapper name, and
+placed FIRM. The upright covariance banks face port 1 (read data) to the band
+and stand 30 um off the core edge, which leaves a write channel to their
+port 0 pins. The turned banks face port 0 data to the centre and its control
+pins to the band, so their port 1 ties face the two outer core edges, which
+they clear by 15 um. The positions are given in the following table.
+
+=========  ==========  ==================  ==========================
+Bank       Row         Position            Orientation
+=========  ==========  ==================  ==========================
+config     north       west end            R90
+cov0       north       centre left         MX
+cov1       north       centre right        MX
+est0       north       east end            MXR90
+state      south       west end            MYR90
+cov2       south       centre left         R0
+cov3       south       centre right        R0
+est1       south       east end            R270
+=========  ==========  ==================  ==========================
+
+1.3 Keep-outs
+-------------
+
+Each bank has a 10 um halo. Hard placement blockages cover the tie strips and
+the write channels, and their rows are removed, so no tap lands there. The
+centre gap carries a soft blockage, which admits buffers only. Rows shorter
+than 14 um are removed because they would get no tap. Taps
+(``sky130_fd_sc_hd__tapvpwrvgnd_1``) stand every 14 um in every row.
+
+1.4 Pins
+--------
+
+Pins sit on met3 on the west and east edges and on met2 on the south edge,
+at least 1.36 um apart. Their places are given in the following table.
+
+=========  ============================================  ===============================
+Edge       Ports                                         Region
+=========  ============================================  ===============================
+west       ``cor_*``, ``side_*``                         within the band
+east       ``nav_*``                                     within the band
+south      ``clk_core``, ``rst_core_n``, ``scan_en``,    centre gap mouth, ``clk_core``
+           ``test_mode``                                 on the gap's centre line
+south      ``scan_in[7:0]``, ``scan_out[7:0]``           west gap mouth
+south      ``clk_nav``, ``rst_nav_n``, ``scan_in[8]``,   east gap mouth
+           ``scan_out[8]``
+=========  ============================================  ===============================
+
+2 Power grid
+============
+
+Cells are fed by met1 rails, met4 straps (1.6 um wide, 27.14 um pitch) and
+met5 straps (1.6 um wide, 27.2 um pitch). The met5 straps are the block's
+supply pins on nets ``VDD`` and ``VSS``. Signals route on met1 to met4 only.
+
+The SRAM supplies are ``vccd1`` and ``vssd1``, joined to ``VDD`` and ``VSS``.
+On the upright banks the met4 ring bars run north to south and the met5 straps
+cross them with vias. Once turned, those bars run east to west, parallel to
+met5, so a met5 strap is laid along each bar over the full core width, and the
+regular met5 straps keep 4 um clear of them. Both nets must pass
+``check_power_grid`` before the stage writes its database.
+
+3 Clock structure
+=================
+
+``clk_core`` enters at the centre of the south centre gap, from which the tree
+is to run a strong trunk north to the centre of the band. ``clk_nav`` enters
+in the east gap mouth, next to the FIFO's read side. Clock gates are
+``sky130_fd_sc_hd__sdlclkp`` cells: one per unit from the RTL's
+``cpf_clock_gate`` and leaf gates inferred in synthesis for register groups
+with a shared enable. Every gate's test enable is ``scan_en``. The flow
+currently ends at placement, so the tree is not yet built.
+
+4 Scan
+======
+
+Flops are replaced by their scan equivalents before the outline is sized.
+After global placement they are stitched into nine chains. Chains 0 to 7
+hold the ``clk_core`` flops in eight slices of equal count from west to east,
+and chain 8 holds the ``clk_nav`` flops. Each chain runs north through the
+west half of its slice and back south through the east half, so that both
+ends lie near the south pins. No chain ends on a synchronizer's first stage.
+
+5 Constraints
+=============
+
+5.1 Clocks and modes
+--------------------
+
+The constraints are one shared file, ``constraints/risley_cpf.sdc``, read
+through a file for each mode. The clocks are given in the following table.
+
+============  ===============  ==============  ==========  =========
+Clock         Period func,     Period shift    Setup       Hold
+              idle, flow                       uncert.     uncert.
+============  ===============  ==============  ==========  =========
+``clk_core``  12.219 ns        40 ns           0.35 ns     0.04 ns
+``clk_nav``   20.0 ns          40 ns           0.60 ns     0.04 ns
+============  ===============  ==============  ==========  =========
+
+The modes are set by case analysis, as the following table shows. The flow
+mode leaves the test pins free, so that placement and repair see the shift
+paths at the functional periods.
+
+=========  ==================  =============  ==============
+Mode       ``scan_en``         ``test_mode``  ``cor_valid``
+=========  ==================  =============  ==============
+func       0                   0              free
+idle       0                   0              0
+shift      1                   1              free
+flow       free                free           free
+=========  ==================  =============  ==============
+
+Inputs are driven by ``sky130_fd_sc_hd__buf_4``. Outputs see 10 fF, and the
+``nav_`` outputs 20 fF. The maximum transition is 1.5 ns. Cell and net delays
+are derated by 5% early and late, and the SRAM, which has a typical view only,
+by 10%.
+
+5.2 Port budgets
+----------------
+
+Port delays count from the mean clock arrival at the registers. The budgets
+are given in the following table, as minimum and maximum.
+
+=======================================  ==========  =========  ============  ============
+Ports                                    Clock       Modes      Input (ns)    Output (ns)
+=======================================  ==========  =========  ============  ============
+``cor_valid``, ``cor_config``,           clk_core    func,      0 / 4.9
+``cor_channel``, ``cor_data``                        idle
+``cor_ready``, ``side_*``                clk_core    func,                    0 / 5.5
+                                                     idle
+``nav_ready``                            clk_nav     func,      0 / 10.0
+                                                     idle
+``nav_valid``, ``nav_data``              clk_nav     func,                    0 / 10.0
+                                                     idle
+``scan_in[7:0]``, ``scan_en``,           clk_core    func,      0 / 4.0
+``test_mode``                                        idle
+``scan_in[8]``                           clk_nav     func,      0 / 4.0
+                                                     idle
+``scan_out[7:0]``                        clk_core    func,                    0 / 4.0
+                                                     idle
+``scan_out[8]``                          clk_nav     func,                    0 / 4.0
+                                                     idle
+every input and output                   own clock   shift      0 / 16.0      0 / 16.0
+=======================================  ==========  =========  ============  ============
+
+The test pins take a third of the core period in the functional modes, which
+keeps the chains' end flops from constraining the floorplan. In shift the
+tester applies and strobes every pin within 40% of its 40 ns cycle. In shift
+``rst_core_n`` is timed against ``clk_core`` and ``rst_nav_n`` against
+``clk_nav``, because ``test_mode`` bypasses the reset synchronizers and the
+pins then act as synchronous data.
+
+5.3 Exceptions
+--------------
+
+Every exception and its reason are given in the following table. There is no
+clock group and no false path on setup.
+
+=====================================================  =========  =============================================
+Exception                                              Modes      Reason
+=====================================================  =========  =============================================
+``set_max_delay 12.0 -ignore_clock_latency`` from      func,      the resets are asynchronous at the pins and
+``rst_core_n``, ``rst_nav_n``                          idle,      enter through ``cpf_reset_sync``, so only the
+                                                       flow       wire to the first stage is bounded
+``set_false_path -hold`` from the reset pins           func,      a reset edge has no clock to hold against
+                                                       idle,
+                                                       flow
+``set_max_delay 12.0 -ignore_clock_latency`` between   all        every such path enters a ``cpf_sync`` first
+``clk_core`` and ``clk_nav``, both ways                           stage or a FIFO register that the synchronized
+                                                                  write pointer qualifies
+``set_false_path -hold`` between the clocks,           all        hold has no meaning between asynchronous
+both ways                                                         clocks
+``set_false_path`` from one clock through              flow       the test pins hold still while the clocks run,
+``scan_en`` and ``test_mode`` to the other clock                  and they also launch on ``clk_nav`` in this
+                                                                  mode, so each domain sees its own launch only
+case analysis on ``scan_en``, ``test_mode``,           see 5.1    mode settings
+``cor_valid``
+=====================================================  =========  =============================================

@@ -1,0 +1,111 @@
+# -----------------------------------------------------------------------------
+# flow.mk  Make rules for synthesis through placement
+# -----------------------------------------------------------------------------
+# Stages are redone when the content of their inputs changes, not their
+# dates: each stage keeps a hash of its inputs, rewritten only when it moves.
+
+FLOW_DESIGN    ?= design.json
+FLOW_BUILD     ?= build/flow
+FLOW_THREADS   ?= $(or $(THREADS),4)
+FLOW_PERIOD_PS ?= 12219
+FLOW_HOME      ?= /opt/orfs/flow
+PDK_ROOT       ?= /opt/pdk
+
+FLOW_TOP := $(shell python3 -c "import json; print(json.load(open('$(FLOW_DESIGN)'))['top'])" 2>/dev/null)
+FLOW_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('$(FLOW_DESIGN)'))['files']))" 2>/dev/null)
+
+FLOW_SRAM       := sky130_sram_1kbyte_1rw1r_32x256_8
+FLOW_KIT_SRAM   := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+FLOW_SLOW_LIB   := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+FLOW_VIEWS      := $(FLOW_BUILD)/views
+FLOW_PLATFORM   := $(FLOW_HOME)/platforms/sky130hd
+FLOW_LEFS       := $(FLOW_PLATFORM)/lef/sky130_fd_sc_hd.tlef $(FLOW_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
+                   $(FLOW_VIEWS)/$(FLOW_SRAM).lef
+FLOW_SDC        := constraints/flow.sdc constraints/risley_cpf.sdc
+
+export FLOW_TOP FLOW_RTL FLOW_THREADS FLOW_PERIOD_PS FLOW_HOME FLOW_SLOW_LIB
+export FLOW_OUT   = $(FLOW_BUILD)
+export FLOW_VIEWS
+export FLOW_DIR   = flow
+export FLOW_SRAM_LIB = $(FLOW_KIT_SRAM)/lib/$(FLOW_SRAM)_TT_1p8V_25C.lib
+
+# Hash of the files in $(1) and the words in $(2), kept in $@ when it moves
+define flow_hash
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Runs stage $(1) with tool command $(2), logging and timing it
+define flow_run
+	@echo "flow: $(1)"
+	@start=$$(date +%s); \
+	if $(2) > $(FLOW_BUILD)/$(1).log 2>&1; then \
+		echo "$(1) $$(( $$(date +%s) - start )) s" >> $(FLOW_BUILD)/runtimes.txt; \
+	else \
+		tail -n 30 $(FLOW_BUILD)/$(1).log; echo "flow: $(1) failed, see $(FLOW_BUILD)/$(1).log"; exit 1; \
+	fi
+endef
+
+# Layout picture of stage $(1)
+define flow_image
+	klayout -zz -r flow/image.py -rd layout=$(FLOW_BUILD)/$(1).def -rd png=$(FLOW_BUILD)/$(1).png \
+		-rd lefs="$(FLOW_LEFS)" > $(FLOW_BUILD)/$(1).image.log 2>&1
+endef
+
+FLOW_OPENROAD := openroad -no_init -exit
+
+.PHONY: synth floorplan pdn place flow-ci flow-check flow-clean flow-always
+
+synth:     $(FLOW_BUILD)/synth.v
+floorplan: $(FLOW_BUILD)/floorplan.odb
+pdn:       $(FLOW_BUILD)/pdn.odb
+place:     $(FLOW_BUILD)/place.odb
+
+flow-ci: place flow-check
+
+flow-check: $(FLOW_BUILD)/place.odb
+	FLOW_PLACED=$(FLOW_BUILD)/place.odb $(FLOW_OPENROAD) checks/floorplan_check.tcl
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)
+
+# =============================================================================
+# Run-time SRAM views
+# =============================================================================
+$(FLOW_BUILD)/views.hash: flow-always
+	$(call flow_hash,flow/sram_views.tcl $(FLOW_KIT_SRAM)/lib/$(FLOW_SRAM)_TT_1p8V_25C.lib $(FLOW_KIT_SRAM)/lef/$(FLOW_SRAM).lef)
+
+$(FLOW_VIEWS)/$(FLOW_SRAM).lef: $(FLOW_BUILD)/views.hash
+	tclsh flow/sram_views.tcl $(FLOW_VIEWS)
+
+# =============================================================================
+# Stages
+# =============================================================================
+$(FLOW_BUILD)/synth.hash: flow-always
+	@test -n "$(FLOW_TOP)" || { echo "flow: no top or file list in $(FLOW_DESIGN)"; exit 1; }
+	$(call flow_hash,$(FLOW_RTL) flow/synth.tcl flow/abc.script,$(FLOW_TOP) $(FLOW_PERIOD_PS))
+
+$(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.hash
+	$(call flow_run,synth,env TMPDIR=/tmp yosys -c flow/synth.tcl)
+
+$(FLOW_BUILD)/floorplan.hash: flow-always
+	$(call flow_hash,flow/floorplan.tcl flow/setup.tcl $(FLOW_SDC),$(FLOW_THREADS))
+
+$(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/floorplan.hash $(FLOW_BUILD)/synth.v $(FLOW_VIEWS)/$(FLOW_SRAM).lef
+	$(call flow_run,floorplan,$(FLOW_OPENROAD) flow/floorplan.tcl)
+	$(call flow_image,floorplan)
+
+$(FLOW_BUILD)/pdn.hash: flow-always
+	$(call flow_hash,flow/pdn.tcl flow/setup.tcl,$(FLOW_THREADS))
+
+$(FLOW_BUILD)/pdn.odb: $(FLOW_BUILD)/pdn.hash $(FLOW_BUILD)/floorplan.odb
+	$(call flow_run,pdn,$(FLOW_OPENROAD) flow/pdn.tcl)
+	$(call flow_image,pdn)
+
+$(FLOW_BUILD)/place.hash: flow-always
+	$(call flow_hash,flow/place.tcl flow/setup.tcl $(FLOW_SDC),$(FLOW_THREADS))
+
+$(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place.hash $(FLOW_BUILD)/pdn.odb
+	$(call flow_run,place,$(FLOW_OPENROAD) flow/place.tcl)
+	$(call flow_image,place)
