@@ -55,6 +55,14 @@ endef
 
 FLOW_OPENROAD := openroad -no_init -exit
 
+# Picture of stage $(1) with each unit's registers in its own colour
+define flow_units
+	FLOW_PICTURE_DB=$(FLOW_BUILD)/$(1).odb FLOW_PICTURE_BOXES=$(FLOW_BUILD)/$(1)_units.txt \
+		$(FLOW_OPENROAD) flow/picture.tcl > $(FLOW_BUILD)/$(1)_units.log 2>&1
+	klayout -zz -r flow/picture.py -rd boxes=$(FLOW_BUILD)/$(1)_units.txt -rd png=$(FLOW_BUILD)/$(1)_units.png \
+		>> $(FLOW_BUILD)/$(1)_units.log 2>&1
+endef
+
 .PHONY: synth floorplan pdn place flow-ci flow-check flow-clean flow-always
 
 synth:     $(FLOW_BUILD)/synth.v
@@ -109,3 +117,4 @@ $(FLOW_BUILD)/place.hash: flow-always
 $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place.hash $(FLOW_BUILD)/pdn.odb
 	$(call flow_run,place,$(FLOW_OPENROAD) flow/place.tcl)
 	$(call flow_image,place)
+	$(call flow_units,place)

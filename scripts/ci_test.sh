@@ -45,11 +45,10 @@ step function signoff_ok build/ci/function.log signoff/risley_cpf.toml \
 # Four-state reset check
 step xcheck make xcheck
 
-# Flow through global placement, floorplan check and early sign-off
+# Flow through placement with the floorplan check, then early sign-off
 step flow make flow-ci THREADS="$threads"
-step floorplan make floorplan-check
 step early signoff_ok build/ci/early.log signoff/risley_cpf.toml \
-    --early "$(make -s print-placed-odb)" --out build/signoff/ci-early
+    --early build/flow/place.odb --out build/signoff/ci-early
 
 if [ "$failed" -gt 0 ]; then
     echo "failed steps: ${failures[*]}"

@@ -1,0 +1,29 @@
+.. ---------------------------------------------------------------------------
+.. index.rst  Table of implementation runs
+.. ---------------------------------------------------------------------------
+
+=================
+Risley-CPF runs
+=================
+
+Each run that decided something has a record beside this file. The runs are
+given in the following table. Timing is at ss_100C_1v60 for setup and
+ff_n40C_1v95 for hold, in the flow's constraints, with ideal clocks before
+the clock tree. A dash marks a figure that the stage does not produce.
+
+=============  ========  =========  =========  ==========  =========  ========  =====  ==============
+Run            RTL       Stage      WNS (ns)   TNS (ns)    Hold (ns)  Overflow  DRC    Cell area um2
+=============  ========  =========  =========  ==========  =========  ========  =====  ==============
+synth-01       47d1d71   synthesis  --         --          --         --        --     446,167
+place-01       47d1d71   placement  -7.625     -3,157      +0.012     --        --     476,170
+=============  ========  =========  =========  ==========  =========  ========  =====  ==============
+
+The records are:
+
+* ``synth-01.rst``: first full-size synthesis, cell count per unit and the
+  choice of ``LANES``.
+* ``place-01.rst``: first placement, the grouping of the failing paths and
+  the fixes that followed.
+* ``floorplan_check.rst``: the floorplan check on the first placement, and
+  its failure on a moved macro.
+* ``bench-01.rst``: testbench, coverage and mutant runs, and the survivors.

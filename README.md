@@ -1,0 +1,78 @@
+# Risley-CPF
+
+Risley-CPF is the channel prefilter and discriminator bank of a vector-tracking
+GNSS/INS receiver. One instance serves 64 tracking channels: it takes early,
+prompt and late I/Q accumulations from the correlator bank, forms code,
+carrier-phase and frequency discriminators, estimates noise and C/N0 from the
+prompt's moments, and runs a four-state Kalman prefilter per channel on four
+18 x 18 MAC lanes, with gains computed at every update. Innovations, their
+variances, C/N0 and lock flags go to the navigation processor through an
+asynchronous FIFO. It is built in sky130 (sky130_fd_sc_hd cells and eight
+`sky130_sram_1kbyte_1rw1r_32x256_8` macros) for 81.84 MHz at ss_100C_1v60.
+
+![Placement, registers coloured by unit](runs/place-01.png)
+
+The block is **not signed off**. The flow reaches placement; setup at
+placement misses by 7.6 ns, and the clock tree, routing, GDS and the
+production ECO have not been run. Every open check stands in
+`signoff/pending`.
+
+## Targets and results
+
+The targets of the specification are given against the measured results,
+with the run or commit that gave each.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| update interval | at most 32 core cycles | 32.00 | bench workload run, commit 13cbab8 |
+| testbench runs on RTL | all pass | 10 of 10 | `signoff --only bench`, commit 13cbab8 |
+| line / branch coverage | 90% / 90% | 99.27% / 98.72% | `signoff --only coverage`, commit 13cbab8 |
+| mutants caught (all / control) | 26 of 30 / 14 of 20 | 24 of 30 / 19 of 20 | `signoff --only mutants`, commit 13cbab8 |
+| gate-level runs on the synthesized netlist | all pass | 10 of 10 | `signoff --only gatesim`, commit 47d1d71 |
+| cells at synthesis | at most 1.5 x 72,000 | 72,543 | run synth-01 |
+| utilization at placement | 45% over usable area | 44.0% | run place-01 |
+| band section density | at most 62% | 48.6 / 53.1 / 48.1% | run place-01 |
+| setup at placement, func, ss | WNS at least -0.61 ns | -7.625 ns | run place-01 |
+| hold at placement, ff | met | +0.012 ns | run place-01 |
+| clock insertion / skew | 3.5 ns / 0.7 ns | not built | -- |
+| static IR drop per rail | 3% | not run | -- |
+| idle power / full load | at most 15% | not run | -- |
+| flops behind clock gates | at least 90% | not counted on the final netlist | -- |
+| hold buffers | under 8% of cell area | not built | -- |
+| production ECO (hold 60 ps, slew 1.0 ns) | signed off | not started | -- |
+
+## Tools
+
+The project needs the machine's `signoff` command, which is the project's
+sign-off, and Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog,
+KLayout, Python 3 and GNU make, with the sky130A kit in `$PDK_ROOT` and
+OpenROAD-flow-scripts' sky130hd platform in `$FLOW_HOME` (technology LEF and
+RC settings only).
+
+## Test command
+
+    make test
+
+It runs the reference model's unit tests, `signoff run signoff/risley_cpf.toml
+--only lock,design,bench,mutants`, the four-state reset check
+(`checks/xcheck`), the flow through placement with the floorplan check, and
+`signoff run --early` on the placed database. It ends with one line
+`ci: N passed, M failed`. CI (`.ci/run`) calls it.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | self-checking top-level testbench |
+| `model/` | bit-exact reference model and its unit tests |
+| `tests/` | case generator, generated cases, unit benches, four-state check bench |
+| `constraints/` | SDC for the modes `func`, `idle`, `shift` and the flow |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, and `flow.mk` |
+| `checks/` | floorplan check and four-state reset check |
+| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `doc/` | specification, interface, micro-architecture, physical design, review |
+| `runs/` | run table and records |
+
+Stages are redone when the content of their inputs changes. `make synth`,
+`make floorplan`, `make pdn` and `make place` build into `build/flow`.
