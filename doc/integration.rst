@@ -1,0 +1,85 @@
+.. ---------------------------------------------------------------------------
+.. integration.rst  Notes for integrating the block at the chip top
+.. ---------------------------------------------------------------------------
+
+===============================
+Risley-CPF integration notes
+===============================
+
+1 Placement in the chip
+=======================
+
+Risley-CPF is a hard block of about 2.01 mm by 1.45 mm (run place-01). The
+correlator stream and the sideband enter and leave on the west edge, the
+navigation stream on the east edge, and clocks, resets and test pins on the
+south edge. The correlator bank should therefore sit west of the block and the
+navigation processor's interface east of it.
+
+2 Clocks and resets
+===================
+
+The clocks and resets are given in the following table.
+
+==============  ============  ==============================================================
+Pin             Frequency     Note
+==============  ============  ==============================================================
+``clk_core``    81.84 MHz     south pin in the centre gap; the tree is built inside the block
+``clk_nav``     50 MHz        south pin in the east gap; asynchronous to ``clk_core``
+``rst_core_n``  --            asynchronous, active low, at least 320 ns in ``func``
+``rst_nav_n``   --            asynchronous, active low, at least 320 ns in ``func``
+==============  ============  ==============================================================
+
+Both resets are synchronized inside the block on assertion and on release,
+and each acts after two rising edges of its own clock, so both clocks must
+run while a reset is held. The behaviour of each reset alone and of both
+together is given in the block interface document, section 7.
+
+3 Port timing
+=============
+
+Port budgets count from the mean clock arrival at the block's port registers.
+The budgets are given in the following table for ``func`` and ``idle``.
+
+=============================================  ===========  ============  ============
+Ports                                          Clock        Input delay   Output delay
+=============================================  ===========  ============  ============
+``cor_valid``, ``cor_config``, ``cor_channel``,  clk_core     0 / 4.9 ns
+``cor_data``
+``cor_ready``, ``side_*``                      clk_core                   0 / 5.5 ns
+``nav_ready``                                  clk_nav      0 / 10 ns
+``nav_valid``, ``nav_data``                    clk_nav                    0 / 10 ns
+``scan_in``                                    clk_core     0 / 4.0 ns
+``scan_out``                                   clk_core                   0 / 4.0 ns
+``scan_en``, ``test_mode``                     clk_core     0 / 2.0 ns
+=============================================  ===========  ============  ============
+
+Inputs are taken as driven by ``sky130_fd_sc_hd__buf_4``. Outputs are
+specified for 10 fF on the west and south edges and 20 fF on the east edge.
+In ``shift`` every port has 16 ns of the 40 ns tester cycle.
+
+4 Test
+======
+
+There are nine scan chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 7
+are clocked by ``clk_core`` and chain 8 by ``clk_nav``. During shift,
+``scan_en`` and ``test_mode`` are high, both clocks carry the 25 MHz tester
+clock, and the tester holds both resets. ``scan_en`` forces every SRAM chip
+select inactive, so shifting never writes a bank.
+
+5 Power
+=======
+
+The block has one supply, ``VDD`` and ``VSS``, whose pins are its met5
+straps. The cells' ``VPWR``/``VGND`` and the SRAMs' ``vccd1``/``vssd1`` join
+these nets. Signals use met1 to met4 only.
+Static IR drop within the block is to stay within 3% per rail with each SRAM
+at 4 mW. The drop has not been analysed yet, and the share of the chip's
+drop budget that falls to the block must be agreed at the chip level, since
+the drops of the two levels add.
+
+6 Views
+=======
+
+The hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) are to
+be built by ``make`` from the routed database. The flow does not reach
+routing yet, so no view exists at this commit.
