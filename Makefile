@@ -25,5 +25,16 @@ xcheck:
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
 
+# Scan and clock gating checks
+CHECK_DATABASE ?= build/flow/place.odb
+
+.PHONY: scan-check gating-check
+
+scan-check:
+	checks/scan_shift $(CHECK_DATABASE) --out build/checks/scan_shift
+
+gating-check:
+	checks/clock_gating $(CHECK_DATABASE)
+
 # Physical flow
 include flow/flow.mk

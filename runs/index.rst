@@ -27,3 +27,5 @@ The records are:
 * ``floorplan_check.rst``: the floorplan check on the first placement, and
   its failure on a moved macro.
 * ``bench-01.rst``: testbench, coverage and mutant runs, and the survivors.
+* ``checks-01.rst``: the scan shift simulation through all nine chains and
+  the count of flops behind clock gates (96.4%) on the first placement.
