@@ -29,6 +29,7 @@ with the run or commit that gave each.
 | line / branch coverage | 90% / 90% | 99.27% / 98.72% | `signoff --only coverage`, commit 13cbab8 |
 | mutants caught (all / control) | 26 of 30 / 14 of 20 | 24 of 30 / 19 of 20 | `signoff --only mutants`, commit 13cbab8 |
 | gate-level runs on the synthesized netlist | all pass | 10 of 10 | `signoff --only gatesim`, commit 47d1d71 |
+| scan shift through every chain | all chains, no SRAM write | 9 of 9, no word changed | run checks-01 |
 | cells at synthesis | at most 1.5 x 72,000 | 72,543 | run synth-01 |
 | utilization at placement | 45% over usable area | 44.0% | run place-01 |
 | band section density | at most 62% | 48.6 / 53.1 / 48.1% | run place-01 |
@@ -37,7 +38,7 @@ with the run or commit that gave each.
 | clock insertion / skew | 3.5 ns / 0.7 ns | not built | -- |
 | static IR drop per rail | 3% | not run | -- |
 | idle power / full load | at most 15% | not run | -- |
-| flops behind clock gates | at least 90% | not counted on the final netlist | -- |
+| flops behind clock gates | at least 90% | 96.4% (6,220 of 6,449), placed netlist | run checks-01 |
 | hold buffers | under 8% of cell area | not built | -- |
 | production ECO (hold 60 ps, slew 1.0 ns) | signed off | not started | -- |
 
