@@ -153,10 +153,13 @@ cycles after its request and a lane 2 cycles after its issue.
 ======  ==============================================================================
 Offset  Step
 ======  ==============================================================================
+1       source of P(i,i) decoded into registers (bank i, or the initial value)
 2       P(j,i), R(i) at the pins; S = fadd3(P(i,i), R(i)), raised to R(i), registered
 2-5     row entries into the lane buffers (initial values on a start channel's M1)
 3       reciprocal request in the engine's reserved cycle
-7       1/S into one register per lane (zero for M3 of a start channel); r(i) registered
+6       z(i) and x(i) registered
+7       1/S into the issue register of every lane (zero for M3 of a start channel);
+        r(i) = z(i) - x(i), saturated, registered
 8       lane MUL: K(j) = fmul(P(j,i), 1/S); innovation and variance to the output
 10-13   lane MSUB per column, diagonal raised to pmin; K(j) taken from the lane output
 10-13   x(j) + K(j) r issued one row per cycle; x(j) written at offset 14 + j
@@ -171,6 +174,11 @@ from their registers. S is formed as a sum of two positive floats, because
 P(i,i) is a clamped diagonal or an initial value and R(i) never falls below
 its floor. A P(i,i) that is zero or negative gives S = R(i), which is what
 the floor on S gives in that case.
+
+Because x(i) and z(i) are settled by offset 6, taking them a cycle early
+leaves the subtraction and its saturation alone in offset 7. The second
+sub-slot of LANES = 2 and 3 takes 1/S from a register per lane that holds
+it for eight cycles.
 
 6.2 T pass
 ----------
@@ -194,7 +202,44 @@ the T pass has read it for the last time. Row i is taken from lane i's
 buffer for LANES from 4 to 6 and from a separate four-entry buffer for 2
 and 3.
 
-6.3 Loop
+6.3 Lane issue
+--------------
+
+Every lane input comes from an issue register of ``cpf_kalman``, loaded in
+the cycle before the issue. The decode of that cycle works from the
+registered passes of the scheduler alone. A pass moves to the second eight
+cycles after its offset 7 and a new pass starts at offset 0, so the passes
+of the next cycle are known without the scheduler's start decision. The
+lanes therefore see no pass decode and no operand selection, and the
+lane's stage 1 starts from a register and one AND-OR level. The RTL asserts
+that the decode matches the passes one cycle later.
+
+The sources of the lane operands are given in the following table. An
+operand that is already in a register in the cycle before the issue is
+loaded into the issue register. The bank read data and the lane's own
+result appear only in the issue cycle, so they are selected there by a
+registered select bit, with the issue register cleared.
+
+==========================  ======================  ===========================================
+Issue                       Selected at issue       Loaded a cycle early
+==========================  ======================  ===========================================
+T, G = F P (offsets 6-9)    a, b from the pins      shift
+T, along the row (10-13)                            a, b from the buffer slots, Q(j,j), shift
+M, gain (8)                                         P(j,i) from slot 4, 1/S from the reciprocal
+M, column 0 (10)            a = K(j), lane output   P(i,0), P(j,0)
+M, columns 1-3 (11-13)                              K(j), P(i,k), P(j,k)
+==========================  ======================  ===========================================
+
+The op, the floor and the select bits are duplicated per lane and kept
+through synthesis, so that each lane, placed at its own bank, is driven by
+its own flops. Each select bit has one copy for every four operand bits,
+which keeps it off a buffer tree. The buffer slots are read in the cycle
+before the issue, which only widens the margin that the slot order gives
+between a read and the next pass's overwrite. The issue registers add no
+cycle to the loop, because they are loaded in the cycle before the issue
+and the lane answers 2 cycles after it.
+
+6.4 Loop
 --------
 
 The loop of a pass is counted from the clock edge at which the macro
@@ -204,7 +249,7 @@ asserts that it never exceeds 14 cycles for LANES = 4. The lanes are used at
 offsets 6 to 13 only, so two passes 8 cycles apart never issue to one lane
 in the same cycle, which the RTL also asserts.
 
-6.4 Reciprocal issue cycles
+6.5 Reciprocal issue cycles
 ---------------------------
 
 The grants come from registers of the scheduler. Offset 3 of every slot

@@ -216,10 +216,25 @@ module cpf_kalman
   assign start_m1 = cur_first && cur_kind == 2'd0;
   assign r_i      = est1_rdata[23:0];
 
+  // P(i,i) source decoded at offset 1 so that offset 2 sees one AND-OR
+  // level in front of the sum. Only an M1 starts a channel, so the initial
+  // diagonal is always field 0 of the configuration word.
+  logic [3:0] pick_bank;
+  logic       pick_initial;
+
+  always_ff @(posedge gclk) begin
+    if (cur_off == 3'd1) begin
+      pick_initial <= start_m1;
+      for (int b = 0; b < 4; b++) begin
+        pick_bank[b] <= !start_m1 && cur_kind == 2'(b);
+      end
+    end
+  end
+
   always_comb begin
-    p_ii = cov_word[cur_kind][23:0];
-    if (start_m1) begin
-      p_ii = f_expf(config_rdata[6 * cur_kind +: 6]);
+    p_ii = {24{pick_initial}} & f_expf(config_rdata[5:0]);
+    for (int b = 0; b < 4; b++) begin
+      p_ii = p_ii | ({24{pick_bank[b]}} & cov_word[b][23:0]);
     end
   end
 
@@ -267,11 +282,22 @@ module cpf_kalman
 
   logic [47:0] z_cur;
   logic [23:0] x_i;
+  logic signed [15:0] z_i_q;
+  logic [23:0]        x_i_q;
 
   assign z_cur  = z[cur_ab];
   assign x_i    = x[cur_ab][cur_kind];
   assign z_i    = z_cur[47 - 16 * cur_kind -: 16];
-  assign r_wide = 25'(z_i) - 25'(signed'(x_i));
+  assign r_wide = 25'(z_i_q) - 25'(signed'(x_i_q));
+
+  // Operands picked at offset 6, because x(i) and z(i) are settled by then
+  // and the subtraction with its saturation fills offset 7 alone
+  always_ff @(posedge gclk) begin
+    if (cur_m && cur_sub == 1'b0 && cur_off == 3'd6) begin
+      z_i_q <= z_i;
+      x_i_q <= x_i;
+    end
+  end
 
   always_ff @(posedge gclk) begin
     if (cur_m && cur_sub == 1'b0 && cur_off == 3'd7) begin
@@ -316,18 +342,46 @@ module cpf_kalman
   cpf_float_t                   slot [LANES][5];
   cpf_float_t                   y_q  [LANES];
   cpf_float_t                   k_q  [LANES];
-  cpf_float_t [3:0]             broadcast;
 
   localparam logic [1:0] OP_MUL  = 2'd0;
   localparam logic [1:0] OP_MSUB = 2'd1;
   localparam logic [1:0] OP_ADD3 = 2'd2;
+
+  // Pass view of the next cycle. A pass hands over to prev after offset 7
+  // and a new pass starts at offset 0, so the lanes' next work follows from
+  // the registered passes alone and never waits for the start decision.
+  logic       hand_over;
+  logic       next_prev_live;
+  logic [2:0] next_prev_off;
+  logic [1:0] next_prev_kind;
+  logic       next_prev_ab;
+  logic       next_prev_sub;
+  logic       next_prev_t;
+  logic [1:0] next_prev_n;
+  logic       next_cur_t;
+  logic       next_cur_head;
+  cpf_float_t next_y;
+
+  assign hand_over      = cur_live && cur_off == 3'd7;
+  assign next_prev_live = hand_over || (prev_live && prev_off != 3'd7);
+  assign next_prev_off  = hand_over ? 3'd0 : prev_off + 3'd1;
+  assign next_prev_kind = hand_over ? cur_kind : prev_kind;
+  assign next_prev_ab   = hand_over ? cur_ab : prev_ab;
+  assign next_prev_sub  = hand_over ? cur_sub : prev_sub;
+  assign next_prev_t    = next_prev_live && next_prev_kind == 2'd3;
+  assign next_prev_n    = 2'(next_prev_off - 3'd2);
+  assign next_cur_t     = cur_t && (cur_off == 3'd5 || cur_off == 3'd6);
+  assign next_cur_head  = hand_over && cur_sub == 1'b0;
+  assign next_y         = (cur_first && cur_kind == 2'd2) ? CPF_ZERO : recip_rsp_y;
+
+  // Row i of the next cycle for the MSUB broadcast
+  cpf_float_t [3:0] broadcast_next;
 
   for (genvar l = 0; l < LANES; l++) begin : gen_lane
     logic [3:0] cur_row;
     logic [3:0] prev_row;
     logic       cur_row_ok;
     logic       prev_row_ok;
-    logic [1:0] prev_n;
     logic [1:0] cur_n;
 
     assign cur_row     = 4'(l) + (cur_sub ? 4'(LANES) : 4'd0);
@@ -335,77 +389,190 @@ module cpf_kalman
     assign cur_row_ok  = cur_row < 4'd4;
     assign prev_row_ok = prev_row < 4'd4;
     assign cur_n       = 2'(cur_off - 3'd2);
-    assign prev_n      = 2'(prev_off - 3'd2);
 
-    logic cur_op;
-    logic prev_op;
+    // Issue decode, one cycle ahead
+    logic [3:0] next_prev_row;
+    logic       next_prev_row_ok;
+    logic       next_cur_op;
+    logic       next_prev_op;
+    logic       next_valid;
+    logic [1:0] next_op;
+    logic       next_a_pins;
+    logic       next_a_result;
+    logic       next_b_pins;
+    cpf_float_t next_a;
+    cpf_float_t next_b;
+    cpf_float_t next_c;
+    logic [3:0] next_shift;
+    logic       next_clamp;
+    logic       next_high;
 
-    assign cur_op  = cur_t && cur_row_ok && cur_off >= 3'd6;
-    assign prev_op = prev_live && prev_row_ok
-                     && (prev_kind == 2'd3 ? prev_off <= 3'd5 : (prev_off == 3'd0 || (prev_off >= 3'd2 && prev_off <= 3'd5)));
+    assign next_prev_row    = 4'(l) + (next_prev_sub ? 4'(LANES) : 4'd0);
+    assign next_prev_row_ok = next_prev_row < 4'd4;
+    assign next_cur_op      = next_cur_t && cur_row_ok;
+    assign next_prev_op     = next_prev_live && next_prev_row_ok
+                              && (next_prev_kind == 2'd3 ? next_prev_off <= 3'd5
+                                  : (next_prev_off == 3'd0 || (next_prev_off >= 3'd2 && next_prev_off <= 3'd5)));
+    assign next_valid       = next_cur_op || next_prev_op;
 
+    // Operands that sit in registers one cycle early are taken then. Only
+    // the bank read data and the lane's own result are left to the issue
+    // cycle, each behind one AND-OR term, so the lane input stays a
+    // register and a small mux.
     always_comb begin
-      lane_valid[l] = cur_op || prev_op;
-      lane_op[l]    = OP_ADD3;
-      lane_a[l]     = CPF_ZERO;
-      lane_b[l]     = CPF_ZERO;
-      lane_c[l]     = CPF_ZERO;
-      lane_shift[l] = 4'd15;
-      lane_clamp[l] = 1'b0;
-      lane_floor[l] = f_expf(pmin[prev_ab]);
+      next_op       = OP_ADD3;
+      next_a_pins   = 1'b0;
+      next_a_result = 1'b0;
+      next_b_pins   = 1'b0;
+      next_a        = CPF_ZERO;
+      next_b        = CPF_ZERO;
+      next_c        = CPF_ZERO;
+      next_shift    = 4'd15;
+      next_clamp    = 1'b0;
+      next_high     = 1'b0;
 
-      if (cur_op) begin
+      if (next_cur_op) begin
         // G = F P, first two columns
-        lane_a[l] = cov_word[cur_row[1:0]][23:0];
+        next_a_pins = 1'b1;
+        next_high   = cur_sub;
         if (cur_row < 4'd3) begin
-          lane_b[l]     = cov_word[coupled_row(cur_row[1:0])][23:0];
-          lane_shift[l] = shift_of(couple[cur_ab], int'(cur_row));
+          next_b_pins = 1'b1;
+          next_shift  = shift_of(couple[cur_ab], int'(cur_row));
         end
-      end else if (prev_t && prev_off <= 3'd1) begin
+      end else if (next_prev_t && next_prev_off <= 3'd1) begin
         // G = F P, last two columns
-        lane_a[l] = cov_word[prev_row[1:0]][23:0];
-        if (prev_row < 4'd3) begin
-          lane_b[l]     = cov_word[coupled_row(prev_row[1:0])][23:0];
-          lane_shift[l] = shift_of(couple[prev_ab], int'(prev_row));
+        next_a_pins = 1'b1;
+        next_high   = next_prev_sub;
+        if (next_prev_row < 4'd3) begin
+          next_b_pins = 1'b1;
+          next_shift  = shift_of(couple[next_prev_ab], int'(next_prev_row));
         end
-      end else if (prev_t) begin
+      end else if (next_prev_t) begin
         // (F P) F' + Q along the own row, columns 3, 2, 0, 1
-        lane_a[l]     = slot[l][prev_n];
-        lane_clamp[l] = 4'(t_column(prev_n)) == prev_row;
-        if (lane_clamp[l]) begin
-          lane_c[l] = noise_of(q[prev_ab], int'(prev_row));
+        next_a     = slot[l][next_prev_n];
+        next_clamp = 4'(t_column(next_prev_n)) == next_prev_row;
+        if (next_clamp) begin
+          next_c = noise_of(q[next_prev_ab], int'(next_prev_row));
         end
-        case (prev_n)
+        case (next_prev_n)
           2'd1: begin
-            lane_b[l]     = slot[l][0];
-            lane_shift[l] = shift_of(couple[prev_ab], 2);
+            next_b     = slot[l][0];
+            next_shift = shift_of(couple[next_prev_ab], 2);
           end
           2'd2: begin
-            lane_b[l]     = slot[l][1];
-            lane_shift[l] = shift_of(couple[prev_ab], 0);
+            next_b     = slot[l][1];
+            next_shift = shift_of(couple[next_prev_ab], 0);
           end
           2'd3: begin
-            lane_b[l]     = slot[l][1];
-            lane_shift[l] = shift_of(couple[prev_ab], 1);
+            next_b     = slot[l][1];
+            next_shift = shift_of(couple[next_prev_ab], 1);
           end
           default: begin
-            lane_shift[l] = 4'd15;
+            next_shift = 4'd15;
           end
         endcase
-      end else if (prev_off == 3'd0) begin
-        // gain K(j) = P(j,i) / S
-        lane_op[l] = OP_MUL;
-        lane_a[l]  = slot[l][m_slot(0)];
-        lane_b[l]  = y_q[l];
+      end else if (next_prev_off == 3'd0) begin
+        // gain K(j) = P(j,i) / S, with 1/S straight from the reciprocal
+        next_op = OP_MUL;
+        next_a  = slot[l][m_slot(0)];
+        next_b  = (RPL == 1 || next_cur_head) ? next_y : y_q[l];
       end else begin
-        // P(j,k) - K(j) P(i,k)
-        lane_op[l]    = OP_MSUB;
-        lane_a[l]     = (prev_n == 2'd0) ? lane_r[l] : k_q[l];
-        lane_b[l]     = broadcast[prev_n];
-        lane_c[l]     = slot[l][m_slot(int'(prev_n))];
-        lane_clamp[l] = 4'(m_column(prev_kind, prev_n)) == prev_row;
+        // P(j,k) - K(j) P(i,k); K(j) leaves the lane in the issue cycle of
+        // column 0 and is still in flight to k_q for column 1
+        next_op       = OP_MSUB;
+        next_a_result = next_prev_n == 2'd0;
+        if (next_prev_n == 2'd1)
+          next_a = lane_r[l];
+        else if (next_prev_n != 2'd0)
+          next_a = k_q[l];
+        next_b        = broadcast_next[next_prev_n];
+        next_c        = slot[l][m_slot(int'(next_prev_n))];
+        next_clamp    = 4'(m_column(next_prev_kind, next_prev_n)) == next_prev_row;
       end
     end
+
+    // Issue registers. The selects, the op and the floor are kept per lane
+    // so that each lane, placed at its own bank, drives them from its own
+    // flops rather than from one shared copy. Each select has one copy per
+    // four operand bits, to keep it off a buffer tree.
+    logic       issue_valid;
+    logic [1:0] issue_op;
+    logic [5:0] issue_a_pins;
+    logic [5:0] issue_a_result;
+    logic [5:0] issue_b_pins;
+    logic       issue_high;
+    cpf_float_t issue_floor;
+    cpf_float_t issue_a;
+    cpf_float_t issue_b;
+    cpf_float_t issue_c;
+    logic [3:0] issue_shift;
+    logic       issue_clamp;
+
+    (* keep *)
+    always_ff @(posedge gclk) begin
+      if (!rst_n) begin
+        issue_valid <= 1'b0;
+      end else begin
+        issue_valid <= next_valid;
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge gclk) begin
+      if (next_valid) begin
+        issue_op    <= next_op;
+        issue_floor <= f_expf(pmin[next_prev_ab]);
+      end
+    end
+
+    for (genvar k = 0; k < 6; k++) begin : gen_select
+      (* keep *)
+      always_ff @(posedge gclk) begin
+        if (next_valid) begin
+          issue_a_pins[k]   <= next_a_pins;
+          issue_a_result[k] <= next_a_result;
+          issue_b_pins[k]   <= next_b_pins;
+        end
+      end
+    end
+
+    always_ff @(posedge gclk) begin
+      if (next_valid) begin
+        issue_a     <= next_a;
+        issue_b     <= next_b;
+        issue_c     <= next_c;
+        issue_shift <= next_shift;
+        issue_clamp <= next_clamp;
+        issue_high  <= next_high;
+      end
+    end
+
+    // Lane inputs
+    logic [3:0] issue_row;
+    cpf_float_t pins_a;
+    cpf_float_t pins_b;
+    cpf_float_t operand_a;
+    cpf_float_t operand_b;
+
+    assign issue_row     = 4'(l) + (issue_high ? 4'(LANES) : 4'd0);
+    assign pins_a        = cov_word[issue_row[1:0]][23:0];
+    assign pins_b        = cov_word[coupled_row(issue_row[1:0])][23:0];
+
+    always_comb begin
+      for (int i = 0; i < 24; i++) begin
+        operand_a[i] = (issue_a_pins[i / 4] & pins_a[i]) | (issue_a_result[i / 4] & lane_r[l][i]) | issue_a[i];
+        operand_b[i] = (issue_b_pins[i / 4] & pins_b[i]) | issue_b[i];
+      end
+    end
+
+    assign lane_valid[l] = issue_valid;
+    assign lane_op[l]    = issue_op;
+    assign lane_a[l]     = operand_a;
+    assign lane_b[l]     = operand_b;
+    assign lane_c[l]     = issue_c;
+    assign lane_shift[l] = issue_shift;
+    assign lane_clamp[l] = issue_clamp;
+    assign lane_floor[l] = issue_floor;
 
     cpf_mac_lane #(.TAG_W(8)) u_lane (
       .clk       (clk),
@@ -438,13 +605,12 @@ module cpf_kalman
       end
     end
 
-    // Reciprocal registered once per lane; a start channel skips M3
-    always_ff @(posedge gclk) begin
-      if (cur_m && cur_sub == 1'b0 && cur_off == 3'd7) begin
-        if (cur_first && cur_kind == 2'd2)
-          y_q[l] <= CPF_ZERO;
-        else
-          y_q[l] <= recip_rsp_y;
+    // 1/S held for the second sub-slot, which takes its gains 8 cycles later
+    if (RPL > 1) begin : gen_held_y
+      always_ff @(posedge gclk) begin
+        if (cur_m && cur_sub == 1'b0 && cur_off == 3'd7) begin
+          y_q[l] <= next_y;
+        end
       end
     end
 
@@ -456,7 +622,7 @@ module cpf_kalman
 
     // No lane is issued twice in one cycle
     assert property (@(posedge clk) disable iff (!rst_n || !assert_armed)
-      !(cur_op && prev_op));
+      !(next_cur_op && next_prev_op));
   end
 
   // Covariance write data of each bank
@@ -464,11 +630,11 @@ module cpf_kalman
     assign cov_wdata[b] = lane_r[b % LANES];
   end
 
-  // Row i seen by every lane
+  // Row i seen by every lane, one cycle ahead
   if (RPL == 1) begin : gen_broadcast_lanes
     always_comb begin
       for (int n = 0; n < 4; n++) begin
-        broadcast[n] = slot[prev_kind][m_slot(n)];
+        broadcast_next[n] = slot[next_prev_kind][m_slot(n)];
       end
     end
   end else begin : gen_broadcast_buffer
@@ -486,7 +652,7 @@ module cpf_kalman
       end
     end
 
-    assign broadcast = row_i;
+    assign broadcast_next = row_i;
   end
 
   // ---------------------------------------------------------------------------
@@ -645,6 +811,14 @@ module cpf_kalman
   // ---------------------------------------------------------------------------
   // Assertions
   // ---------------------------------------------------------------------------
+
+  // The issue decode saw the passes of the following cycle
+  assert property (@(posedge clk) disable iff (!rst_n || !assert_armed)
+    $past(rst_n) |-> prev_live == $past(next_prev_live) && (cur_t && cur_off >= 3'd6) == $past(next_cur_t));
+
+  assert property (@(posedge clk) disable iff (!rst_n || !assert_armed)
+    $past(rst_n) && prev_live |-> prev_off == $past(next_prev_off) && prev_kind == $past(next_prev_kind)
+                                  && prev_ab == $past(next_prev_ab) && prev_sub == $past(next_prev_sub));
 
   // The reciprocal answers in the slot that asked
   assert property (@(posedge clk) disable iff (!rst_n || !assert_armed)
