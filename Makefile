@@ -5,7 +5,7 @@ THREADS ?= 4
 PYTHON  ?= python3
 CONFIG  := signoff/risley_cpf.toml
 
-.PHONY: all test model-test cases xcheck function signoff
+.PHONY: all test model-test cases xcheck bench-assert function signoff
 
 all: place
 
@@ -21,6 +21,9 @@ cases:
 
 xcheck:
 	checks/xcheck
+
+bench-assert:
+	checks/bench_assert
 
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function

@@ -30,6 +30,15 @@ FIFO and SRAM wrapper fired before the first reset had acted, on state that
 no reset had cleared. They now start after the first reset, as the
 scheduler's and the Kalman engine's did.
 
+The sign-off command builds the bench without Verilator's ``--assert``, so
+the RTL's own assertions (the 14-cycle loop, one issue per lane, no
+same-address read and write, the pass prediction of the Kalman engine) are
+checked by ``checks/bench_assert``, which runs the same ten runs with them
+compiled in. All ten pass at commit 13cbab8 and after the timing fix. With
+the loop bound lowered to 13 cycles in a copy of the RTL, nine runs stopped
+on the assertion (``Assertion failed in
+risley_cpf_tb.dut.u_scheduler.gen_loop_check``); the idle run has no pass.
+
 2 Coverage and mutants
 ======================
 

@@ -42,7 +42,8 @@ step model python3 model/test_model.py
 step function signoff_ok build/ci/function.log signoff/risley_cpf.toml \
     --only "${SIGNOFF_FUNCTION:-lock,design,bench,mutants}" --out build/signoff/ci-function
 
-# Four-state reset check
+# Testbench with the RTL's assertions, and the four-state reset check
+step assertions make bench-assert
 step xcheck make xcheck
 
 # Flow through placement with the floorplan check, then early sign-off
