@@ -20,14 +20,24 @@ navigation processor's interface east of it.
 
 The clocks and resets are given in the following table.
 
-==============  ============  ==============================================================
-Pin             Frequency     Note
-==============  ============  ==============================================================
-``clk_core``    81.84 MHz     south pin in the centre gap; the tree is built inside the block
-``clk_nav``     50 MHz        south pin in the east gap; asynchronous to ``clk_core``
-``rst_core_n``  --            asynchronous, active low, at least 320 ns in ``func``
-``rst_nav_n``   --            asynchronous, active low, at least 320 ns in ``func``
-==============  ============  ==============================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Frequency
+     - Note
+   * - ``clk_core``
+     - 81.84 MHz
+     - south pin in the centre gap; the tree is built inside the block
+   * - ``clk_nav``
+     - 50 MHz
+     - south pin in the east gap; asynchronous to ``clk_core``
+   * - ``rst_core_n``
+     - --
+     - asynchronous, active low, at least 320 ns in ``func``
+   * - ``rst_nav_n``
+     - --
+     - asynchronous, active low, at least 320 ns in ``func``
 
 Both resets are synchronized inside the block on assertion and on release,
 and each acts after two rising edges of its own clock, so both clocks must
@@ -40,18 +50,45 @@ together is given in the block interface document, section 7.
 Port budgets count from the mean clock arrival at the block's port registers.
 The budgets are given in the following table for ``func`` and ``idle``.
 
-=============================================  ===========  ============  ============
-Ports                                          Clock        Input delay   Output delay
-=============================================  ===========  ============  ============
-``cor_valid``, ``cor_config``, ``cor_channel``,  clk_core     0 / 4.9 ns
-``cor_data``
-``cor_ready``, ``side_*``                      clk_core                   0 / 5.5 ns
-``nav_ready``                                  clk_nav      0 / 10 ns
-``nav_valid``, ``nav_data``                    clk_nav                    0 / 10 ns
-``scan_in``                                    clk_core     0 / 4.0 ns
-``scan_out``                                   clk_core                   0 / 4.0 ns
-``scan_en``, ``test_mode``                     clk_core     0 / 2.0 ns
-=============================================  ===========  ============  ============
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``cor_valid``, ``cor_config``, ``cor_channel``,
+     - clk_core
+     - 0 / 4.9 ns
+     - --
+   * - ``cor_data``
+     - --
+     - --
+     - --
+   * - ``cor_ready``, ``side_*``
+     - clk_core
+     - --
+     - 0 / 5.5 ns
+   * - ``nav_ready``
+     - clk_nav
+     - 0 / 10 ns
+     - --
+   * - ``nav_valid``, ``nav_data``
+     - clk_nav
+     - --
+     - 0 / 10 ns
+   * - ``scan_in``
+     - clk_core
+     - 0 / 4.0 ns
+     - --
+   * - ``scan_out``
+     - clk_core
+     - --
+     - 0 / 4.0 ns
+   * - ``scan_en``, ``test_mode``
+     - clk_core
+     - 0 / 2.0 ns
+     - --
 
 Inputs are taken as driven by ``sky130_fd_sc_hd__buf_4``. Outputs are
 specified for 10 fF on the west and south edges and 20 fF on the east edge.

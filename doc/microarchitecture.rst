@@ -118,14 +118,17 @@ M       0 (first sub-slot)     est1: word i, R(i)
 M1      0 to 2 (first)         config: words 0, 1, 2
 M1      1 to 4 (first)         state: words 0 to 3 (x)
 M, T    12 to 15               cov port 0: write-back of each row, in read order
-T       4 to 7                 cov port 1: columns 3, 2, 0, 1 of the rows and of rows 2, 3
+T       3 to 6                 cov port 1: columns 3, 2, 0, 1 of the rows and of rows 2, 3
 T       4 to 7 (first)         state: words 0 to 3 (x), byte mask ``0111``
 ======  =====================  =============================================================
 
 Consecutive slots are at least 8 cycles apart, so the engine's accesses of
 two passes never meet on a port. Port 1 reads and port 0 writes of one bank
 in one cycle belong to different channels or to a read that precedes the
-write of the same address by at least one cycle.
+write of the same address by at least one cycle. A T pass reads at offset
+3, four cycles after the last write-back request of the same channel's M3,
+which is registered at offset 15 of the slot that started 16 cycles
+earlier.
 
 The front end uses each single-port bank in every cycle the engine leaves
 free. The priorities of each port are given in the following table.
@@ -154,14 +157,15 @@ cycles after its request and a lane 2 cycles after its issue.
 Offset  Step
 ======  ==============================================================================
 1       source of P(i,i) decoded into registers (bank i, or the initial value)
-2       P(j,i), R(i) at the pins; S = fadd3(P(i,i), R(i)), raised to R(i), registered
+2       P(j,i), R(i) at the pins; P(i,i) and R(i) aligned, added and registered
 2-5     row entries into the lane buffers (initial values on a start channel's M1)
-3       reciprocal request in the engine's reserved cycle
+3       S = fadd3(P(i,i), R(i)) normalized, raised to R(i); reciprocal request in the
+        engine's reserved cycle
 6       z(i) and x(i) registered
 7       1/S into the issue register of every lane (zero for M3 of a start channel);
         r(i) = z(i) - x(i), saturated, registered
 8       lane MUL: K(j) = fmul(P(j,i), 1/S); innovation and variance to the output
-10-13   lane MSUB per column, diagonal raised to pmin; K(j) taken from the lane output
+10-13   lane MSUB per column, diagonal raised to pmin; K(j) from the lane's gain register
 10-13   x(j) + K(j) r issued one row per cycle; x(j) written at offset 14 + j
 12-15   lane results written back
 ======  ==============================================================================
@@ -174,6 +178,11 @@ from their registers. S is formed as a sum of two positive floats, because
 P(i,i) is a clamped diagonal or an initial value and R(i) never falls below
 its floor. A P(i,i) that is zero or negative gives S = R(i), which is what
 the floor on S gives in that case.
+
+P(i,i) comes from the bank pins at the far edges of the band, so offset 2
+only picks the source, aligns the smaller operand and adds. The one-place
+normalization and the choice of R(i) follow at offset 3, where S drives the
+reciprocal's input without a register between them.
 
 Because x(i) and z(i) are settled by offset 6, taking them a cycle early
 leaves the subtraction and its saturation alone in offset 7. The second
@@ -189,7 +198,8 @@ The timing of a T pass is given in the following table.
 Offset  Step
 ======  ==============================================================================
 1-3     x(0), x(1), x(2) from the old x, one per cycle, each summed a cycle later
-6-9     lane ADD3: G = P + 2^-s P(a,k) for columns 3, 2, 0, 1, straight from the pins
+5-8     columns 3, 2, 0, 1 at the pins, loaded into the issue registers
+6-9     lane ADD3: G = P + 2^-s P(a,k) for columns 3, 2, 0, 1
 8-11    G entries into lane buffer slots 0 to 3
 10-13   lane ADD3 along the row: G(j,k) + 2^-s G(j,a(k)) + Q(j,j), raised to pmin
 12-15   lane results written back
@@ -206,37 +216,40 @@ and 3.
 --------------
 
 Every lane input comes from an issue register of ``cpf_kalman``, loaded in
-the cycle before the issue. The decode of that cycle works from the
-registered passes of the scheduler alone. A pass moves to the second eight
-cycles after its offset 7 and a new pass starts at offset 0, so the passes
-of the next cycle are known without the scheduler's start decision. The
-lanes therefore see no pass decode and no operand selection, and the
-lane's stage 1 starts from a register and one AND-OR level. The RTL asserts
-that the decode matches the passes one cycle later.
+the cycle before the issue. The decode of that cycle works from a pass view
+that ``cpf_kalman`` registers one cycle earlier still from the scheduler's
+passes. A pass moves to the second eight cycles after its offset 7 and a
+new pass starts at offset 0, so the passes two cycles ahead are known
+without the scheduler's start decision. The lanes therefore see no pass
+decode and no operand selection, and the lane's stage 1 starts from a
+register. The RTL asserts that the registered view matches the passes.
 
-The sources of the lane operands are given in the following table. An
-operand that is already in a register in the cycle before the issue is
-loaded into the issue register. The bank read data and the lane's own
-result appear only in the issue cycle, so they are selected there by a
-registered select bit, with the issue register cleared.
+The sources of the lane operands are given in the following table. Every
+operand is loaded into the issue register in the cycle before the issue,
+except K(j) for column 0, which the lane produces only in the issue cycle.
 
 ==========================  ======================  ===========================================
-Issue                       Selected at issue       Loaded a cycle early
+Issue                       Taken in the lane       Loaded a cycle early
 ==========================  ======================  ===========================================
-T, G = F P (offsets 6-9)    a, b from the pins      shift
+T, G = F P (offsets 6-9)                            a, b from the pins, shift
 T, along the row (10-13)                            a, b from the buffer slots, Q(j,j), shift
 M, gain (8)                                         P(j,i) from slot 4, 1/S from the reciprocal
-M, column 0 (10)            a = K(j), lane output   P(i,0), P(j,0)
+M, column 0 (10)            K(j), gain register     P(i,0), P(j,0)
 M, columns 1-3 (11-13)                              K(j), P(i,k), P(j,k)
 ==========================  ======================  ===========================================
 
-The op, the floor and the select bits are duplicated per lane and kept
-through synthesis, so that each lane, placed at its own bank, is driven by
-its own flops. Each select bit has one copy for every four operand bits,
-which keeps it off a buffer tree. The buffer slots are read in the cycle
-before the issue, which only widens the margin that the slot order gives
-between a read and the next pass's overwrite. The issue registers add no
-cycle to the loop, because they are loaded in the cycle before the issue
+The T pass reads its columns a cycle ahead of the lane issue, so the bank
+read data crosses the band into the issue registers in a cycle of its own.
+Column 0 of an M pass is issued with op 3, a multiply-subtract whose a is
+the lane's gain register. That register holds the result of the lane's last
+multiply and feeds only stage 1, so it is placed there, while the result
+register also drives the bank write data.
+
+The op and the floor are duplicated per lane and kept through synthesis, so
+that each lane is driven by its own flops. The buffer slots are read in the
+cycle before the issue, which only widens the margin that the slot order
+gives between a read and the next pass's overwrite. The issue registers add
+no cycle to the loop, because they are loaded in the cycle before the issue
 and the lane answers 2 cycles after it.
 
 6.4 Loop
@@ -244,7 +257,7 @@ and the lane answers 2 cycles after it.
 
 The loop of a pass is counted from the clock edge at which the macro
 samples its first read to the edge at which the last write-back request is
-registered. It is 14 cycles for an M pass and 10 for a T pass, and the RTL
+registered. It is 14 cycles for an M pass and 11 for a T pass, and the RTL
 asserts that it never exceeds 14 cycles for LANES = 4. The lanes are used at
 offsets 6 to 13 only, so two passes 8 cycles apart never issue to one lane
 in the same cycle, which the RTL also asserts.

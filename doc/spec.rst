@@ -2,9 +2,9 @@
 .. spec.rst  Risley-CPF block specification
 .. ---------------------------------------------------------------------------
 
-=============================
+==============================
 Risley-CPF block specification
-=============================
+==============================
 
 1 Design
 ========
@@ -197,7 +197,7 @@ The three measurements are Q1.14 numbers (16384 stands for 1.0):
   ftoq14(fmul(itof(PI x PQ), recip(itof(P)))). It is sin(2 phi)/2, which
   saturates at plus and minus 0.5 at 45 degrees.
 * Frequency, cross over dot: z2 = 0 if cross = 0 and dot <= 0. Otherwise,
-  if dot <= 0 or |cross| >= dot, z2 = +16384 for cross >= 0 and -16384 for
+  if dot <= 0 or abs(cross) >= dot, z2 = +16384 for cross >= 0 and -16384 for
   cross < 0 (the linear range ends at 45 degrees of turn). Otherwise
   z2 = ftoq14(fmul(itof(cross), recip(itof(dot)))).
 
@@ -341,21 +341,36 @@ its first read to the edge at which its last write-back request is
 registered. For an M pass it is given in the following table (cycle offsets
 within the pass's 8-cycle slot, the first read request at offset 0).
 
-==============================================  =======  =============
-Step                                            Offset   Loop cycles
-==============================================  =======  =============
-macro samples the read of column i              1        0
-read data at the pins, S = P(i,i) + R(i)        2        1
-reciprocal request, engine's reserved cycle     3        2
-1/S registered once per lane                    7        6
-K(j) = P(j,i) x 1/S issued to the lanes         8        7
-products K(j) P(i,k), one column per cycle,
-with the subtraction in the second lane stage   10 to 13 9 to 12
-last write-back request registered              15       14
-==============================================  =======  =============
+.. list-table::
+   :header-rows: 1
 
-A T pass reads columns 3, 2, 0, 1 at offsets 4 to 7, issues its eight lane
-operations at offsets 6 to 13 and closes in 10 cycles. Every pass therefore
+   * - Step
+     - Offset
+     - Loop cycles
+   * - macro samples the read of column i
+     - 1
+     - 0
+   * - read data at the pins, P(i,i) and R(i) aligned and added
+     - 2
+     - 1
+   * - S normalized and floored, reciprocal request in the engine's reserved cycle
+     - 3
+     - 2
+   * - 1/S into each lane's issue register
+     - 7
+     - 6
+   * - K(j) = P(j,i) x 1/S issued to the lanes
+     - 8
+     - 7
+   * - products K(j) P(i,k), one column per cycle, subtraction in the second lane stage
+     - 10 to 13
+     - 9 to 12
+   * - last write-back request registered
+     - 15
+     - 14
+
+A T pass reads columns 3, 2, 0, 1 at offsets 3 to 6, issues its eight lane
+operations at offsets 6 to 13 and closes in 11 cycles. Every pass therefore
 uses the lanes only at offsets 6 to 13. Two channels are interleaved, so
 consecutive passes of one channel are at least 16 cycles apart, which covers
 the 14-cycle loop with two cycles to spare, and consecutive slots never share

@@ -209,8 +209,14 @@ module cpf_kalman
   logic        start_m1;
   logic        p_larger;
   logic [5:0]  s_shift;
+  logic [5:0]  s_shift_p;
+  logic [5:0]  s_shift_r;
   logic [19:0] s_aligned;
   logic [19:0] s_sum;
+  logic [19:0] s_sum_q;
+  logic [5:0]  s_base_q;
+  logic        s_floor_q;
+  cpf_float_t  s_r_q;
   logic [6:0]  s_exp;
 
   assign start_m1 = cur_first && cur_kind == 2'd0;
@@ -242,34 +248,49 @@ module cpf_kalman
   // an initial value and R(i) never falls below its floor, so a positive
   // P(i,i) gives a sum of two positive floats that is never below R(i), and
   // any other P(i,i) gives R(i). This keeps the sum to one alignment, one
-  // addition and a one-place normalization, within the cycle.
+  // addition and a one-place normalization. P(i,i) arrives from the far
+  // bank pins, so both exponent differences are formed beside the compare,
+  // and the sum is registered at offset 2 and normalized in the request
+  // cycle.
   assign p_larger  = p_ii[23:18] >= r_i[23:18];
   assign s_large   = p_larger ? p_ii : r_i;
   assign s_small   = p_larger ? r_i : p_ii;
-  assign s_shift   = s_large[23:18] - s_small[23:18];
+  assign s_shift_p = p_ii[23:18] - r_i[23:18];
+  assign s_shift_r = r_i[23:18] - p_ii[23:18];
+  assign s_shift   = p_larger ? s_shift_p : s_shift_r;
   assign s_aligned = (s_shift >= 6'd20) ? 20'd0 : ({s_small[17:0], 2'b00} >> s_shift);
   assign s_sum     = {s_large[17:0], 2'b00} + s_aligned;
-  assign s_exp     = 7'(s_large[23:18]) + 7'(s_sum[19]);
-
-  always_comb begin
-    if (p_ii[17] || p_ii[17:0] == '0)
-      s_next = r_i;
-    else if (s_exp > 7'd63)
-      s_next = CPF_MAXF;
-    else if (s_sum[19])
-      s_next = {s_exp[5:0], 1'b0, s_sum[19:3]};
-    else
-      s_next = {s_exp[5:0], 1'b0, s_sum[18:2]};
-  end
 
   always_ff @(posedge gclk) begin
     if (cur_m && cur_sub == 1'b0 && cur_off == 3'd2) begin
+      s_sum_q   <= s_sum;
+      s_base_q  <= s_large[23:18];
+      s_floor_q <= p_ii[17] || p_ii[17:0] == '0;
+      s_r_q     <= r_i;
+    end
+  end
+
+  assign s_exp = 7'(s_base_q) + 7'(s_sum_q[19]);
+
+  always_comb begin
+    if (s_floor_q)
+      s_next = s_r_q;
+    else if (s_exp > 7'd63)
+      s_next = CPF_MAXF;
+    else if (s_sum_q[19])
+      s_next = {s_exp[5:0], 1'b0, s_sum_q[19:3]};
+    else
+      s_next = {s_exp[5:0], 1'b0, s_sum_q[18:2]};
+  end
+
+  always_ff @(posedge gclk) begin
+    if (cur_m && cur_sub == 1'b0 && cur_off == 3'd3) begin
       s_q <= s_next;
     end
   end
 
   assign recip_req_valid = cur_m && cur_sub == 1'b0 && cur_off == 3'd3 && recip_grant;
-  assign recip_req_x     = s_q;
+  assign recip_req_x     = s_next;
   assign recip_req_tag   = {2'b00, 5'd0, cur_ab};
 
   // ---------------------------------------------------------------------------
@@ -346,10 +367,13 @@ module cpf_kalman
   localparam logic [1:0] OP_MUL  = 2'd0;
   localparam logic [1:0] OP_MSUB = 2'd1;
   localparam logic [1:0] OP_ADD3 = 2'd2;
+  localparam logic [1:0] OP_KSUB = 2'd3;
 
   // Pass view of the next cycle. A pass hands over to prev after offset 7
   // and a new pass starts at offset 0, so the lanes' next work follows from
   // the registered passes alone and never waits for the start decision.
+  // The view is registered a cycle ahead, which keeps the scheduler's pass
+  // registers out of the issue decode.
   logic       hand_over;
   logic       next_prev_live;
   logic [2:0] next_prev_off;
@@ -362,15 +386,33 @@ module cpf_kalman
   logic       next_cur_head;
   cpf_float_t next_y;
 
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      next_prev_live <= 1'b0;
+      next_cur_t     <= 1'b0;
+    end else begin
+      next_prev_live <= (cur_live && cur_off >= 3'd6) || (prev_live && prev_off <= 3'd5);
+      next_cur_t     <= cur_t && (cur_off == 3'd4 || cur_off == 3'd5);
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (cur_live && cur_off >= 3'd6) begin
+      next_prev_off  <= {2'b00, cur_off[0]};
+      next_prev_kind <= cur_kind;
+      next_prev_ab   <= cur_ab;
+      next_prev_sub  <= cur_sub;
+    end else begin
+      next_prev_off  <= prev_off + 3'd2;
+      next_prev_kind <= prev_kind;
+      next_prev_ab   <= prev_ab;
+      next_prev_sub  <= prev_sub;
+    end
+  end
+
   assign hand_over      = cur_live && cur_off == 3'd7;
-  assign next_prev_live = hand_over || (prev_live && prev_off != 3'd7);
-  assign next_prev_off  = hand_over ? 3'd0 : prev_off + 3'd1;
-  assign next_prev_kind = hand_over ? cur_kind : prev_kind;
-  assign next_prev_ab   = hand_over ? cur_ab : prev_ab;
-  assign next_prev_sub  = hand_over ? cur_sub : prev_sub;
   assign next_prev_t    = next_prev_live && next_prev_kind == 2'd3;
   assign next_prev_n    = 2'(next_prev_off - 3'd2);
-  assign next_cur_t     = cur_t && (cur_off == 3'd5 || cur_off == 3'd6);
   assign next_cur_head  = hand_over && cur_sub == 1'b0;
   assign next_y         = (cur_first && cur_kind == 2'd2) ? CPF_ZERO : recip_rsp_y;
 
@@ -397,15 +439,11 @@ module cpf_kalman
     logic       next_prev_op;
     logic       next_valid;
     logic [1:0] next_op;
-    logic       next_a_pins;
-    logic       next_a_result;
-    logic       next_b_pins;
     cpf_float_t next_a;
     cpf_float_t next_b;
     cpf_float_t next_c;
     logic [3:0] next_shift;
     logic       next_clamp;
-    logic       next_high;
 
     assign next_prev_row    = 4'(l) + (next_prev_sub ? 4'(LANES) : 4'd0);
     assign next_prev_row_ok = next_prev_row < 4'd4;
@@ -415,37 +453,30 @@ module cpf_kalman
                                   : (next_prev_off == 3'd0 || (next_prev_off >= 3'd2 && next_prev_off <= 3'd5)));
     assign next_valid       = next_cur_op || next_prev_op;
 
-    // Operands that sit in registers one cycle early are taken then. Only
-    // the bank read data and the lane's own result are left to the issue
-    // cycle, each behind one AND-OR term, so the lane input stays a
-    // register and a small mux.
+    // Every operand is loaded into the issue registers a cycle ahead. The
+    // T pass reads a cycle early so that its bank data is at the pins then,
+    // and MSUB column 0 takes K(j) from the lane's own gain register.
     always_comb begin
-      next_op       = OP_ADD3;
-      next_a_pins   = 1'b0;
-      next_a_result = 1'b0;
-      next_b_pins   = 1'b0;
-      next_a        = CPF_ZERO;
-      next_b        = CPF_ZERO;
-      next_c        = CPF_ZERO;
-      next_shift    = 4'd15;
-      next_clamp    = 1'b0;
-      next_high     = 1'b0;
+      next_op    = OP_ADD3;
+      next_a     = CPF_ZERO;
+      next_b     = CPF_ZERO;
+      next_c     = CPF_ZERO;
+      next_shift = 4'd15;
+      next_clamp = 1'b0;
 
       if (next_cur_op) begin
         // G = F P, first two columns
-        next_a_pins = 1'b1;
-        next_high   = cur_sub;
+        next_a = cov_word[cur_row[1:0]][23:0];
         if (cur_row < 4'd3) begin
-          next_b_pins = 1'b1;
-          next_shift  = shift_of(couple[cur_ab], int'(cur_row));
+          next_b     = cov_word[coupled_row(cur_row[1:0])][23:0];
+          next_shift = shift_of(couple[cur_ab], int'(cur_row));
         end
       end else if (next_prev_t && next_prev_off <= 3'd1) begin
         // G = F P, last two columns
-        next_a_pins = 1'b1;
-        next_high   = next_prev_sub;
+        next_a = cov_word[next_prev_row[1:0]][23:0];
         if (next_prev_row < 4'd3) begin
-          next_b_pins = 1'b1;
-          next_shift  = shift_of(couple[next_prev_ab], int'(next_prev_row));
+          next_b     = cov_word[coupled_row(next_prev_row[1:0])][23:0];
+          next_shift = shift_of(couple[next_prev_ab], int'(next_prev_row));
         end
       end else if (next_prev_t) begin
         // (F P) F' + Q along the own row, columns 3, 2, 0, 1
@@ -479,28 +510,23 @@ module cpf_kalman
       end else begin
         // P(j,k) - K(j) P(i,k); K(j) leaves the lane in the issue cycle of
         // column 0 and is still in flight to k_q for column 1
-        next_op       = OP_MSUB;
-        next_a_result = next_prev_n == 2'd0;
-        if (next_prev_n == 2'd1)
+        next_op = OP_MSUB;
+        if (next_prev_n == 2'd0)
+          next_op = OP_KSUB;
+        else if (next_prev_n == 2'd1)
           next_a = lane_r[l];
-        else if (next_prev_n != 2'd0)
+        else
           next_a = k_q[l];
-        next_b        = broadcast_next[next_prev_n];
-        next_c        = slot[l][m_slot(int'(next_prev_n))];
-        next_clamp    = 4'(m_column(next_prev_kind, next_prev_n)) == next_prev_row;
+        next_b     = broadcast_next[next_prev_n];
+        next_c     = slot[l][m_slot(int'(next_prev_n))];
+        next_clamp = 4'(m_column(next_prev_kind, next_prev_n)) == next_prev_row;
       end
     end
 
-    // Issue registers. The selects, the op and the floor are kept per lane
-    // so that each lane, placed at its own bank, drives them from its own
-    // flops rather than from one shared copy. Each select has one copy per
-    // four operand bits, to keep it off a buffer tree.
+    // Issue registers. The op and the floor are kept per lane so that each
+    // lane drives them from its own flops rather than from one shared copy.
     logic       issue_valid;
     logic [1:0] issue_op;
-    logic [5:0] issue_a_pins;
-    logic [5:0] issue_a_result;
-    logic [5:0] issue_b_pins;
-    logic       issue_high;
     cpf_float_t issue_floor;
     cpf_float_t issue_a;
     cpf_float_t issue_b;
@@ -525,17 +551,6 @@ module cpf_kalman
       end
     end
 
-    for (genvar k = 0; k < 6; k++) begin : gen_select
-      (* keep *)
-      always_ff @(posedge gclk) begin
-        if (next_valid) begin
-          issue_a_pins[k]   <= next_a_pins;
-          issue_a_result[k] <= next_a_result;
-          issue_b_pins[k]   <= next_b_pins;
-        end
-      end
-    end
-
     always_ff @(posedge gclk) begin
       if (next_valid) begin
         issue_a     <= next_a;
@@ -543,32 +558,13 @@ module cpf_kalman
         issue_c     <= next_c;
         issue_shift <= next_shift;
         issue_clamp <= next_clamp;
-        issue_high  <= next_high;
-      end
-    end
-
-    // Lane inputs
-    logic [3:0] issue_row;
-    cpf_float_t pins_a;
-    cpf_float_t pins_b;
-    cpf_float_t operand_a;
-    cpf_float_t operand_b;
-
-    assign issue_row     = 4'(l) + (issue_high ? 4'(LANES) : 4'd0);
-    assign pins_a        = cov_word[issue_row[1:0]][23:0];
-    assign pins_b        = cov_word[coupled_row(issue_row[1:0])][23:0];
-
-    always_comb begin
-      for (int i = 0; i < 24; i++) begin
-        operand_a[i] = (issue_a_pins[i / 4] & pins_a[i]) | (issue_a_result[i / 4] & lane_r[l][i]) | issue_a[i];
-        operand_b[i] = (issue_b_pins[i / 4] & pins_b[i]) | issue_b[i];
       end
     end
 
     assign lane_valid[l] = issue_valid;
     assign lane_op[l]    = issue_op;
-    assign lane_a[l]     = operand_a;
-    assign lane_b[l]     = operand_b;
+    assign lane_a[l]     = issue_a;
+    assign lane_b[l]     = issue_b;
     assign lane_c[l]     = issue_c;
     assign lane_shift[l] = issue_shift;
     assign lane_clamp[l] = issue_clamp;

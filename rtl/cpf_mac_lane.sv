@@ -67,6 +67,9 @@ module cpf_mac_lane
   logic               op_mul;
   logic               op_msub;
   logic               op_add3;
+  logic               op_ksub;
+  cpf_float_t         gain_r;
+  cpf_float_t         operand_a;
   logic signed [17:0] mant_a;
   logic signed [17:0] mant_b;
   logic signed [17:0] mant_c;
@@ -79,14 +82,18 @@ module cpf_mac_lane
   logic               live_b;
   logic               live_c;
 
+  // Op 3 is a multiply-subtract whose a is the result of the lane's last
+  // multiply, held in a register of its own beside stage 1
   assign op_mul     = in_op == 2'd0;
-  assign op_msub    = in_op == 2'd1;
-  assign op_add3    = in_op[1];
-  assign mant_a     = in_a[17:0];
+  assign op_msub    = in_op[0];
+  assign op_add3    = in_op == 2'd2;
+  assign op_ksub    = in_op == 2'd3;
+  assign operand_a  = in_a | ({24{op_ksub}} & gain_r);
+  assign mant_a     = operand_a[17:0];
   assign mant_b     = in_b[17:0];
   assign mant_c     = in_c[17:0];
   assign mant_floor = in_floor[17:0];
-  assign exp_a      = in_a[23:18];
+  assign exp_a      = operand_a[23:18];
   assign exp_b      = in_b[23:18];
   assign exp_c      = in_c[23:18];
   assign exp_floor  = in_floor[23:18];
@@ -248,6 +255,7 @@ module cpf_mac_lane
   logic               sum_far;
   logic [4:0]         sum_distance;
   logic               sum_negate;
+  logic               sum_gain;
   logic               sum_clamp;
   cpf_float_t         sum_floor;
   logic [TAG_W-1:0]   sum_tag;
@@ -262,6 +270,7 @@ module cpf_mac_lane
       sum_far      <= far;
       sum_distance <= distance;
       sum_negate   <= op_msub;
+      sum_gain     <= op_mul;
       sum_clamp    <= in_clamp;
       sum_floor    <= in_floor;
       sum_tag      <= in_tag;
@@ -372,5 +381,9 @@ module cpf_mac_lane
       out_r   <= below_floor ? sum_floor : result;
       out_tag <= sum_tag;
     end
+
+  always_ff @(posedge gclk)
+    if (valid_sum && sum_gain)
+      gain_r <= result;
 
 endmodule

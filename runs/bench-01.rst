@@ -44,14 +44,24 @@ risley_cpf_tb.dut.u_scheduler.gen_loop_check``); the idle run has no pass.
 
 The results are given in the following table (``--only coverage,mutants``).
 
-==========================  ===============  ===============
-Figure                      Commit 47d1d71   Commit 13cbab8
-==========================  ===============  ===============
-lines covered               --               99.27%
-branches covered            --               98.72%
-mutants caught, all         22 of 30         24 of 30 (bar 26)
-mutants caught, control     19 of 20         19 of 20 (bar 14)
-==========================  ===============  ===============
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Commit 47d1d71
+     - Commit 13cbab8
+   * - lines covered
+     - --
+     - 99.27%
+   * - branches covered
+     - --
+     - 98.72%
+   * - mutants caught, all
+     - 22 of 30
+     - 24 of 30 (bar 26)
+   * - mutants caught, control
+     - 19 of 20
+     - 19 of 20 (bar 14)
 
 Two tests were added for the survivors that a port sequence can reach: a
 segment of ``reset_core`` in test mode, where the reset acts without its
@@ -67,26 +77,30 @@ the reasoning that was worked through for each. No test has been found for
 any of them, and the mutant bar is missed, which stands in
 ``signoff/pending``.
 
-=========  ================================================  ==================================================
-Mutant     Change                                            Reason
-=========  ================================================  ==================================================
-1          ``u_scheduler.ctx_valid[1]`` stuck at 1 in         the context-ready bit of a job is set only by its
-           ``cand_ready``                                    write-back, after its context was allocated, and
-                                                             cleared before the context is freed
-5          ``u_estimator.operand_exp[5]`` stuck at 0 on      the register is read only in the cycle after a
-           accept                                            ratio load, which writes all 12 bits and never
-                                                             coincides with an accept
-14         lane 0 clock gate ``test_enable`` stuck at 1      the lane's registers have enables equal to the
-                                                             gate's enable, so only power changes
-24         lane 0 ``case_live[0]`` stuck at 1                shows only when a multiply-subtract has both
-                                                             mantissas at exactly -2^17 with an exponent sum
-                                                             below 30; no port sequence was found
-30         bit 0 of the positive saturation of f_toq14 in    every discriminator quotient is at most 1.0, so
-           the discriminator                                 the saturation at 2.0 is never reached
-33         ``u_scheduler.es_job`` stuck at 0 in              the estimator stage reaches job B of a context
-           ``stg_start``                                     only when the context has one, and leaves it at
-                                                             its accept
-=========  ================================================  ==================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Reason
+   * - 1
+     - ``u_scheduler.ctx_valid[1]`` stuck at 1 in ``cand_ready``
+     - the context-ready bit of a job is set only by its write-back, after its context was allocated, and cleared before the context is freed
+   * - 5
+     - ``u_estimator.operand_exp[5]`` stuck at 0 on accept
+     - the register is read only in the cycle after a ratio load, which writes all 12 bits and never coincides with an accept
+   * - 14
+     - lane 0 clock gate ``test_enable`` stuck at 1
+     - the lane's registers have enables equal to the gate's enable, so only power changes
+   * - 24
+     - lane 0 ``case_live[0]`` stuck at 1
+     - shows only when a multiply-subtract has both mantissas at exactly -2^17 with an exponent sum below 30; no port sequence was found
+   * - 30
+     - bit 0 of the positive saturation of f_toq14 in the discriminator
+     - every discriminator quotient is at most 1.0, so the saturation at 2.0 is never reached
+   * - 33
+     - ``u_scheduler.es_job`` stuck at 0 in ``stg_start``
+     - the estimator stage reaches job B of a context only when the context has one, and leaves it at its accept
 
 The gate-level runs (``--only size,gatesim``) passed all ten runs on the
 synthesized netlist of commit 47d1d71; the final netlist does not exist yet.
