@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# flow.mk  Make rules for synthesis through placement
+# flow.mk  Make rules for synthesis through global routing
 # -----------------------------------------------------------------------------
 # Stages are redone when the content of their inputs changes, not their
 # dates: each stage keeps a hash of its inputs, rewritten only when it moves.
@@ -63,17 +63,23 @@ define flow_units
 		>> $(FLOW_BUILD)/$(1)_units.log 2>&1
 endef
 
-.PHONY: synth floorplan pdn place flow-ci flow-check flow-clean flow-always
+.PHONY: synth floorplan pdn place cts grt flow-ci flow-check clock-check flow-clean flow-always
 
 synth:     $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
 pdn:       $(FLOW_BUILD)/pdn.odb
 place:     $(FLOW_BUILD)/place.odb
+cts:       $(FLOW_BUILD)/cts.odb
+grt:       $(FLOW_BUILD)/grt.odb
 
 flow-ci: place flow-check
 
 flow-check: $(FLOW_BUILD)/place.odb
 	FLOW_PLACED=$(FLOW_BUILD)/place.odb $(FLOW_OPENROAD) checks/floorplan_check.tcl
+
+clock-check: $(FLOW_BUILD)/cts.odb
+	FLOW_CLOCK_DB=$(FLOW_BUILD)/cts.odb $(FLOW_OPENROAD) checks/clock_check.tcl > $(FLOW_BUILD)/clock_check.rpt 2>&1; \
+		status=$$?; cat $(FLOW_BUILD)/clock_check.rpt; exit $$status
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
@@ -118,3 +124,17 @@ $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place.hash $(FLOW_BUILD)/pdn.odb
 	$(call flow_run,place,$(FLOW_OPENROAD) flow/place.tcl)
 	$(call flow_image,place)
 	$(call flow_units,place)
+
+$(FLOW_BUILD)/cts.hash: flow-always
+	$(call flow_hash,flow/cts.tcl flow/setup.tcl $(FLOW_SDC),$(FLOW_THREADS))
+
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.hash $(FLOW_BUILD)/place.odb
+	$(call flow_run,cts,$(FLOW_OPENROAD) flow/cts.tcl)
+	$(call flow_image,cts)
+
+$(FLOW_BUILD)/grt.hash: flow-always
+	$(call flow_hash,flow/grt.tcl flow/setup.tcl $(FLOW_SDC),$(FLOW_THREADS))
+
+$(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/grt.hash $(FLOW_BUILD)/cts.odb
+	$(call flow_run,grt,$(FLOW_OPENROAD) flow/grt.tcl)
+	$(call flow_image,grt)
