@@ -120,8 +120,18 @@ is to run a strong trunk north to the centre of the band. ``clk_nav`` enters
 in the east gap mouth, next to the FIFO's read side. Clock gates are
 ``sky130_fd_sc_hd__sdlclkp`` cells: one per unit from the RTL's
 ``cpf_clock_gate`` and leaf gates inferred in synthesis for register groups
-with a shared enable. Every gate's test enable is ``scan_en``. The flow
-currently ends at placement, so the tree is not yet built.
+with a shared enable. Every gate's test enable is ``scan_en``.
+
+The clock stage (``flow/cts.tcl``) places a ``clkbuf_16`` at the south pin
+and a second one at the centre of the band, joined by a trunk up the centre
+gap at double width and spacing, and builds the trees below them. The unit
+gates are upsized to ``sdlclkp_4``. On the first placement the ``clk_core``
+tree missed both limits at ss: 8.47 ns of insertion delay against 3.5 ns and
+3.07 ns of skew against 0.7 ns (run cts-01). The tree builder pads every
+branch to the slowest one, which runs through the scheduler's unit gate to
+leaf gates at all eight banks, and its ``clkbuf_8`` stages drive up to
+0.53 pF with 0.8 to 0.9 ns slews at ss. A hand-built upper tree, balanced
+by ``insert_buffer``, is the next step.
 
 4 Scan
 ======

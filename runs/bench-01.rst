@@ -102,5 +102,12 @@ any of them, and the mutant bar is missed, which stands in
      - ``u_scheduler.es_job`` stuck at 0 in ``stg_start``
      - the estimator stage reaches job B of a context only when the context has one, and leaves it at its accept
 
+After the timing changes of commit 56ac835 the draw moved with the edited
+expressions. The run gave 24 of 30 again, with survivors 1, 5, 14, 25 (was
+24), 31 (was 30) and a new one, 8: ``cur_off == 3'd3`` inverted in the load
+of ``u_kalman.s_q``, the register that holds S for the reciprocal request.
+Mutant 8 has not been analysed yet. In control logic 18 of 20 were caught
+(bar 14), with survivors 90 and 103, two clock-gate enables.
+
 The gate-level runs (``--only size,gatesim``) passed all ten runs on the
 synthesized netlist of commit 47d1d71; the final netlist does not exist yet.

@@ -10,11 +10,14 @@ variances, C/N0 and lock flags go to the navigation processor through an
 asynchronous FIFO. It is built in sky130 (sky130_fd_sc_hd cells and eight
 `sky130_sram_1kbyte_1rw1r_32x256_8` macros) for 81.84 MHz at ss_100C_1v60.
 
-![Placement, registers coloured by unit](runs/place-01.png)
+![Placement of run place-03, registers coloured by unit](runs/place-03.png)
 
-The block is **not signed off**. The flow reaches placement; setup at
-placement misses by 7.6 ns, and the clock tree, routing, GDS and the
-production ECO have not been run. Every open check stands in
+The block is **not signed off**. The flow is complete and checked through
+placement, where setup still misses by 2.8 ns at ss (run place-03). The
+clock-tree and global-route stages exist and were tried once on an earlier
+placement (run cts-01), where insertion delay, skew and overflow all missed.
+Detailed routing, GDS, the hand-off views and the production ECO have not
+been run. RTL freeze is not declared. Every open check stands in
 `signoff/pending`.
 
 ## Targets and results
@@ -24,22 +27,24 @@ with the run or commit that gave each.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| update interval | at most 32 core cycles | 32.00 | bench workload run, commit 13cbab8 |
-| testbench runs on RTL | all pass | 10 of 10 | `signoff --only bench`, commit 13cbab8 |
+| update interval | at most 32 core cycles | 32.00 | bench workload run, commit 56ac835 |
+| testbench runs on RTL | all pass | 10 of 10 | `signoff --only bench`, commit 56ac835 |
+| testbench runs with RTL assertions | all pass | 10 of 10 | `checks/bench_assert`, commit 56ac835 |
 | line / branch coverage | 90% / 90% | 99.27% / 98.72% | `signoff --only coverage`, commit 13cbab8 |
-| mutants caught (all / control) | 26 of 30 / 14 of 20 | 24 of 30 / 19 of 20 | `signoff --only mutants`, commit 13cbab8 |
+| mutants caught (all / control) | 26 of 30 / 14 of 20 | 24 of 30 / 18 of 20 | `signoff --only mutants`, commit 56ac835 |
 | gate-level runs on the synthesized netlist | all pass | 10 of 10 | `signoff --only gatesim`, commit 47d1d71 |
 | scan shift through every chain | all chains, no SRAM write | 9 of 9, no word changed | run checks-01 |
 | cells at synthesis | at most 1.5 x 72,000 | 72,543 | run synth-01 |
-| utilization at placement | 45% over usable area | 44.0% | run place-01 |
-| band section density | at most 62% | 48.6 / 53.1 / 48.1% | run place-01 |
-| setup at placement, func, ss | WNS at least -0.61 ns | -7.625 ns | run place-01 |
-| hold at placement, ff | met | +0.012 ns | run place-01 |
-| clock insertion / skew | 3.5 ns / 0.7 ns | not built | -- |
+| utilization at placement | 45% over usable area | 43.9% | run place-03 |
+| band section density | at most 62% | 45.8 / 52.8 / 45.9% | run place-03 |
+| setup at placement, func, ss | WNS at least -0.61 ns | -2.777 ns | run place-03 |
+| hold at placement, ff | met | +0.012 ns | run place-03 |
+| flops behind clock gates | at least 90% | 96.4% (6,220 of 6,449) | run checks-01 |
+| clock insertion / skew, clk_core, ss | 3.5 ns / 0.7 ns | 8.47 ns / 3.07 ns | run cts-01 |
+| hold buffers | under 8% of cell area | 3.66% (before routing) | run cts-01 |
+| global-route overflow | none | 3,473 | run cts-01 |
 | static IR drop per rail | 3% | not run | -- |
 | idle power / full load | at most 15% | not run | -- |
-| flops behind clock gates | at least 90% | 96.4% (6,220 of 6,449), placed netlist | run checks-01 |
-| hold buffers | under 8% of cell area | not built | -- |
 | production ECO (hold 60 ps, slew 1.0 ns) | signed off | not started | -- |
 
 ## Tools
@@ -55,9 +60,11 @@ RC settings only).
     make test
 
 It runs the reference model's unit tests, `signoff run signoff/risley_cpf.toml
---only lock,design,bench,mutants`, the four-state reset check
+--only lock,design,bench,mutants`, the testbench with the RTL's assertions
+compiled in (`checks/bench_assert`), the four-state reset check
 (`checks/xcheck`), the flow through placement with the floorplan check, and
-`signoff run --early` on the placed database. It ends with one line
+`signoff run --early` on the placed database. A full run took about 21
+minutes here with eight threads. It ends with one line
 `ci: N passed, M failed`. CI (`.ci/run`) calls it.
 
 ## Layout of the repository
@@ -76,4 +83,12 @@ It runs the reference model's unit tests, `signoff run signoff/risley_cpf.toml
 | `runs/` | run table and records |
 
 Stages are redone when the content of their inputs changes. `make synth`,
-`make floorplan`, `make pdn` and `make place` build into `build/flow`.
+`make floorplan`, `make pdn`, `make place`, `make cts` and `make grt` build
+into `build/flow`. `make scan-check`, `make gating-check` and
+`make clock-check` run the project's own checks on a database.
+
+The sign-off command's `signoff run signoff/risley_cpf.toml` has not been run
+in full, since there is no routed database. The checks it makes are not
+repeated by any script here; the project's own scripts cover only what it
+does not measure (scan shift, clock gating, clock insertion and skew,
+floorplan and scan targets, the four-state reset check).
