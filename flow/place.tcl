@@ -245,6 +245,11 @@ repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
 global_connect
 
+# Setup repair on the placed netlist: sizing and buffering of the lanes'
+# high-fanout op selects took WNS from -2.78 to -1.44 ns in a trial (run place-03)
+repair_timing -setup -setup_margin 0.0 -max_passes 200
+global_connect
+
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 optimize_mirroring

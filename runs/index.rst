@@ -18,6 +18,7 @@ synth-01       47d1d71   synthesis  --         --          --         --        
 place-01       47d1d71   placement  -7.625     -3,157      +0.012     --        --     476,170
 place-02       d75cd0b   placement  -4.089     -1,054      +0.013     --        --     --
 place-03       56ac835   placement  -2.777     -949        +0.012     --        --     496,853
+place-04       56ac835   placement  -1.958     -354        +0.012     --        --     506,134
 cts-01         47d1d71   glob. rte  -7.64      --          +0.037     3,473     --     601,248
 =============  ========  =========  =========  ==========  =========  ========  =====  ==============
 
@@ -31,6 +32,7 @@ The records are:
   bank-to-lane paths that remain.
 * ``place-03.rst``: placement after the time update moved a cycle earlier;
   the lanes' own first stage is left.
+* ``place-04.rst``: setup repair added to the place stage.
 * ``cts-01.rst``: first clock tree, hold repair and global route on the
   placement of run place-01; insertion delay, skew and overflow all miss.
 * ``floorplan_check.rst``: the floorplan check on the first placement, and

@@ -99,3 +99,16 @@ op select per multiplier slice, to move part of the alignment into the
 second stage, and to let the place stage repair timing. The FIFO's write
 count into the scheduler's sweep data and the discriminator's step decode
 need a register each. The target of -0.61 ns is not met.
+
+3 Trial of timing repair
+========================
+
+``repair_timing -setup -max_passes 200`` was tried on a copy of this
+placed database with the flow's constraints and placement parasitics. It took
+about four minutes and gave::
+
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    after: -1.4405428369019049 -436.43272631147596
+
+WNS went from -2.777 to -1.441 ns and TNS from -949 to -436 ns, so the
+place stage now runs the same repair before its legalization.

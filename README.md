@@ -10,10 +10,10 @@ variances, C/N0 and lock flags go to the navigation processor through an
 asynchronous FIFO. It is built in sky130 (sky130_fd_sc_hd cells and eight
 `sky130_sram_1kbyte_1rw1r_32x256_8` macros) for 81.84 MHz at ss_100C_1v60.
 
-![Placement of run place-03, registers coloured by unit](runs/place-03.png)
+![Placement of run place-04, registers coloured by unit](runs/place-04.png)
 
 The block is **not signed off**. The flow is complete and checked through
-placement, where setup still misses by 2.8 ns at ss (run place-03). The
+placement, where setup still misses by 1.96 ns at ss (run place-04). The
 clock-tree and global-route stages exist and were tried once on an earlier
 placement (run cts-01), where insertion delay, skew and overflow all missed.
 Detailed routing, GDS, the hand-off views and the production ECO have not
@@ -35,10 +35,10 @@ with the run or commit that gave each.
 | gate-level runs on the synthesized netlist | all pass | 10 of 10 | `signoff --only gatesim`, commit 47d1d71 |
 | scan shift through every chain | all chains, no SRAM write | 9 of 9, no word changed | run checks-01 |
 | cells at synthesis | at most 1.5 x 72,000 | 72,543 | run synth-01 |
-| utilization at placement | 45% over usable area | 43.9% | run place-03 |
-| band section density | at most 62% | 45.8 / 52.8 / 45.9% | run place-03 |
-| setup at placement, func, ss | WNS at least -0.61 ns | -2.777 ns | run place-03 |
-| hold at placement, ff | met | +0.012 ns | run place-03 |
+| utilization at placement | 45% over usable area | 44.7% | run place-04 |
+| band section density | at most 62% | 47.0 / 54.2 / 45.9% | run place-04 |
+| setup at placement, func, ss | WNS at least -0.61 ns | -1.958 ns | run place-04 |
+| hold at placement, ff | met | +0.012 ns | run place-04 |
 | flops behind clock gates | at least 90% | 96.4% (6,220 of 6,449) | run checks-01 |
 | clock insertion / skew, clk_core, ss | 3.5 ns / 0.7 ns | 8.47 ns / 3.07 ns | run cts-01 |
 | hold buffers | under 8% of cell area | 3.66% (before routing) | run cts-01 |
@@ -64,7 +64,8 @@ It runs the reference model's unit tests, `signoff run signoff/risley_cpf.toml
 compiled in (`checks/bench_assert`), the four-state reset check
 (`checks/xcheck`), the flow through placement with the floorplan check, and
 `signoff run --early` on the placed database. A full run took about 21
-minutes here with eight threads. It ends with one line
+minutes here with eight threads before the place stage gained its setup
+repair, which adds about seven. It ends with one line
 `ci: N passed, M failed`. CI (`.ci/run`) calls it.
 
 ## Layout of the repository
