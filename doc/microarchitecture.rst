@@ -287,17 +287,23 @@ pass through the transport register of ``cpf_sideband`` to its west-edge
 register. Beats and records therefore keep one order, the order of
 acceptance.
 
-The reservation counter counts records between the start of their pair in
-the engine and their write. A pair enters the engine only when ``w_free``
-is at least two above the counter, and then adds one record per epoch. A
-write or a discard removes one. Taking the reservation at the engine
-rather than at the issue lets the front end of the next pair run while the
-records of the pair before are still in the FIFO, which keeps window-end
-rounds, where the estimator takes longer, at the full rate. A record is discarded
-when the FIFO reports the navigation side in reset, or when it has no free
-entry, which happens only while the FIFO is flushed after a navigation
-reset. While the navigation side is in reset, pairs enter the engine without the
-room check, so channel states keep advancing.
+The reservation counter counts records between the start of their pair in the
+engine and their write. A pair enters the engine only when ``w_free`` is at
+least two above the counter, and then adds one record per epoch. A write or a
+discard removes one. The comparison is registered next to the FIFO, so the
+scheduler sees the free count and the counter of the cycle before. This never
+admits a pair that the current figures would refuse. Two pairs never enter in
+consecutive cycles, because a slot lasts at least eight cycles, and a write
+lowers the free count and the counter in the same cycle. A read or a discard
+only adds room, which the scheduler then sees one cycle late. Taking the
+reservation at the engine rather than at the issue lets the front end of the
+next pair run while the records of the pair before are still in the FIFO,
+which keeps window-end rounds, where the estimator takes longer, at the full
+rate. A record is discarded when the FIFO reports the navigation side in
+reset, or when it has no free entry, which happens only while the FIFO is
+flushed after a navigation reset. While the navigation side is in reset,
+pairs enter the engine without the room check, so channel states keep
+advancing.
 
 8 Initialization sweep
 ======================

@@ -435,12 +435,14 @@ then word 1, and the read pointer advances after word 1.
 
 When a pair enters the Kalman engine, the output unit reserves one entry for
 each of its epochs, and the pair waits until the FIFO's free count exceeds
-the records in flight by two. Reserving at the engine rather than at issue
-lets the front end of the next pair run meanwhile, which keeps the rounds in
-which every estimator window ends at the full rate. A record that completes while
-the core sees ``rst_nav_n`` asserted, through its synchronizer, is not written
-and its reservation is released in the same cycle. With ``nav_ready`` high a
-pair's entries are free well before the pair after next needs them.
+the records in flight by two. The comparison is registered, so a pair starts
+at the earliest one cycle after the free count and the reservation allow it.
+Reserving at the engine rather than at issue lets the front end of the next
+pair run meanwhile, which keeps the rounds in which every estimator window
+ends at the full rate. A record that completes while the core sees
+``rst_nav_n`` asserted, through its synchronizer, is not written and its
+reservation is released in the same cycle. With ``nav_ready`` high a pair's
+entries are free well before the pair after next needs them.
 
 11 Clocks, resets and modes
 ===========================

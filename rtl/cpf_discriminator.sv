@@ -62,19 +62,27 @@ module cpf_discriminator
   logic       accept;
   logic       response;
   logic       denominator_ready;
+  logic       busy_next;
+  logic [3:0] step_next;
   logic       gclk;
 
   assign in_ready = !busy;
   assign accept   = in_valid && !busy;
   assign response = recip_rsp_valid && recip_rsp_tag[7:6] == REQUESTER;
 
-  always_comb
-    case (request_count)
-      2'd0    : denominator_ready = busy && step >= 4'd7;
-      2'd1    : denominator_ready = busy && step >= 4'd8;
-      2'd2    : denominator_ready = busy && step >= 4'd11;
-      default : denominator_ready = 1'b0;
-    endcase
+  always_comb begin
+    busy_next = busy;
+    step_next = step;
+    if (accept) begin
+      busy_next = 1'b1;
+      step_next = '0;
+    end else begin
+      if (busy && step != 4'd15)
+        step_next = step + 4'd1;
+      if (response && response_count == 2'd2)
+        busy_next = 1'b0;
+    end
+  end
 
   always_ff @(posedge clk)
     if (!rst_n) begin
@@ -87,20 +95,16 @@ module cpf_discriminator
       quotient_normal   <= 1'b0;
       out_valid         <= 1'b0;
     end else begin
+      busy <= busy_next;
+      step <= step_next;
       if (accept) begin
-        busy           <= 1'b1;
-        step           <= '0;
         request_count  <= '0;
         response_count <= '0;
       end else begin
-        if (busy && step != 4'd15)
-          step <= step + 4'd1;
         if (recip_req_valid)
           request_count <= request_count + 2'd1;
         if (response)
           response_count <= response_count + 2'd1;
-        if (response && response_count == 2'd2)
-          busy <= 1'b0;
       end
       quotient_operands <= response;
       quotient_product  <= quotient_operands;
@@ -114,6 +118,115 @@ module cpf_discriminator
     .test_enable (scan_en),
     .gclk        (gclk)
   );
+
+  // ---------------------------------------------------------------------------
+  // Step decode
+  // ---------------------------------------------------------------------------
+
+  // The step is decoded from its next value into one register per operand
+  // group, so no datapath select waits on a decode of step and no register
+  // of the step fans out across the operand buses.
+  logic [15:0] phase;
+  logic [9:0]  factor_select;
+  logic        operand_load;
+  logic        product_enable;
+  logic        adder_a_from_a;
+  logic        adder_a_from_b;
+  logic        adder_a_from_c;
+  logic        adder_a_from_d;
+  logic        adder_b_from_term;
+  logic        adder_b_from_b;
+  logic        adder_b_from_c;
+  logic        adder_subtract;
+  logic        sum_a_from_term;
+  logic        sum_a_from_adder;
+  logic        sum_b_from_term;
+  logic        sum_b_from_adder;
+  logic        sum_c_from_term;
+  logic        sum_c_from_adder;
+  logic        sum_d_from_term;
+  logic        sum_d_from_adder;
+  logic        saturate_first;
+  logic        saturate_second;
+  logic        power_load;
+  logic        convert_from_a;
+  logic        convert_from_b;
+  logic        convert_from_c;
+  logic        convert_from_d;
+  logic [5:0]  float_load;
+  logic [2:0]  request_ready;
+
+  assign phase = busy_next ? 16'(1) << step_next : '0;
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      factor_select     <= '0;
+      operand_load      <= 1'b0;
+      product_enable    <= 1'b0;
+      adder_a_from_a    <= 1'b0;
+      adder_a_from_b    <= 1'b0;
+      adder_a_from_c    <= 1'b0;
+      adder_a_from_d    <= 1'b0;
+      adder_b_from_term <= 1'b1;
+      adder_b_from_b    <= 1'b0;
+      adder_b_from_c    <= 1'b0;
+      adder_subtract    <= 1'b0;
+      sum_a_from_term   <= 1'b0;
+      sum_a_from_adder  <= 1'b0;
+      sum_b_from_term   <= 1'b0;
+      sum_b_from_adder  <= 1'b0;
+      sum_c_from_term   <= 1'b0;
+      sum_c_from_adder  <= 1'b0;
+      sum_d_from_term   <= 1'b0;
+      sum_d_from_adder  <= 1'b0;
+      saturate_first    <= 1'b0;
+      saturate_second   <= 1'b0;
+      power_load        <= 1'b0;
+      convert_from_a    <= 1'b0;
+      convert_from_b    <= 1'b0;
+      convert_from_c    <= 1'b0;
+      convert_from_d    <= 1'b1;
+      float_load        <= '0;
+      request_ready     <= '0;
+    end else begin
+      // product operands
+      factor_select  <= {|phase[15:9], phase[8:0]};
+      operand_load   <= |phase[9:0];
+      product_enable <= |phase[10:0];
+
+      // adder inputs
+      adder_a_from_a    <= |{phase[15:14], phase[10], phase[8], phase[7], phase[5], phase[3:0]};
+      adder_a_from_b    <= phase[4];
+      adder_a_from_c    <= phase[6] | phase[11];
+      adder_a_from_d    <= phase[9] | phase[12] | phase[13];
+      adder_b_from_term <= ~|{phase[13:12], phase[7], phase[5]};
+      adder_b_from_b    <= phase[5] | phase[7];
+      adder_b_from_c    <= phase[12] | phase[13];
+      adder_subtract    <= phase[7] | phase[11] | phase[12];
+
+      // sum registers
+      sum_a_from_term  <= phase[1];
+      sum_a_from_adder <= phase[2] | phase[7];
+      sum_b_from_term  <= phase[3] | phase[7];
+      sum_b_from_adder <= phase[4];
+      sum_c_from_term  <= phase[5] | phase[10];
+      sum_c_from_adder <= phase[6] | phase[11];
+      sum_d_from_term  <= phase[8];
+      sum_d_from_adder <= phase[5] | phase[9];
+      saturate_first   <= phase[12];
+      saturate_second  <= phase[13];
+      power_load       <= phase[7];
+
+      // conversions
+      convert_from_c <= phase[7] | phase[12];
+      convert_from_a <= phase[8];
+      convert_from_b <= phase[9];
+      convert_from_d <= ~|{phase[12], phase[9:7]};
+      float_load     <= {phase[12], phase[10:6]};
+
+      // reciprocal requests
+      request_ready <= {|phase[15:11], |phase[15:8], |phase[15:7]};
+    end
 
   // ---------------------------------------------------------------------------
   // Job operands
@@ -158,24 +271,26 @@ module cpf_discriminator
   logic [1:0]         response_result;
 
   // product order: EI^2 EQ^2 LI^2 LQ^2 PI^2 PQ^2 PI*PQ PIp*PI PQp*PQ PIp*PQ PQp*PI
-  always_comb begin
-    load_product = accept || (busy && step <= 4'd9);
-    factor_a     = in_ei;
-    factor_b     = in_ei;
-    if (!accept)
-      case (step)
-        4'd0    : begin factor_a = early_q;    factor_b = early_q;  end
-        4'd1    : begin factor_a = late_i;     factor_b = late_i;   end
-        4'd2    : begin factor_a = late_q;     factor_b = late_q;   end
-        4'd3    : begin factor_a = prompt_i;   factor_b = prompt_i; end
-        4'd4    : begin factor_a = prompt_q;   factor_b = prompt_q; end
-        4'd5    : begin factor_a = prompt_i;   factor_b = prompt_q; end
-        4'd6    : begin factor_a = previous_i; factor_b = prompt_i; end
-        4'd7    : begin factor_a = previous_q; factor_b = prompt_q; end
-        4'd8    : begin factor_a = previous_i; factor_b = prompt_q; end
-        default : begin factor_a = previous_q; factor_b = prompt_i; end
-      endcase
-  end
+  assign load_product = accept || operand_load;
+
+  always_comb
+    if (accept) begin
+      factor_a = in_ei;
+      factor_b = in_ei;
+    end else begin
+      factor_a = ({16{factor_select[0]}} & early_q)
+               | ({16{factor_select[1]}} & late_i)
+               | ({16{factor_select[2]}} & late_q)
+               | ({16{factor_select[3] | factor_select[5]}} & prompt_i)
+               | ({16{factor_select[4]}} & prompt_q)
+               | ({16{factor_select[6] | factor_select[8]}} & previous_i)
+               | ({16{factor_select[7] | factor_select[9]}} & previous_q);
+      factor_b = ({16{factor_select[0]}} & early_q)
+               | ({16{factor_select[1]}} & late_i)
+               | ({16{factor_select[2]}} & late_q)
+               | ({16{factor_select[3] | factor_select[6] | factor_select[9]}} & prompt_i)
+               | ({16{factor_select[4] | factor_select[5] | factor_select[7] | factor_select[8]}} & prompt_q);
+    end
 
   // z0 and z1 are zero for a zero divisor. z2 is zero for cross = 0 and
   // dot <= 0, and saturates for dot <= 0 or |cross| >= dot.
@@ -219,7 +334,7 @@ module cpf_discriminator
   logic [1:0]         product_index;
 
   always_ff @(posedge gclk)
-    if ((busy && step <= 4'd10) || quotient_operands)
+    if (product_enable || quotient_operands)
       product <= operand_a * operand_b;
 
   always_ff @(posedge gclk)
@@ -248,65 +363,50 @@ module cpf_discriminator
   logic signed [33:0] term;
   logic signed [33:0] adder_a;
   logic signed [33:0] adder_b;
-  logic               adder_subtract;
   logic signed [33:0] adder_sum;
-  logic               sum_step;
 
   assign term = product[33:0];
 
-  always_comb begin
-    sum_step       = busy;
-    adder_a        = sum_a;
-    adder_b        = term;
-    adder_subtract = 1'b0;
-    case (step)
-      4'd2    : adder_a = sum_a;
-      4'd4    : adder_a = sum_b;
-      4'd5    : adder_b = sum_b;
-      4'd6    : adder_a = sum_c;
-      4'd7    : begin adder_b = sum_b; adder_subtract = 1'b1; end
-      4'd9    : adder_a = sum_d;
-      4'd11   : begin adder_a = sum_c; adder_subtract = 1'b1; end
-      4'd12   : begin adder_a = sum_d; adder_b = sum_c; adder_subtract = 1'b1; end
-      4'd13   : begin adder_a = sum_d; adder_b = sum_c; end
-      default : sum_step = 1'b0;
-    endcase
-  end
+  assign adder_a = ({34{adder_a_from_a}} & sum_a)
+                 | ({34{adder_a_from_b}} & sum_b)
+                 | ({34{adder_a_from_c}} & sum_c)
+                 | ({34{adder_a_from_d}} & sum_d);
+  assign adder_b = ({34{adder_b_from_term}} & term)
+                 | ({34{adder_b_from_b}} & sum_b)
+                 | ({34{adder_b_from_c}} & sum_c);
 
   assign adder_sum = adder_subtract ? adder_a - adder_b : adder_a + adder_b;
 
-  always_ff @(posedge gclk)
-    if (busy) begin
-      if (step == 4'd1)
-        sum_a <= term;
-      if (step == 4'd2 || step == 4'd7)
-        sum_a <= adder_sum;
-      if (step == 4'd3 || step == 4'd7)
-        sum_b <= term;
-      if (step == 4'd4)
-        sum_b <= adder_sum;
-      if (step == 4'd5 || step == 4'd10)
-        sum_c <= term;
-      if (step == 4'd6 || step == 4'd11)
-        sum_c <= adder_sum;
-      if (step == 4'd8)
-        sum_d <= term;
-      if (step == 4'd5 || step == 4'd9)
-        sum_d <= adder_sum;
-    end
+  always_ff @(posedge gclk) begin
+    if (sum_a_from_term)
+      sum_a <= term;
+    if (sum_a_from_adder)
+      sum_a <= adder_sum;
+    if (sum_b_from_term)
+      sum_b <= term;
+    if (sum_b_from_adder)
+      sum_b <= adder_sum;
+    if (sum_c_from_term)
+      sum_c <= term;
+    if (sum_c_from_adder)
+      sum_c <= adder_sum;
+    if (sum_d_from_term)
+      sum_d <= term;
+    if (sum_d_from_adder)
+      sum_d <= adder_sum;
+  end
 
-  always_ff @(posedge gclk)
-    if (busy && sum_step) begin
-      if (step == 4'd12)
-        saturate <= adder_sum <= 34'sd0;
-      if (step == 4'd13)
-        saturate <= saturate || adder_sum <= 34'sd0;
-    end
+  always_ff @(posedge gclk) begin
+    if (saturate_first)
+      saturate <= adder_sum <= 34'sd0;
+    if (saturate_second)
+      saturate <= saturate || adder_sum <= 34'sd0;
+  end
 
   // Loaded at step 7. The previous job's out_valid is at least four cycles
   // behind, so the register needs no second copy.
   always_ff @(posedge gclk)
-    if (busy && step == 4'd7)
+    if (power_load)
       out_power <= sum_c[31:0];
 
   // ---------------------------------------------------------------------------
@@ -320,34 +420,41 @@ module cpf_discriminator
   logic signed [11:0] normalize_exp;
   cpf_float_t         converted;
 
-  always_comb
-    case (step)
-      4'd7    : convert_in = sum_c;
-      4'd8    : convert_in = sum_a;
-      4'd9    : convert_in = sum_b;
-      4'd12   : convert_in = sum_c;
-      default : convert_in = sum_d;
-    endcase
+  assign convert_in = ({34{convert_from_a}} & sum_a)
+                    | ({34{convert_from_b}} & sum_b)
+                    | ({34{convert_from_c}} & sum_c)
+                    | ({34{convert_from_d}} & sum_d);
 
   assign normalize_in  = quotient_product ? 34'(product >>> 17) : convert_in;
   assign normalize_exp = quotient_product ? product_exp : 12'sd48;
   assign converted     = f_norm(48'(normalize_in), normalize_exp);
 
-  always_ff @(posedge gclk)
-    if (busy)
-      case (step)
-        4'd6    : denominator[0] <= converted;
-        4'd7    : denominator[1] <= converted;
-        4'd8    : numerator[0]   <= converted;
-        4'd9    : numerator[1]   <= converted;
-        4'd10   : denominator[2] <= converted;
-        4'd12   : numerator[2]   <= converted;
-        default : ;
-      endcase
+  always_ff @(posedge gclk) begin
+    if (float_load[0])
+      denominator[0] <= converted;
+    if (float_load[1])
+      denominator[1] <= converted;
+    if (float_load[2])
+      numerator[0] <= converted;
+    if (float_load[3])
+      numerator[1] <= converted;
+    if (float_load[4])
+      denominator[2] <= converted;
+    if (float_load[5])
+      numerator[2] <= converted;
+  end
 
   // ---------------------------------------------------------------------------
   // Reciprocal requests
   // ---------------------------------------------------------------------------
+
+  always_comb
+    case (request_count)
+      2'd0    : denominator_ready = request_ready[0];
+      2'd1    : denominator_ready = request_ready[1];
+      2'd2    : denominator_ready = request_ready[2];
+      default : denominator_ready = 1'b0;
+    endcase
 
   assign recip_req_valid = recip_grant && denominator_ready;
   assign recip_req_x     = request_count[1] ? denominator[2] : request_count[0] ? denominator[1] : denominator[0];

@@ -117,32 +117,67 @@ module cpf_estimator
   logic       ratio_load;
   logic       window_end;
   logic       root_short;
+  logic       window_busy_next;
+  logic [2:0] window_step_next;
+  logic       scale_active_next;
+  logic       window_idle;
+  logic [3:0] window_phase;
+  logic       normalize_root;
+  logic       normalize_product;
+  logic       normalize_scale;
+  logic       normalize_noise;
   logic       gclk;
 
-  assign handoff     = moment_state == MOMENT_HOLD && !window_busy;
+  assign handoff     = moment_state == MOMENT_HOLD && window_idle;
   assign in_ready    = moment_state == MOMENT_IDLE || handoff;
   assign accept      = in_valid && in_ready;
   assign response    = recip_rsp_valid && recip_rsp_tag[7:6] == REQUESTER;
   assign moment_load = accept || moment_state == MOMENT_SUM;
   assign ratio_load  = (response || reciprocal_held) && !moment_load;
 
+  // The window stage's selects and a copy of its idle state are registered
+  // from the next state, so window_busy drives no wide mux or load enable.
+  always_comb begin
+    window_busy_next  = window_busy;
+    window_step_next  = window_step;
+    scale_active_next = scale_active;
+    if (handoff && window_end) begin
+      window_busy_next = 1'b1;
+      window_step_next = '0;
+    end
+    if (window_busy && window_step != 3'd4)
+      window_step_next = window_step + 3'd1;
+    if (ratio_normal)
+      scale_active_next = 1'b1;
+    else if (scale_active && scale_count == 2'd2)
+      scale_active_next = 1'b0;
+    if (scaled_valid && scaled_index == 2'd2)
+      window_busy_next = 1'b0;
+  end
+
   always_ff @(posedge clk)
     if (!rst_n) begin
-      moment_state     <= MOMENT_IDLE;
-      root_count       <= '0;
-      window_busy      <= 1'b0;
-      window_step      <= '0;
-      request_pending  <= 1'b0;
-      reciprocal_held  <= 1'b0;
-      multiply_pending <= 1'b0;
-      ratio_operands   <= 1'b0;
-      ratio_product    <= 1'b0;
-      ratio_normal     <= 1'b0;
-      scale_count      <= '0;
-      scale_active     <= 1'b0;
-      scaled_valid     <= 1'b0;
-      scaled_index     <= '0;
-      out_valid        <= 1'b0;
+      moment_state      <= MOMENT_IDLE;
+      root_count        <= '0;
+      window_busy       <= 1'b0;
+      window_step       <= '0;
+      window_idle       <= 1'b1;
+      window_phase      <= '0;
+      normalize_root    <= 1'b1;
+      normalize_product <= 1'b0;
+      normalize_scale   <= 1'b0;
+      normalize_noise   <= 1'b0;
+      request_pending   <= 1'b0;
+      reciprocal_held   <= 1'b0;
+      multiply_pending  <= 1'b0;
+      ratio_operands    <= 1'b0;
+      ratio_product     <= 1'b0;
+      ratio_normal      <= 1'b0;
+      scale_count       <= '0;
+      scale_active      <= 1'b0;
+      scaled_valid      <= 1'b0;
+      scaled_index      <= '0;
+      out_valid         <= 1'b0;
     end else begin
       // moment stage
       case (moment_state)
@@ -166,13 +201,12 @@ module cpf_estimator
         moment_state <= MOMENT_SUM;
 
       // window stage
-      if (handoff && window_end) begin
-        window_busy     <= 1'b1;
-        window_step     <= '0;
+      window_busy  <= window_busy_next;
+      window_step  <= window_step_next;
+      window_idle  <= !window_busy_next;
+      window_phase <= window_busy_next ? 4'(5'(1) << window_step_next) : '0;
+      if (handoff && window_end)
         request_pending <= 1'b1;
-      end
-      if (window_busy && window_step != 3'd4)
-        window_step <= window_step + 3'd1;
       if (recip_req_valid)
         request_pending <= 1'b0;
       reciprocal_held  <= (response || reciprocal_held) && moment_load;
@@ -182,18 +216,19 @@ module cpf_estimator
       ratio_normal     <= ratio_product;
 
       // R(0) to R(2), one per cycle
-      if (ratio_normal) begin
-        scale_active <= 1'b1;
-        scale_count  <= '0;
-      end else if (scale_active) begin
+      scale_active <= scale_active_next;
+      if (ratio_normal)
+        scale_count <= '0;
+      else if (scale_active)
         scale_count <= scale_count + 2'd1;
-        if (scale_count == 2'd2)
-          scale_active <= 1'b0;
-      end
       scaled_valid <= scale_active;
       scaled_index <= scale_count;
-      if (scaled_valid && scaled_index == 2'd2)
-        window_busy <= 1'b0;
+
+      // normalizer input, in the priority of its users
+      normalize_root    <= !window_busy_next;
+      normalize_product <= window_busy_next && ratio_operands;
+      normalize_scale   <= window_busy_next && !ratio_operands && scale_active_next;
+      normalize_noise   <= window_busy_next && !ratio_operands && !scale_active_next;
 
       out_valid <= (handoff && !window_end) || (scaled_valid && scaled_index == 2'd2);
     end
@@ -479,26 +514,27 @@ module cpf_estimator
       locked   <= job_locked;
       seen     <= job_seen;
       loss     <= 1'b0;
-    end else if (window_busy)
-      case (window_step)
-        3'd0    : window_numerator <= normal;
-        3'd1    : estimate <= estimate_next;
-        3'd2    : begin
-          smoothed <= smooth_next;
-          seen     <= 1'b1;
+    end else begin
+      if (window_phase[0])
+        window_numerator <= normal;
+      if (window_phase[1])
+        estimate <= estimate_next;
+      if (window_phase[2]) begin
+        smoothed <= smooth_next;
+        seen     <= 1'b1;
+      end
+      if (window_phase[3]) begin
+        if (signal_zero || smoothed < {window_lossthr, 1'b0}) begin
+          counter <= '0;
+          locked  <= 1'b0;
+          loss    <= 1'b1;
+        end else if (smoothed >= {window_lockthr, 1'b0}) begin
+          counter <= counter_next;
+          if (counter_next >= 4'd3)
+            locked <= 1'b1;
         end
-        3'd3    :
-          if (signal_zero || smoothed < {window_lossthr, 1'b0}) begin
-            counter <= '0;
-            locked  <= 1'b0;
-            loss    <= 1'b1;
-          end else if (smoothed >= {window_lockthr, 1'b0}) begin
-            counter <= counter_next;
-            if (counter_next >= 4'd3)
-              locked <= 1'b1;
-          end
-        default : ;
-      endcase
+      end
+    end
 
   // ---------------------------------------------------------------------------
   // Shared normalizer
@@ -514,19 +550,13 @@ module cpf_estimator
 
   always_comb begin
     scale_exp = scale_count == 2'd0 ? window_rscale[0] : scale_count == 2'd1 ? window_rscale[1] : window_rscale[2];
-    if (!window_busy) begin
-      normalize_in  = 22'(root);
-      normalize_exp = 12'sd48;
-    end else if (ratio_product) begin
-      normalize_in  = 22'(product >> 17);
-      normalize_exp = product_exp;
-    end else if (scale_active) begin
-      normalize_in  = 22'(signed'(ratio[17:0]));
-      normalize_exp = 12'(ratio[23:18]) + 12'(scale_exp) - 12'sd32;
-    end else begin
-      normalize_in  = 22'(window_noise);
-      normalize_exp = 12'sd48;
-    end
+    normalize_in  = ({22{normalize_root}} & 22'(root))
+                  | ({22{normalize_product}} & 22'(product >> 17))
+                  | ({22{normalize_scale}} & 22'(signed'(ratio[17:0])))
+                  | ({22{normalize_noise}} & 22'(window_noise));
+    normalize_exp = ({12{normalize_product}} & product_exp)
+                  | ({12{normalize_scale}} & (12'(ratio[23:18]) + 12'(scale_exp) - 12'sd32))
+                  | ({12{normalize_root | normalize_noise}} & 12'sd48);
   end
 
   assign normal = f_norm(48'(normalize_in), normalize_exp);

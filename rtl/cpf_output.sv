@@ -55,6 +55,7 @@ module cpf_output (
   logic              discard;
   logic [3:0]        reserved;
   logic [3:0]        reserve;
+  logic              room;
   logic              complete;
 
   // ---------------------------------------------------------------------------
@@ -160,7 +161,40 @@ module cpf_output (
     end
   end
 
+  // The room check is registered at the FIFO end of the die and so lags the
+  // count by a cycle. It never admits a pair that the current count refuses,
+  // because two pairs never start in consecutive cycles and a write takes a
+  // free entry and a reservation in the same cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      room <= 1'b0;
+    end else begin
+      room <= {1'b0, w_free} >= reserved + 4'd2;
+    end
+  end
+
   // During a navigation reset the records are discarded, so pairs go on
-  assign pair_room = w_peer_reset || ({1'b0, w_free} >= reserved + 4'd2);
+  assign pair_room = w_peer_reset || room;
+
+  // ---------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------
+
+  // Checks start after the first reset, so a random start state is not judged
+  logic assert_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      assert_armed <= 1'b1;
+    end
+  end
+
+  // pairs start apart, and the lagging room check admits no pair that the
+  // current count would refuse
+  pair_starts_apart : assert property (@(posedge clk) disable iff (!rst_n || !assert_armed)
+    pair_start |-> !$past(pair_start));
+
+  room_current : assert property (@(posedge clk) disable iff (!rst_n || !assert_armed)
+    pair_start && !w_peer_reset |-> {1'b0, w_free} >= reserved + 4'd2);
 
 endmodule
