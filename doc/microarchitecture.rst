@@ -245,14 +245,66 @@ the lane's gain register. That register holds the result of the lane's last
 multiply and feeds only stage 1, so it is placed there, while the result
 register also drives the bank write data.
 
-The op and the floor are duplicated per lane and kept through synthesis, so
-that each lane is driven by its own flops. The buffer slots are read in the
+The op, its one-hot copy and the floor are duplicated per lane and kept
+through synthesis, so that each lane is driven by its own flops. The buffer slots are read in the
 cycle before the issue, which only widens the margin that the slot order
 gives between a read and the next pass's overwrite. The issue registers add
 no cycle to the loop, because they are loaded in the cycle before the issue
 and the lane answers 2 cycles after it.
 
-6.4 Loop
+6.4 Lane datapath
+-----------------
+
+Each lane (``cpf_mac_lane``) runs fmul, the multiply-subtract of the M pass
+and fadd3 in two stages and registers the result at the end of the second.
+The op arrives twice, as its 2-bit code and as a one-hot copy that the issue
+register decodes, and the copy drives the wide selects of stage 1.
+
+Stage 1 forms the 18 x 18 product. In parallel it prepares every operand of
+the stage register for each of the three normalization steps that the
+product can need (an exponent change of -1, 0 or +1), so the three leading
+product bits only pick one prepared set through a one-hot AND-OR select. The
+product term is registered already shifted by bit 0 of its alignment
+distance and inverted for a subtraction.
+
+The stage register holds the fields in the following table.
+
+================  =====  =========================================================
+Register          Bits   Content
+================  =====  =========================================================
+``sum_u``         20     a, aligned to the largest exponent (fadd3 only)
+``sum_term``      20     product or b, shifted by bit 0 of its distance, inverted
+                         for a subtraction
+``sum_w``         20     c, aligned
+``sum_bound``     26     floor at the scale of the sum, as ceil(floor) - 1
+``sum_exp``       7      exponent of the sum, less 2
+``sum_far``       1      product at least two places below the largest exponent
+``sum_distance``  4      bits 4:1 of the product's alignment distance
+``sum_negate``    1      subtraction, carry-in of the sums
+``sum_gain``      1      result is also loaded into the gain register
+``sum_clamp``     1      result is raised to the floor
+``sum_floor``     24     floor
+``sum_tag``       8      tag
+================  =====  =========================================================
+
+Stage 2 has a near and a far path. A near sum, which is every fadd3 and
+every product within one place of the largest exponent, is reduced by one
+carry-save level to two rows and added by a Kogge-Stone adder. Beside the
+adder, a leading-sign anticipator marks where the sum can first depart from
+its sign, and a 20-bit count of the marks gives a shift that is exact or one
+short. The sum is shifted by that count, largest step first, and its top two
+bits then decide one more single-place shift. Zero, underflow and saturation
+are worked out from the count for both outcomes of that last shift, so the
+correction only drives the final select. A far sum shifts the product term
+by the rest of its distance, adds it to c and needs at most a three-way
+normalization. The clamp adds the inverted bound to the three terms in
+carry-save form and takes the sign of the total.
+
+The lane is proved equal, cycle for cycle, to the reference lane kept with
+its tests in ``tests/lane``, and compared with it in a random co-simulation
+of 10 million issues.
+
+6.5 Loop
 --------
 
 The loop of a pass is counted from the clock edge at which the macro
@@ -262,7 +314,7 @@ asserts that it never exceeds 14 cycles for LANES = 4. The lanes are used at
 offsets 6 to 13 only, so two passes 8 cycles apart never issue to one lane
 in the same cycle, which the RTL also asserts.
 
-6.5 Reciprocal issue cycles
+6.6 Reciprocal issue cycles
 ---------------------------
 
 The grants come from registers of the scheduler. Offset 3 of every slot

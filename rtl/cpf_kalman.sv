@@ -523,10 +523,12 @@ module cpf_kalman
       end
     end
 
-    // Issue registers. The op and the floor are kept per lane so that each
-    // lane drives them from its own flops rather than from one shared copy.
+    // Issue registers. The op, its one-hot copy and the floor are kept per
+    // lane so that each lane drives them from its own flops rather than from
+    // one shared copy.
     logic       issue_valid;
     logic [1:0] issue_op;
+    logic [3:0] issue_op_flags;
     cpf_float_t issue_floor;
     cpf_float_t issue_a;
     cpf_float_t issue_b;
@@ -546,8 +548,9 @@ module cpf_kalman
     (* keep *)
     always_ff @(posedge gclk) begin
       if (next_valid) begin
-        issue_op    <= next_op;
-        issue_floor <= f_expf(pmin[next_prev_ab]);
+        issue_op       <= next_op;
+        issue_op_flags <= 4'b0001 << next_op;
+        issue_floor    <= f_expf(pmin[next_prev_ab]);
       end
     end
 
@@ -571,21 +574,22 @@ module cpf_kalman
     assign lane_floor[l] = issue_floor;
 
     cpf_mac_lane #(.TAG_W(8)) u_lane (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .scan_en   (scan_en),
-      .in_valid  (lane_valid[l]),
-      .in_op     (lane_op[l]),
-      .in_a      (lane_a[l]),
-      .in_b      (lane_b[l]),
-      .in_c      (lane_c[l]),
-      .in_shift  (lane_shift[l]),
-      .in_clamp  (lane_clamp[l]),
-      .in_floor  (lane_floor[l]),
-      .in_tag    (8'd0),
-      .out_valid (),
-      .out_r     (lane_r[l]),
-      .out_tag   ()
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .scan_en     (scan_en),
+      .in_valid    (lane_valid[l]),
+      .in_op       (lane_op[l]),
+      .in_op_flags (issue_op_flags),
+      .in_a        (lane_a[l]),
+      .in_b        (lane_b[l]),
+      .in_c        (lane_c[l]),
+      .in_shift    (lane_shift[l]),
+      .in_clamp    (lane_clamp[l]),
+      .in_floor    (lane_floor[l]),
+      .in_tag      (8'd0),
+      .out_valid   (),
+      .out_r       (lane_r[l]),
+      .out_tag     ()
     );
 
     // Row entries of an M pass, with the initial covariance on a start

@@ -13,6 +13,7 @@ module cpf_mac_lane
 
   input  logic             in_valid,
   input  logic [1:0]       in_op,
+  input  logic [3:0]       in_op_flags,
   input  cpf_float_t       in_a,
   input  cpf_float_t       in_b,
   input  cpf_float_t       in_c,
@@ -28,10 +29,11 @@ module cpf_mac_lane
 
   // Operands must be normalized floats, as every float of the design is.
   // Stage 1 aligns everything except a product with the smaller exponent,
-  // which is shifted in stage 2. Such a sum needs at most a three-way
-  // normalization, so the long shift and the leading-sign count never sit in
-  // series. The clamp compares the exact sum with the floor at the sum's
-  // scale, which decides as the rounded result would, beside the normalization.
+  // which is shifted in stage 2. Such a far sum needs at most a three-way
+  // normalization. A near sum is normalized by a count that is anticipated
+  // from its carry-save rows beside the final adder. The clamp compares the
+  // exact sum with the floor at the sum's scale, which decides as the rounded
+  // result would, beside the normalization.
 
   // ---------------------------------------------------------------------------
   // Valid pipeline and lane clock gate
@@ -83,11 +85,12 @@ module cpf_mac_lane
   logic               live_c;
 
   // Op 3 is a multiply-subtract whose a is the result of the lane's last
-  // multiply, held in a register of its own beside stage 1
-  assign op_mul     = in_op == 2'd0;
+  // multiply, held in a register of its own beside stage 1. The selects
+  // come from the one-hot copy of the op, which is decoded at issue.
+  assign op_mul     = in_op_flags[0];
   assign op_msub    = in_op[0];
-  assign op_add3    = in_op == 2'd2;
-  assign op_ksub    = in_op == 2'd3;
+  assign op_add3    = in_op_flags[2];
+  assign op_ksub    = in_op_flags[3];
   assign operand_a  = in_a | ({24{op_ksub}} & gain_r);
   assign mant_a     = operand_a[17:0];
   assign mant_b     = in_b[17:0];
@@ -202,58 +205,82 @@ module cpf_mac_lane
   // Product normalization and late selection
   // ---------------------------------------------------------------------------
 
-  logic [1:0]         step;
-  logic signed [17:0] mant_product;
+  // Every operand of the stage register is prepared for each of the three
+  // steps ahead of the product, so the product's leading bits only drive a
+  // one-hot AND-OR select. The product term also takes its near shift of
+  // 0 or 1 bit and its inversion here, off the stage 2 path.
+  logic [2:0]         step_select;
+  logic [2:0]         mul_select;
+  logic signed [17:0] case_mant  [3];
+  logic signed [19:0] case_v     [3];
+  logic signed [19:0] case_near  [3];
+  logic signed [19:0] case_term  [3];
+  logic signed [19:0] case_w     [3];
+  logic signed [25:0] case_bound [3];
+  logic signed [6:0]  case_sum   [3];
+  logic               case_far   [3];
+  logic [4:0]         case_shift [3];
   logic signed [19:0] operand_u;
-  logic signed [19:0] operand_v;
+  logic signed [19:0] operand_term;
   logic signed [19:0] operand_w;
   logic signed [25:0] bound;
   logic signed [6:0]  exp_sum;
   logic               far;
   logic [4:0]         distance;
 
+  assign step_select[2] = product_top[18] != product_top[17];
+  assign step_select[1] = product_top[18] == product_top[17] && product_top[17] != product_top[16];
+  assign step_select[0] = product_top[18] == product_top[17] && product_top[17] == product_top[16];
+  assign mul_select     = op_add3 ? 3'b000 : step_select;
+
+  always_comb
+    for (int i = 0; i < 3; i++) begin
+      case (i)
+        2:       case_mant[i] = product_top[18:1];
+        1:       case_mant[i] = product_top[17:0];
+        default: case_mant[i] = {product_top[16:0], 1'b0};
+      endcase
+      if (case_saturated[i])
+        case_mant[i] = product_top[18] ? CPF_MINF[17:0] : CPF_MAXF[17:0];
+
+      case_v[i]     = case_live[i] ? {case_mant[i], 2'b00} : '0;
+      case_w[i]     = aligned_c >>> case_fine[i];
+      case_bound[i] = floor_bound >>> case_fine[i];
+      case_sum[i]   = signed'(7'(case_emax[i])) - 7'sd2;
+      case_far[i]   = case_live[i] && case_distance[i] >= 6'd2;
+      case_shift[i] = case_distance[i] > 6'd31 ? 5'd31 : case_distance[i][4:0];
+      case_near[i]  = case_shift[i][0] ? case_v[i] >>> 1 : case_v[i];
+      case_term[i]  = op_msub ? ~case_near[i] : case_near[i];
+    end
+
   always_comb begin
-    if (product_top[18] != product_top[17])
-      step = 2'd2;
-    else if (product_top[17] != product_top[16])
-      step = 2'd1;
-    else
-      step = 2'd0;
+    operand_u    = op_add3 ? aligned_a : '0;
+    operand_term = '0;
+    operand_w    = op_add3 ? aligned_c : '0;
+    bound        = op_add3 ? floor_bound : '0;
+    exp_sum      = op_add3 ? signed'(7'(emax_add3)) - 7'sd2 : '0;
+    far          = 1'b0;
+    distance     = '0;
+    if (op_add3)
+      operand_term = op_msub ? ~aligned_b : aligned_b;
 
-    case (step)
-      2'd2:    mant_product = product_top[18:1];
-      2'd1:    mant_product = product_top[17:0];
-      default: mant_product = {product_top[16:0], 1'b0};
-    endcase
-    if (case_saturated[step])
-      mant_product = product_top[18] ? CPF_MINF[17:0] : CPF_MAXF[17:0];
-
-    if (op_add3) begin
-      operand_u = aligned_a;
-      operand_v = aligned_b;
-      operand_w = aligned_c;
-      bound     = floor_bound;
-      exp_sum   = signed'(7'(emax_add3)) - 7'sd2;
-      far       = 1'b0;
-      distance  = '0;
-    end else begin
-      operand_u = '0;
-      operand_v = case_live[step] ? {mant_product, 2'b00} : '0;
-      operand_w = aligned_c >>> case_fine[step];
-      bound     = floor_bound >>> case_fine[step];
-      exp_sum   = signed'(7'(case_emax[step])) - 7'sd2;
-      far       = case_live[step] && case_distance[step] >= 6'd2;
-      distance  = case_distance[step] > 6'd31 ? 5'd31 : case_distance[step][4:0];
+    for (int i = 0; i < 3; i++) begin
+      operand_term = operand_term | ({20{mul_select[i]}} & case_term[i]);
+      operand_w    = operand_w | ({20{mul_select[i]}} & case_w[i]);
+      bound        = bound | ({26{mul_select[i]}} & case_bound[i]);
+      exp_sum      = exp_sum | ({7{mul_select[i]}} & case_sum[i]);
+      far          = far | (mul_select[i] & case_far[i]);
+      distance     = distance | ({5{mul_select[i]}} & case_shift[i]);
     end
   end
 
   logic signed [19:0] sum_u;
-  logic signed [19:0] sum_v;
+  logic signed [19:0] sum_term;
   logic signed [19:0] sum_w;
   logic signed [25:0] sum_bound;
   logic signed [6:0]  sum_exp;
   logic               sum_far;
-  logic [4:0]         sum_distance;
+  logic [4:1]         sum_distance;
   logic               sum_negate;
   logic               sum_gain;
   logic               sum_clamp;
@@ -263,12 +290,12 @@ module cpf_mac_lane
   always_ff @(posedge gclk)
     if (in_valid) begin
       sum_u        <= operand_u;
-      sum_v        <= operand_v;
+      sum_term     <= operand_term;
       sum_w        <= operand_w;
       sum_bound    <= bound;
       sum_exp      <= exp_sum;
       sum_far      <= far;
-      sum_distance <= distance;
+      sum_distance <= distance[4:1];
       sum_negate   <= op_msub;
       sum_gain     <= op_mul;
       sum_clamp    <= in_clamp;
@@ -284,101 +311,166 @@ module cpf_mac_lane
   // Product shift
   // ---------------------------------------------------------------------------
 
-  logic signed [19:0] near_v;
-  logic signed [19:0] far_v;
-  logic signed [19:0] chosen_v;
+  // The term holds the product already shifted by bit 0 of the distance, so
+  // a far product moves by the remaining even count. Inversion and an
+  // arithmetic shift commute, so the far term stays inverted.
+  logic signed [19:0] far_term;
+  logic signed [19:0] chosen_term;
 
-  assign near_v   = sum_distance[0] ? sum_v >>> 1 : sum_v;
-  assign far_v    = sum_v >>> sum_distance;
-  assign chosen_v = sum_far ? far_v : near_v;
+  assign far_term    = sum_term >>> {sum_distance[4:1], 1'b0};
+  assign chosen_term = sum_far ? far_term : sum_term;
 
   // ---------------------------------------------------------------------------
   // Sums
   // ---------------------------------------------------------------------------
 
-  // Subtraction is an inverted operand plus a carry-in.
-  logic signed [19:0] near_term;
-  logic signed [19:0] far_term;
-  logic signed [19:0] chosen_term;
-  logic signed [25:0] bound_inverted;
-  cpf_rows_t          near_rows;
-  cpf_rows_t          near_reduced;
-  cpf_rows_t          bound_rows;
-  cpf_rows_t          bound_reduced;
-  logic [47:0]        bound_test;
+  // Subtraction is an inverted operand plus a carry-in, which takes the free
+  // bit 0 of the first carry row. The two near rows are sign extensions of
+  // 20 and 21 bits, so their sum never overflows 22 bits, which the
+  // anticipation below relies on.
+  logic signed [21:0] near_row_sum;
+  logic signed [21:0] near_row_carry;
   logic signed [21:0] near_sum;
   logic signed [21:0] far_sum;
+  logic signed [26:0] bound_partial;
+  logic signed [26:0] bound_carry;
+  logic signed [26:0] bound_row_sum;
+  logic signed [26:0] bound_row_carry;
+  logic [47:0]        bound_test;
   logic               below_floor;
 
-  assign near_term      = sum_negate ? ~near_v : near_v;
-  assign far_term       = sum_negate ? ~far_v : far_v;
-  assign chosen_term    = sum_negate ? ~chosen_v : chosen_v;
-  assign bound_inverted = ~sum_bound;
-
   always_comb begin
-    near_rows     = '0;
-    near_rows[0]  = 48'(sum_u);
-    near_rows[1]  = 48'(near_term);
-    near_rows[2]  = 48'(sum_w);
-    near_rows[3]  = 48'(sum_negate);
-    near_reduced  = f_csa_tree(near_rows);
-    near_sum      = 22'(f_add48(near_reduced[0], near_reduced[1]));
-
-    // A far sum has c unshifted, whose two low bits are zero, so the
-    // carry-in takes bit 0.
-    far_sum       = 22'(f_add48(48'(sum_w) | 48'(sum_negate), 48'(far_term)));
-
-    bound_rows    = '0;
-    bound_rows[0] = 48'(sum_u);
-    bound_rows[1] = 48'(chosen_term);
-    bound_rows[2] = 48'(sum_w);
-    bound_rows[3] = 48'(sum_negate);
-    bound_rows[4] = 48'(bound_inverted);
-    bound_reduced = f_csa_tree(bound_rows);
-    bound_test    = f_add48(bound_reduced[0], bound_reduced[1]);
+    near_row_sum   = 22'(sum_u) ^ 22'(sum_term) ^ 22'(sum_w);
+    near_row_carry = (((22'(sum_u) & 22'(sum_term)) | (22'(sum_u) & 22'(sum_w)) |
+                       (22'(sum_term) & 22'(sum_w))) << 1) | 22'(sum_negate);
+    near_sum       = 22'(f_add48(48'(near_row_sum), 48'(near_row_carry)));
   end
 
-  assign below_floor = sum_clamp && bound_test[47];
+  // A far sum has c unshifted, whose two low bits are zero, so the
+  // carry-in takes bit 0.
+  assign far_sum = 22'(f_add48(48'(sum_w) | 48'(sum_negate), 48'(far_term)));
+
+  // Sign of the sum less the bound, which is ceil(floor) - 1
+  always_comb begin
+    bound_partial   = 27'(sum_u) ^ 27'(chosen_term) ^ 27'(sum_w);
+    bound_carry     = (((27'(sum_u) & 27'(chosen_term)) | (27'(sum_u) & 27'(sum_w)) |
+                        (27'(chosen_term) & 27'(sum_w))) << 1) | 27'(sum_negate);
+    bound_row_sum   = bound_partial ^ bound_carry ^ ~27'(sum_bound);
+    bound_row_carry = ((bound_partial & bound_carry) | (bound_partial & ~27'(sum_bound)) |
+                       (bound_carry & ~27'(sum_bound))) << 1;
+    bound_test      = f_add48(48'(bound_row_sum), 48'(bound_row_carry));
+  end
+
+  assign below_floor = sum_clamp && bound_test[26];
+
+  // ---------------------------------------------------------------------------
+  // Leading-sign anticipation
+  // ---------------------------------------------------------------------------
+
+  // The count is taken from the two carry-save rows beside the final adder.
+  // The marks of bits 21 and 20 are merged so that the guess is exact or one
+  // short, never long. The short case is put right by a one-bit shift after
+  // the main shift.
+  logic [21:0] row_transfer;
+  logic [21:0] row_generate;
+  logic [21:0] row_kill;
+  logic [21:1] lead_mark;
+  logic [19:0] lead_vector;
+  logic [4:0]  near_guess;
+
+  assign row_transfer = near_row_sum ^ near_row_carry;
+  assign row_generate = near_row_sum & near_row_carry;
+  assign row_kill     = ~(near_row_sum | near_row_carry);
+
+  always_comb
+    for (int j = 1; j < 22; j++) begin
+      if (row_transfer[j < 21 ? j + 1 : 21])
+        lead_mark[j] = (row_generate[j] & ~row_kill[j - 1]) | (row_kill[j] & ~row_generate[j - 1]);
+      else
+        lead_mark[j] = (row_kill[j] & ~row_kill[j - 1]) | (row_generate[j] & ~row_generate[j - 1]);
+    end
+
+  assign lead_vector = {lead_mark[21] | lead_mark[20], lead_mark[19:1]};
+  assign near_guess  = 5'(f_lzc64({lead_vector, 44'hFFF_FFFF_FFFF}));
 
   // ---------------------------------------------------------------------------
   // Normalization
   // ---------------------------------------------------------------------------
 
-  logic [6:0]         near_count;
-  logic signed [21:0] near_justified;
+  logic signed [21:0] near_shift16;
+  logic signed [21:0] near_shift8;
+  logic signed [21:0] near_shift4;
+  logic signed [21:0] near_shift2;
+  logic signed [21:0] near_shifted;
+  logic               near_fix;
   logic signed [7:0]  near_exp;
+  logic               near_zero;
+  logic               near_low_unfixed;
+  logic               near_low_fixed;
+  logic               near_high_unfixed;
+  logic               near_high_fixed;
+  logic [5:0]         near_field_unfixed;
+  logic [5:0]         near_field_fixed;
+  cpf_float_t         near_limit;
   logic [1:0]         far_count;
   logic signed [21:0] far_justified;
   logic signed [7:0]  far_exp;
-  logic signed [21:0] result_sum;
-  logic signed [21:0] result_justified;
-  logic signed [7:0]  result_exp;
+  logic               far_zero;
+  logic               far_high;
+  cpf_float_t         far_limit;
+  cpf_float_t         result_unfixed;
+  cpf_float_t         result_fixed;
   cpf_float_t         result;
+  cpf_float_t         out_unfixed;
+  cpf_float_t         out_fixed;
 
-  assign near_count     = f_lzc64({near_sum[20:0] ^ {21{near_sum[21]}}, 43'h7FF_FFFF_FFFF});
-  assign near_justified = near_sum <<< near_count;
-  assign near_exp       = signed'(8'(sum_exp)) + 8'sd4 - signed'(8'(near_count));
+  // Largest step first, because the high count bits settle first
+  assign near_shift16 = near_guess[4] ? near_sum <<< 16 : near_sum;
+  assign near_shift8  = near_guess[3] ? near_shift16 <<< 8 : near_shift16;
+  assign near_shift4  = near_guess[2] ? near_shift8 <<< 4 : near_shift8;
+  assign near_shift2  = near_guess[1] ? near_shift4 <<< 2 : near_shift4;
+  assign near_shifted = near_guess[0] ? near_shift2 <<< 1 : near_shift2;
+  assign near_fix     = near_shifted[21] == near_shifted[20];
+
+  // Zero and range tests for both outcomes of the correction
+  assign near_exp           = signed'(8'(sum_exp)) + 8'sd4 - signed'(8'(near_guess));
+  assign near_zero          = near_sum == '0;
+  assign near_low_unfixed   = near_exp < 8'sd0;
+  assign near_low_fixed     = near_exp < 8'sd1;
+  assign near_high_unfixed  = near_exp > 8'sd63;
+  assign near_high_fixed    = near_exp > 8'sd64;
+  assign near_field_unfixed = 6'(near_exp);
+  assign near_field_fixed   = 6'(near_exp - 8'sd1);
+  assign near_limit         = near_sum[21] ? CPF_MINF : CPF_MAXF;
 
   // A far sum lies between 2^17 and 2^20 in magnitude.
   assign far_count     = far_sum[19] != far_sum[21] ? 2'd1 : far_sum[18] != far_sum[21] ? 2'd2 : 2'd3;
   assign far_justified = far_sum <<< far_count;
   assign far_exp       = signed'(8'(sum_exp)) + 8'sd4 - signed'(8'(far_count));
+  assign far_zero      = far_sum == '0 || far_exp < 8'sd0;
+  assign far_high      = far_exp > 8'sd63;
+  assign far_limit     = far_sum[21] ? CPF_MINF : CPF_MAXF;
 
-  assign result_sum       = sum_far ? far_sum : near_sum;
-  assign result_justified = sum_far ? far_justified : near_justified;
-  assign result_exp       = sum_far ? far_exp : near_exp;
+  // The late one-bit correction of the near sum drives the last select.
+  always_comb begin
+    if (sum_far) begin
+      result_unfixed = far_zero ? CPF_ZERO : far_high ? far_limit : {far_exp[5:0], far_justified[21:4]};
+      result_fixed   = result_unfixed;
+    end else begin
+      result_unfixed = near_zero | near_low_unfixed ? CPF_ZERO : near_high_unfixed ? near_limit :
+                       {near_field_unfixed, near_shifted[21:4]};
+      result_fixed   = near_zero | near_low_fixed ? CPF_ZERO : near_high_fixed ? near_limit :
+                       {near_field_fixed, near_shifted[20:3]};
+    end
+  end
 
-  always_comb
-    if (result_sum == '0 || result_exp < 0)
-      result = CPF_ZERO;
-    else if (result_exp > 63)
-      result = result_sum[21] ? CPF_MINF : CPF_MAXF;
-    else
-      result = {result_exp[5:0], result_justified[21:4]};
+  assign result      = near_fix ? result_fixed : result_unfixed;
+  assign out_unfixed = below_floor ? sum_floor : result_unfixed;
+  assign out_fixed   = below_floor ? sum_floor : result_fixed;
 
   always_ff @(posedge gclk)
     if (valid_sum) begin
-      out_r   <= below_floor ? sum_floor : result;
+      out_r   <= near_fix ? out_fixed : out_unfixed;
       out_tag <= sum_tag;
     end
 

@@ -1,0 +1,25 @@
+// -----------------------------------------------------------------------------
+// lane_gold.sv  Reference lane behind the common proof ports
+// -----------------------------------------------------------------------------
+
+module lane_gold (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        in_valid,
+  input  logic [1:0]  in_op,
+  input  logic [23:0] in_a,
+  input  logic [23:0] in_b,
+  input  logic [23:0] in_c,
+  input  logic [3:0]  in_shift,
+  input  logic        in_clamp,
+  input  logic [23:0] in_floor,
+  input  logic [7:0]  in_tag,
+  output logic        out_valid,
+  output logic [23:0] out_r,
+  output logic [7:0]  out_tag
+);
+
+  cpf_mac_lane_ref u (.*);
+
+endmodule
