@@ -36,6 +36,7 @@
       "+test=idle",
       "+test=hazard",
       "+test=limits",
+      "+test=cancellation",
       "+test=backpressure",
       "+test=reset_core",
       "+test=reset_nav",

@@ -586,6 +586,51 @@ def build_limits():
 
 
 # =============================================================================
+# cancellation
+# =============================================================================
+
+# P(i,i) far above R(i), so lane 3 forms P(3,k) - K(3) P(i,k) with many of
+# its bits cancelled. Short couplings carry a changed lane 3 result through
+# x(3) into x(2) and res2. Columns: pinit, pmin, window, q, s02, s12, rmin,
+# rinit, s23, rscale and the C/N0 in dB-Hz.
+CANCELLATION = (
+    ((57, 40, 41, 56), 12, 0, (0, 0, 23, 0),      2,  1, (2, 11, 7),    8, 5, (11, 3, 2),   47.9),
+    ((45, 45, 59, 41), 13, 2, (0, 0, 0, 56),      0,  6, (6, 13, 6),   15, 3, (16, 15, 0),  41.9),
+    ((41, 39, 50, 56),  7, 0, (0, 0, 0, 0),       2,  8, (1, 12, 13),   5, 3, (3, 3, 0),    40.2),
+    ((47, 41, 53, 40),  0, 0, (0, 28, 0, 62),     1,  1, (3, 10, 16),   7, 8, (14, 7, 12),  48.5),
+    ((62, 39, 36, 48),  6, 3, (0, 0, 0, 0),       3,  1, (6, 2, 11),    0, 0, (10, 14, 8),  48.5),
+    ((45, 52, 40, 61),  0, 3, (0, 0, 61, 0),      0,  3, (15, 10, 3),  16, 0, (4, 13, 7),   47.0),
+    ((54, 45, 53, 62),  0, 1, (0, 0, 0, 0),       3,  3, (9, 7, 5),    22, 0, (16, 15, 10), 46.8),
+    ((47, 50, 61, 59),  0, 0, (0, 34, 32, 33),    3,  0, (6, 15, 5),   13, 0, (14, 12, 2),  46.7),
+    ((58, 54, 41, 61),  4, 0, (25, 0, 60, 0),     3,  1, (10, 0, 0),   23, 1, (20, 9, 0),   38.5),
+    ((49, 62, 37, 63),  0, 0, (23, 0, 26, 0),     3,  2, (13, 10, 16), 16, 1, (19, 1, 6),   45.7),
+    ((42, 36, 44, 63),  0, 1, (31, 0, 0, 33),     0,  9, (2, 2, 6),    18, 0, (11, 19, 14), 39.5),
+    ((54, 51, 62, 54),  0, 1, (0, 0, 0, 0),       3,  2, (3, 3, 1),    16, 1, (8, 13, 19),  43.9),
+    ((63, 38, 49, 61),  0, 2, (0, 0, 53, 0),      3,  2, (12, 6, 9),    4, 8, (13, 17, 3),  44.0),
+    ((63, 40, 43, 59),  0, 2, (58, 0, 0, 0),      0,  0, (13, 4, 6),   12, 0, (18, 11, 11), 39.4),
+    ((44, 45, 57, 57),  5, 1, (0, 0, 0, 0),       0,  0, (4, 2, 8),    14, 1, (11, 7, 15),  48.8),
+    ((48, 51, 48, 44),  0, 3, (0, 0, 54, 37),     1,  1, (13, 8, 4),   14, 1, (15, 6, 0),   44.9),
+)
+
+
+def build_cancellation():
+    run = Run("cancellation", 19, "P(i,i) far above R(i), near-cancelling lane 3 updates")
+    rng = run.rng
+    sources = []
+    for channel, (pinit, pmin, window, q, s02, s12, rmin, rinit, s23, rscale, cn0) in enumerate(CANCELLATION):
+        words = (config_word0(pinit=pinit, pmin=pmin, window=window),
+                 config_word1(q=q, s02=s02, s12=s12),
+                 config_word2(rmin=rmin, rinit=rinit, s23=s23),
+                 config_word3(rscale=rscale))
+        run.configure(channel, words)
+        sources.append(Signal(rng, cn0_dbhz=cn0))
+
+    round_robin(run, sources, 24)
+    run.cycles = 40 * run.epochs()
+    return run
+
+
+# =============================================================================
 # backpressure
 # =============================================================================
 
@@ -883,7 +928,7 @@ def build_random(seed):
 def main():
     os.makedirs(CASES, exist_ok=True)
     builders = [build_workload, build_idle, build_hazard, build_limits, build_backpressure,
-                build_reset_core, build_reset_nav, build_reset_both,
+                build_reset_core, build_reset_nav, build_reset_both, build_cancellation,
                 lambda: build_random(1), lambda: build_random(2)]
     for builder in builders:
         builder().write()
