@@ -176,12 +176,18 @@ foreach blockage [$block getBlockages] {
         lappend hard $rect
     }
 }
-result "soft blockages in the centre gap" [llength $soft] [expr {[llength $soft] == 2}]
+# Two soft blockages in the centre gap, and one in each outer gap from the
+# place stage; none elsewhere
+set centre 0
 foreach rect $soft {
     lassign $rect x0 - x1
-    set inside [expr {$x0 >= [lindex [bank_box cov2] 2] - 0.01 && $x1 <= [lindex [bank_box cov3] 0] + 0.01}]
-    result "soft blockage x" [format "%.1f-%.1f um" $x0 $x1] $inside
+    set in_centre [expr {$x0 >= [lindex [bank_box cov2] 2] - 0.01 && $x1 <= [lindex [bank_box cov3] 0] + 0.01}]
+    set in_west [expr {$x0 >= [lindex [bank_box state] 2] - 0.01 && $x1 <= [lindex [bank_box cov2] 0] + 0.01}]
+    set in_east [expr {$x0 >= [lindex [bank_box cov3] 2] - 0.01 && $x1 <= [lindex [bank_box est1] 0] + 0.01}]
+    incr centre $in_centre
+    result "soft blockage x" [format "%.1f-%.1f um" $x0 $x1] [expr {$in_centre || $in_west || $in_east}]
 }
+result "soft blockages in the centre gap" $centre [expr {$centre == 2}]
 
 set intruders 0
 set cells {}

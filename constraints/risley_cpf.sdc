@@ -131,7 +131,8 @@ if {$cpf_mode eq "shift"} {
 
     # The resets are asynchronous at the pins and enter through cpf_reset_sync,
     # so only a bound on their wire to the first stage is kept
-    set_max_delay 12.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_nav_n}]
+    set_max_delay 12.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_nav_n}] \
+        -to [get_pins {u_core_reset.q1_reg/D u_nav_reset.q1_reg/D}]
     # No hold check on asynchronous reset pins, whose edges have no clock
     set_false_path -hold -from [get_ports {rst_core_n rst_nav_n}]
 }
@@ -144,6 +145,10 @@ if {$cpf_mode eq "flow"} {
     # clock is not timed into the other clock's flops and ports
     set_false_path -from [get_clocks clk_core] -through $test_inputs -to [get_clocks clk_nav]
     set_false_path -from [get_clocks clk_nav] -through $test_inputs -to [get_clocks clk_core]
+    # The test controls switch only between shift cycles, so the flow holds
+    # them to the shift period less the tester's 16 ns rather than to a core
+    # cycle
+    set_max_delay 24.0 -from $test_inputs
 }
 
 # =============================================================================

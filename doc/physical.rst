@@ -124,14 +124,32 @@ with a shared enable. Every gate's test enable is ``scan_en``.
 
 The clock stage (``flow/cts.tcl``) places a ``clkbuf_16`` at the south pin
 and a second one at the centre of the band, joined by a trunk up the centre
-gap at double width and spacing, and builds the trees below them. The unit
-gates are upsized to ``sdlclkp_4``. On the first placement the ``clk_core``
-tree missed both limits at ss: 8.47 ns of insertion delay against 3.5 ns and
-3.07 ns of skew against 0.7 ns (run cts-01). The tree builder pads every
-branch to the slowest one, which runs through the scheduler's unit gate to
-leaf gates at all eight banks, and its ``clkbuf_8`` stages drive up to
-0.53 pF with 0.8 to 0.9 ns slews at ss. A hand-built upper tree, balanced
-by ``insert_buffer``, is the next step.
+gap at double width and spacing. The trees below are built by the project's
+own scripts, because the tool's tree builder padded every branch to the
+scheduler's gate, whose registers span the band (8.47 ns of insertion delay
+and 3.07 ns of skew at ss in run cts-01).
+
+Synthesis gives each enable one gate, so a gate's registers can be spread
+over half the band. Every gate is therefore cloned by the location of its
+sinks (``flow/clock_gates.tcl``) until each clone drives at most 16 registers
+within 60 um, or at most 12 gates within 150 um, directly and without
+buffers. A clone never drives both gates and registers. The clones keep the
+enable and the test enable of their original.
+
+Every other clock net gets a clustered tree (``flow/clock_tree.tcl``). Sinks
+are grouped into boxes of at most 16 pins and 60 um, each behind a
+``clkbuf_8``, and ``clkbuf_16`` nodes above them each drive four of the level
+below, grouped by location. Where a net holds sinks of different gate depth
+(registers and SRAMs, gates of registers, gates of gates), each depth gets
+its own tree under a class buffer beside the net's driver. Latency is then
+balanced at ss in two steps: ``clkbuf_16`` stages ahead of the early class
+buffers, then chains of ``clkbuf_2`` ahead of every driver whose sinks are
+more than 0.3 ns early.
+
+The gate delays set the floor of the insertion delay. At ss the trunk takes
+about 1.0 ns, the upper tree about 2.0 ns and each gate level about 0.5 ns,
+so the deepest registers, behind a unit gate and a leaf gate, are clocked
+about 4.5 ns after the pin, over the 3.5 ns target.
 
 4 Scan
 ======
@@ -223,8 +241,8 @@ clock group and no false path on setup.
 Exception                                              Modes      Reason
 =====================================================  =========  =============================================
 ``set_max_delay 12.0 -ignore_clock_latency`` from      func,      the resets are asynchronous at the pins and
-``rst_core_n``, ``rst_nav_n``                          idle,      enter through ``cpf_reset_sync``, so only the
-                                                       flow       wire to the first stage is bounded
+``rst_core_n``, ``rst_nav_n`` to the first stage of    idle,      enter through ``cpf_reset_sync``, so only the
+each ``cpf_reset_sync``                                flow       wire to the first stage is bounded
 ``set_false_path -hold`` from the reset pins           func,      a reset edge has no clock to hold against
                                                        idle,
                                                        flow
@@ -236,6 +254,9 @@ both ways                                                         clocks
 ``set_false_path`` from one clock through              flow       the test pins hold still while the clocks run,
 ``scan_en`` and ``test_mode`` to the other clock                  and they also launch on ``clk_nav`` in this
                                                                   mode, so each domain sees its own launch only
+``set_max_delay 24.0`` from ``scan_en`` and            flow       the test controls switch only between shift
+``test_mode``                                                     cycles, so the flow holds them to the shift
+                                                                  period less the tester's 16 ns
 case analysis on ``scan_en``, ``test_mode``,           see 5.1    mode settings
 ``cor_valid``
 =====================================================  =========  =============================================

@@ -44,6 +44,7 @@ foreach inst [$block getInsts] {
     }
 }
 puts "cts: $gates clock gates at sdlclkp_4"
+source flow/clock_gates.tcl
 
 # =============================================================================
 # clk_core trunk
@@ -90,23 +91,14 @@ assign_ndr -ndr clock_trunk -net [$trunk_net getName]
 # =============================================================================
 # The port's driver would otherwise see the whole wire to the tree's root
 set pin [[$block findBTerm clk_nav] getBBox]
-insert_buffer -buffer_cell $trunk_buffer -net clk_nav \
+set nav_root [sta::sta_to_db_inst [insert_buffer -buffer_cell $trunk_buffer -net clk_nav \
     -location [list [microns [expr {([$pin xMin] + [$pin xMax]) / 2}]] $first_row_y] \
-    -buffer_name clk_nav_root -net_name clk_nav_tree
+    -buffer_name clk_nav_root -net_name clk_nav_tree]]
 
 # =============================================================================
 # Clock trees
 # =============================================================================
-# The tree's buffer list leaves clkbuf_16 out: the tree builder skips any net
-# that already holds a buffer from its own list, which would leave the
-# trunk's tap driving every sink.
-clock_tree_synthesis \
-    -root_buf sky130_fd_sc_hd__clkbuf_8 \
-    -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8} \
-    -sink_clustering_enable \
-    -sink_clustering_size 40 \
-    -sink_clustering_max_diameter 100 \
-    -apply_ndr none
+source flow/clock_tree.tcl
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
@@ -120,7 +112,6 @@ estimate_parasitics -placement
 
 report_clock_latency -scenes slow > $out/cts_latency_ss.rpt
 report_clock_latency -scenes fast > $out/cts_latency_ff.rpt
-report_cts -out_file $out/cts_tree.rpt
 
 set setup_before [sta::worst_slack -max -corner slow]
 set hold_before  [sta::worst_slack -min -corner fast]
@@ -143,15 +134,11 @@ proc cell_area {block} {
 
 repair_design -slew_margin 10 -cap_margin 10
 
-# Setup repair is skipped while the worst path misses by more than a
-# nanosecond: only the RTL can recover that, and resizing spends the run on
-# paths that keep failing.
-set setup_limit -1.0
-if {[sta::worst_slack -max -corner slow] > $setup_limit} {
-    repair_timing -setup -setup_margin 0.0 -max_passes 4 -repair_tns 20
-} else {
-    puts [format "cts: setup repair skipped, WNS %.3f ns is below %.1f ns" [sta::worst_slack -max -corner slow] $setup_limit]
-}
+# Setup repair against the propagated clocks, before hold repair takes the
+# slack that remains. Buffering is left out: here it strung up to 40 buf_1
+# along one lane path, which legalisation then stretched (WNS -1.34 ns after
+# repair, -3.77 ns after hold repair and detailed placement).
+repair_timing -setup -setup_margin 0.0 -max_passes 100 -repair_tns 30 -skip_buffering
 
 set area_before_hold [cell_area $block]
 set instances_before_hold [llength [$block getInsts]]

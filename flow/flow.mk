@@ -63,7 +63,7 @@ define flow_units
 		>> $(FLOW_BUILD)/$(1)_units.log 2>&1
 endef
 
-.PHONY: synth floorplan pdn place cts grt flow-ci flow-check clock-check flow-clean flow-always
+.PHONY: synth floorplan pdn place cts grt route final flow-ci flow-check clock-check flow-clean flow-always
 
 synth:     $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -71,6 +71,8 @@ pdn:       $(FLOW_BUILD)/pdn.odb
 place:     $(FLOW_BUILD)/place.odb
 cts:       $(FLOW_BUILD)/cts.odb
 grt:       $(FLOW_BUILD)/grt.odb
+route:     $(FLOW_BUILD)/route.odb
+final:     $(FLOW_BUILD)/final.gds
 
 flow-ci: place flow-check
 
@@ -126,7 +128,7 @@ $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place.hash $(FLOW_BUILD)/pdn.odb
 	$(call flow_units,place)
 
 $(FLOW_BUILD)/cts.hash: flow-always
-	$(call flow_hash,flow/cts.tcl flow/setup.tcl $(FLOW_SDC),$(FLOW_THREADS))
+	$(call flow_hash,flow/cts.tcl flow/clock_gates.tcl flow/clock_tree.tcl flow/setup.tcl $(FLOW_SDC),$(FLOW_THREADS))
 
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.hash $(FLOW_BUILD)/place.odb
 	$(call flow_run,cts,$(FLOW_OPENROAD) flow/cts.tcl)
@@ -138,3 +140,22 @@ $(FLOW_BUILD)/grt.hash: flow-always
 $(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/grt.hash $(FLOW_BUILD)/cts.odb
 	$(call flow_run,grt,$(FLOW_OPENROAD) flow/grt.tcl)
 	$(call flow_image,grt)
+
+$(FLOW_BUILD)/route.hash: flow-always
+	$(call flow_hash,flow/route.tcl flow/setup.tcl $(FLOW_SDC),$(FLOW_THREADS))
+
+$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.hash $(FLOW_BUILD)/grt.odb
+	$(call flow_run,route,$(FLOW_OPENROAD) flow/route.tcl)
+	$(call flow_image,route)
+
+# =============================================================================
+# Final database and GDS
+# =============================================================================
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/route.odb
+	cp $(FLOW_BUILD)/route.odb $@
+	cp $(FLOW_BUILD)/route.def $(FLOW_BUILD)/final.def
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb flow/gds.py
+	$(call flow_run,gds,klayout -zz -r flow/gds.py -rd routed=$(FLOW_BUILD)/final.def -rd top=$(FLOW_TOP) \
+		-rd gds=$@ -rd lyt=$(FLOW_PLATFORM)/sky130hd.lyt -rd lefs="$(FLOW_LEFS)" \
+		-rd cells="$(FLOW_PLATFORM)/gds/sky130_fd_sc_hd.gds $(FLOW_KIT_SRAM)/gds/$(FLOW_SRAM).gds")

@@ -37,7 +37,7 @@ set_global_routing_layer_adjustment met4 0.10
 # overflow, so the router stops at ten.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 utl::teeStringBegin
-global_route -congestion_iterations 10 -congestion_report_file $out/grt_congestion.rpt -allow_congestion -verbose
+global_route -congestion_iterations 30 -congestion_report_file $out/grt_congestion.rpt -allow_congestion -verbose
 set route_log [utl::teeStringEnd]
 if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $route_log -> overflow]} {
     error "no congestion total in the global router's report"

@@ -71,11 +71,54 @@ proc check_supplies {block} {
 check_supplies $block
 
 # =============================================================================
+# Outer gaps
+# =============================================================================
+# The gaps between each turned bank and its covariance bank filled with logic
+# down to the core edge, and global routing overflowed at their mouths after
+# the tree (run cts-03). Each outer gap, between the two banks' 10 um halos
+# and as deep as the turned bank, gets a soft blockage like the centre gap's,
+# so that global placement leaves it to the interface registers' legalized
+# overflow and to buffers.
+set halo 10000
+set gaps 0
+foreach inst $macros {
+    foreach other $macros {
+        set box [$inst getBBox]
+        set other_box [$other getBBox]
+        set distance [expr {[$other_box xMin] - [$box xMax]}]
+        set same_row [expr {([$box yMin] < [$core yMax] / 2) == ([$other_box yMin] < [$core yMax] / 2)}]
+        if {!$same_row || $distance <= 0 || $distance > 100000} {
+            continue
+        }
+        # The centre gap already has its own
+        if {[$box xMax] < [$core xMax] / 2 && [$other_box xMin] > [$core xMax] / 2} {
+            continue
+        }
+        set turned [expr {[$box dy] > [$other_box dy] ? $box : $other_box}]
+        if {[$turned yMin] < [$core yMax] / 2} {
+            set y0 [$core yMin]
+            set y1 [expr {[$turned yMax] + $halo}]
+        } else {
+            set y0 [expr {[$turned yMin] - $halo}]
+            set y1 [$core yMax]
+        }
+        set blockage [odb::dbBlockage_create $block [expr {[$box xMax] + $halo}] $y0 [expr {[$other_box xMin] - $halo}] $y1]
+        $blockage setSoft
+        incr gaps
+    }
+}
+puts "place: soft blockages in $gaps outer gaps"
+
+# =============================================================================
 # Global placement
 # =============================================================================
-# A target of 0.60 keeps every band section under the 62% limit after repair
+# At a target of 0.60 the Kalman engine packed the band's centre, and global
+# routing overflowed there (3,362 after the tree on place-04). A flat 0.50
+# pushed logic into the gaps between the SRAMs and overflowed more (9,631),
+# so the target stays at 0.60 and the placer inflates the cells where its
+# own congestion estimate runs high.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-global_placement -timing_driven -density 0.60
+global_placement -timing_driven -routability_driven -density 0.60
 
 # =============================================================================
 # Scan chains
@@ -248,6 +291,51 @@ global_connect
 # Setup repair on the placed netlist: sizing and buffering of the lanes'
 # high-fanout op selects took WNS from -2.78 to -1.44 ns in a trial (run place-03)
 repair_timing -setup -setup_margin 0.0 -max_passes 200
+
+# Rebuffering can string tens of buf_1 along a side branch that later becomes
+# critical (33 in series on a lane's stage-1 path in place-04). Runs of three
+# or more such buffers are removed, and the paths are sized again without
+# buffering.
+proc buffer_runs {block} {
+    set names {}
+    foreach inst [$block getInsts] {
+        if {![string match rebuffer* [$inst getName]]} {
+            continue
+        }
+        set run [list $inst]
+        foreach side {A X} {
+            set current $inst
+            while 1 {
+                set net [[$current findITerm $side] getNet]
+                set next ""
+                foreach iterm [$net getITerms] {
+                    set other [$iterm getInst]
+                    if {$other ne $current && [string match rebuffer* [$other getName]] &&
+                        [[$iterm getMTerm] getName] eq [expr {$side eq "A" ? "X" : "A"}] &&
+                        [llength [$net getITerms]] == 2} {
+                        set next $other
+                    }
+                }
+                if {$next eq "" || $next in $run} {
+                    break
+                }
+                lappend run $next
+                set current $next
+            }
+        }
+        if {[llength $run] >= 3} {
+            lappend names [$inst getName]
+        }
+    }
+    return $names
+}
+set runs [buffer_runs $block]
+puts "place: [llength $runs] buffers in runs of three or more"
+if {[llength $runs] > 0} {
+    remove_buffers {*}$runs
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin 0.0 -max_passes 100 -skip_buffering
+}
 global_connect
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

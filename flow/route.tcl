@@ -1,0 +1,54 @@
+# -----------------------------------------------------------------------------
+# route.tcl  Decap, detailed routing, antenna check and fill
+# -----------------------------------------------------------------------------
+source flow/setup.tcl
+read_db $out/grt.odb
+
+set block [ord::get_db_block]
+set_dont_use $dont_use_cells
+source $platform/setRC.tcl
+set ::clock_tree_built 1
+read_sdc constraints/flow.sdc
+set_routing_layers -signal met1-met4 -clock met3-met4
+
+# =============================================================================
+# Decap and fill
+# =============================================================================
+# Decap cells take the free rows ahead of routing, and plain fill closes the
+# gaps that remain. Neither has a signal pin, so the guides stay valid.
+filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+                  sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2
+                  sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement -verbose
+
+# =============================================================================
+# Detailed routing
+# =============================================================================
+detailed_route \
+    -output_drc $out/route_drc.rpt \
+    -bottom_routing_layer met1 \
+    -top_routing_layer met4 \
+    -droute_end_iter 64 \
+    -verbose 1
+
+set violations [detailed_route_num_drvs]
+puts "route: $violations violations after detailed routing"
+
+# =============================================================================
+# Checks and reports
+# =============================================================================
+check_antennas -report_file $out/route_antenna.rpt
+set antenna_nets [ant::antenna_violation_count]
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
+estimate_parasitics -placement
+set metrics [open $out/route_metrics.txt w]
+puts $metrics [format "drc_violations   %d" $violations]
+puts $metrics [format "antenna_nets     %d" $antenna_nets]
+close $metrics
+puts [exec cat $out/route_metrics.txt]
+checkpoint route
