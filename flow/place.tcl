@@ -94,7 +94,7 @@ foreach inst $macros {
         if {[$box xMax] < [$core xMax] / 2 && [$other_box xMin] > [$core xMax] / 2} {
             continue
         }
-        set turned [expr {[$box dy] > [$other_box dy] ? $box : $other_box}]
+        set turned [expr {[$box getDY] > [$other_box getDY] ? $box : $other_box}]
         if {[$turned yMin] < [$core yMax] / 2} {
             set y0 [$core yMin]
             set y1 [expr {[$turned yMax] + $halo}]
