@@ -7,7 +7,7 @@ CONFIG  := signoff/risley_cpf.toml
 
 .PHONY: all test model-test cases xcheck bench-assert function signoff
 
-all: place
+all: final
 
 # Tests
 test:
@@ -27,6 +27,14 @@ bench-assert:
 
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
+
+# Whole flow to GDS, the project's own checks, then every sign-off check.
+# A miss of an own check is listed in signoff/pending and does not stop the
+# sign-off run.
+signoff: final
+	-$(MAKE) clock-check gating-check scan-check CLOCK_DB=$(FLOW_BUILD)/final.odb \
+		CHECK_DATABASE=$(FLOW_BUILD)/final.odb FLOW_BUILD=$(FLOW_BUILD)
+	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/full --record
 
 # Scan and clock gating checks
 CHECK_DATABASE ?= build/flow/place.odb

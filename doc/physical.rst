@@ -24,9 +24,12 @@ the measured standard-cell area A, taken after scan flop replacement and
 before any repair, so that utilization over the usable area is 45%.
 
 Usable area is the core less the banks with their 10 um halos, the tie strips,
-the write channels and the centre gap's routing channel. These keep-outs take
-X = 885,700 um2 in each row, independent of the band height, so the core
-height is
+the write channels and the routing channels of the three gaps. The outer gaps
+were first left to the turned banks' interface registers, but the placer then
+filled them with other logic, and global routing overflowed at their mouths
+(run cts-03), so they are soft-blocked like the centre gap and count as
+unusable. These keep-outs take X = 936,209 um2 in each row, independent of
+the band height, so the core height is
 
    H = (A / 0.45 + 2 X) / 1,994.56 um
 
@@ -39,14 +42,14 @@ planned range of A.
 =============  ===========  ========  ===========
 A (mm2)        H (um)       Aspect    Band (um)
 =============  ===========  ========  ===========
-0.40           1,334        1.50      324
-0.45           1,390        1.44      380
-0.50           1,445        1.38      436
+0.40           1,384        1.44      375
+0.45           1,442        1.38      432
+0.50           1,496        1.33      486
 =============  ===========  ========  ===========
 
-The current netlist measures A = 486,569 um2 with its scan flops. The core is
-then 1,994.56 um by 1,430.72 um (aspect 1.39, band 421.2 um) and the die
-2,014.80 um by 1,452.48 um.
+The netlist of commit 8b5d6d4 measures A = 510,002 um2 with its scan flops.
+The core is then 1,994.56 um by 1,509.60 um (aspect 1.32, band 500.0 um) and
+the die 2,014.80 um by 1,531.36 um.
 
 1.2 Banks
 ---------

@@ -139,7 +139,7 @@ foreach {bank orient} [dict get $bank_plan south] {
 
 # Keep-outs of the south row: banks with halos reaching down to the edge
 # (tie strips and write channels), the tie strips on the side edges and the
-# centre gap's routing channel
+# routing channels in the gaps
 set keepouts {}
 dict for {bank box} $bank_boxes {
     lassign $box x0 y0 x1 y1
@@ -152,6 +152,16 @@ set centre_x0 [lindex [dict get $bank_boxes cov2] 2]
 set centre_x1 [lindex [dict get $bank_boxes cov3] 0]
 set centre_y1 [expr {[lindex [dict get $bank_boxes cov2] 3] + $halo}]
 lappend keepouts [list soft $centre_x0 0 $centre_x1 $centre_y1]
+
+# The outer gaps are routing channels too. With logic in them, global routing
+# overflowed at their mouths (run cts-03), so each gets a soft blockage
+# between the halos, as deep as the turned bank, and counts as unusable.
+foreach {west east} {state cov2 cov3 est1} {
+    lassign [dict get $bank_boxes $west] - - west_x1 west_y1
+    lassign [dict get $bank_boxes $east] east_x0 - - east_y1
+    lappend keepouts [list soft [expr {$west_x1 + $halo}] 0 [expr {$east_x0 - $halo}] \
+        [expr {max($west_y1, $east_y1) + $halo}]]
+}
 
 # Core height that leaves 45% of the usable area to cells
 set boxes {}

@@ -71,45 +71,6 @@ proc check_supplies {block} {
 check_supplies $block
 
 # =============================================================================
-# Outer gaps
-# =============================================================================
-# The gaps between each turned bank and its covariance bank filled with logic
-# down to the core edge, and global routing overflowed at their mouths after
-# the tree (run cts-03). Each outer gap, between the two banks' 10 um halos
-# and as deep as the turned bank, gets a soft blockage like the centre gap's,
-# so that global placement leaves it to the interface registers' legalized
-# overflow and to buffers.
-set halo 10000
-set gaps 0
-foreach inst $macros {
-    foreach other $macros {
-        set box [$inst getBBox]
-        set other_box [$other getBBox]
-        set distance [expr {[$other_box xMin] - [$box xMax]}]
-        set same_row [expr {([$box yMin] < [$core yMax] / 2) == ([$other_box yMin] < [$core yMax] / 2)}]
-        if {!$same_row || $distance <= 0 || $distance > 100000} {
-            continue
-        }
-        # The centre gap already has its own
-        if {[$box xMax] < [$core xMax] / 2 && [$other_box xMin] > [$core xMax] / 2} {
-            continue
-        }
-        set turned [expr {[$box getDY] > [$other_box getDY] ? $box : $other_box}]
-        if {[$turned yMin] < [$core yMax] / 2} {
-            set y0 [$core yMin]
-            set y1 [expr {[$turned yMax] + $halo}]
-        } else {
-            set y0 [expr {[$turned yMin] - $halo}]
-            set y1 [$core yMax]
-        }
-        set blockage [odb::dbBlockage_create $block [expr {[$box xMax] + $halo}] $y0 [expr {[$other_box xMin] - $halo}] $y1]
-        $blockage setSoft
-        incr gaps
-    }
-}
-puts "place: soft blockages in $gaps outer gaps"
-
-# =============================================================================
 # Global placement
 # =============================================================================
 # At a target of 0.60 the Kalman engine packed the band's centre, and global

@@ -10,6 +10,7 @@ source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
 set_routing_layers -signal met1-met4 -clock met3-met4
+read_guides $out/grt.guide
 
 # =============================================================================
 # Decap and fill
