@@ -23,11 +23,14 @@ if {[regexp -all -line {^\[WARNING STA-\d+\].*not found} $sdc_messages] > 0} {
 set_routing_layers -signal met1-met4 -clock met3-met4
 
 # Pin access takes tracks on met1 and met2. Adjustments of 0.60 and 0.45
-# there overflowed far more than these values.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.15
-set_global_routing_layer_adjustment met4 0.10
+# there overflowed far more than these values. With 0.45, 0.35, 0.15 and
+# 0.10 the overflow after the outer gaps were blocked was spread at one or
+# two tracks a cell over the band (3,492 in trial place-07), with met4 only
+# half used, so the derating is eased a step.
+set_global_routing_layer_adjustment met1 0.35
+set_global_routing_layer_adjustment met2 0.30
+set_global_routing_layer_adjustment met3 0.12
+set_global_routing_layer_adjustment met4 0.08
 
 # =============================================================================
 # Global routing
