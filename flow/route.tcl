@@ -17,9 +17,10 @@ read_guides $out/grt.guide
 # =============================================================================
 # Decap cells take the free rows ahead of routing, and plain fill closes the
 # gaps that remain. Neither has a signal pin, so the guides stay valid.
+# One call takes both lists, because decap cells alone cannot close every
+# gap (DPL-0002 on a 29-site gap beside a tap).
 filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
-                  sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
-filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2
+                  sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2
                   sky130_fd_sc_hd__fill_1}
 global_connect
 check_placement -verbose
@@ -29,8 +30,6 @@ check_placement -verbose
 # =============================================================================
 detailed_route \
     -output_drc $out/route_drc.rpt \
-    -bottom_routing_layer met1 \
-    -top_routing_layer met4 \
     -droute_end_iter 64 \
     -verbose 1
 

@@ -20,6 +20,11 @@ place-02       d75cd0b   placement  -4.089     -1,054      +0.013     --        
 place-03       56ac835   placement  -2.777     -949        +0.012     --        --     496,853
 place-04       56ac835   placement  -1.958     -354        +0.012     --        --     506,134
 cts-01         47d1d71   glob. rte  -7.64      --          +0.037     3,473     --     601,248
+place-05       2abd398   placement  -1.163     -167        +0.012     --        --     --
+place-06       8b5d6d4   placement  -1.252     -246        +0.012     --        --     --
+cts-03         8b5d6d4   glob. rte  -1.496     -402        +0.038     5,474     --     654,579
+place-07       8b5d6d4   glob. rte  -0.732     -108        +0.046     3,492     --     --
+place-08       c6f2729   placement  -0.727     -57         +0.012     --        --     --
 =============  ========  =========  =========  ==========  =========  ========  =====  ==============
 
 The records are:
@@ -35,6 +40,14 @@ The records are:
 * ``place-04.rst``: setup repair added to the place stage.
 * ``cts-01.rst``: first clock tree, hold repair and global route on the
   placement of run place-01; insertion delay, skew and overflow all miss.
+* ``place-05.rst``: placements after the second round of RTL path fixes,
+  and the density trial.
+* ``cts-02.rst``: gate cloning and the project's own clock trees (trials
+  cts-02a to cts-02c and run cts-03).
+* ``place-07.rst``: the outer gaps blocked as routing channels (trial
+  place-07) and the floorplan grown to hold 45% (run place-08).
+* ``bench-02.rst``: the surviving mutants analysed, and the cancellation
+  run that catches the lane's mutant 18.
 * ``floorplan_check.rst``: the floorplan check on the first placement, and
   its failure on a moved macro.
 * ``bench-01.rst``: testbench, coverage and mutant runs, and the survivors.

@@ -10,14 +10,17 @@ variances, C/N0 and lock flags go to the navigation processor through an
 asynchronous FIFO. It is built in sky130 (sky130_fd_sc_hd cells and eight
 `sky130_sram_1kbyte_1rw1r_32x256_8` macros) for 81.84 MHz at ss_100C_1v60.
 
-![Placement of run place-04, registers coloured by unit](runs/place-04.png)
+![Placement of run place-08, registers coloured by unit](runs/place-08.png)
 
-The block is **not signed off**. The flow is complete and checked through
-placement, where setup still misses by 1.96 ns at ss (run place-04). The
-clock-tree and global-route stages exist and were tried once on an earlier
-placement (run cts-01), where insertion delay, skew and overflow all missed.
-Detailed routing, GDS, the hand-off views and the production ECO have not
-been run. RTL freeze is not declared. Every open check stands in
+The block is **not signed off**. The flow runs from synthesis through the
+clock tree and a global route without overflow (runs place-08 and cts-04, on
+the floorplan grown in commit c6f2729). Setup misses by 0.73 ns after
+placement and by 0.74 ns after the tree at ss in the flow's constraints, and
+by 3.57 ns with global-route parasitics, which no stage repairs yet. The
+`clk_core` insertion delay (4.47 ns) misses its 3.5 ns target; skew is met.
+Detailed routing, GDS and the whole sign-off run are described under the run
+they came from in `runs/`. The hand-off views and the production ECO have
+not been run, and RTL freeze is not declared. Every open check stands in
 `signoff/pending`.
 
 ## Targets and results
@@ -27,22 +30,25 @@ with the run or commit that gave each.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| update interval | at most 32 core cycles | 32.00 | bench workload run, commit 56ac835 |
-| testbench runs on RTL | all pass | 10 of 10 | `signoff --only bench`, commit 56ac835 |
-| testbench runs with RTL assertions | all pass | 10 of 10 | `checks/bench_assert`, commit 56ac835 |
-| line / branch coverage | 90% / 90% | 99.27% / 98.72% | `signoff --only coverage`, commit 13cbab8 |
-| mutants caught (all / control) | 26 of 30 / 14 of 20 | 24 of 30 / 18 of 20 | `signoff --only mutants`, commit 56ac835 |
+| update interval | at most 32 core cycles | 32.00 | bench workload run, commit 8b5d6d4 |
+| testbench runs on RTL | all pass | 11 of 11 | `signoff --only bench`, commit 35faf28 |
+| testbench runs with RTL assertions | all pass | 11 of 11 | `checks/bench_assert`, commit 35faf28 |
+| line / branch coverage | 90% / 90% | 99.76% / 99.27% | `signoff --only coverage`, commit 35faf28 |
+| mutants caught (all / control) | 26 of 30 / 14 of 20 | 25 of 30 / 18 of 20 | `signoff --only mutants`, commit 35faf28 (runs/bench-02.rst) |
+| MAC lane equal to its previous form | proved | proved (SAT), 10 M random issues agree | `make -C tests/lane`, commit 8b5d6d4 |
 | gate-level runs on the synthesized netlist | all pass | 10 of 10 | `signoff --only gatesim`, commit 47d1d71 |
 | scan shift through every chain | all chains, no SRAM write | 9 of 9, no word changed | run checks-01 |
-| cells at synthesis | at most 1.5 x 72,000 | 72,543 | run synth-01 |
-| utilization at placement | 45% over usable area | 44.7% | run place-04 |
-| band section density | at most 62% | 47.0 / 54.2 / 45.9% | run place-04 |
-| setup at placement, func, ss | WNS at least -0.61 ns | -1.958 ns | run place-04 |
-| hold at placement, ff | met | +0.012 ns | run place-04 |
-| flops behind clock gates | at least 90% | 96.4% (6,220 of 6,449) | run checks-01 |
-| clock insertion / skew, clk_core, ss | 3.5 ns / 0.7 ns | 8.47 ns / 3.07 ns | run cts-01 |
-| hold buffers | under 8% of cell area | 3.66% (before routing) | run cts-01 |
-| global-route overflow | none | 3,473 | run cts-01 |
+| cells at synthesis | at most 1.5 x 72,000 | 73,549 | synthesis of commit 8b5d6d4 (`build/flow/synth_stat.rpt`) |
+| utilization at placement | 45% over usable area | 44.8% | run place-08 |
+| band section density | at most 62% | 51.6 / 47.5 / 60.4% | run place-08 |
+| setup at placement, func, ss | WNS at least -0.61 ns | -0.727 ns | run place-08 |
+| hold at placement, ff | met | +0.012 ns | run place-08 |
+| flops behind clock gates | at least 90% | 96.2% | `make gating-check` on the tree of run cts-04 |
+| clock insertion, clk_core, ss | 3.5 ns | 4.47 ns | `checks/clock_check.tcl`, run cts-04 |
+| clock skew, clk_core, ss / ff | 0.7 ns | 0.378 / 0.151 ns | `checks/clock_check.tcl`, run cts-04 |
+| hold buffers | under 8% of cell area | 0.20% (130 buffers, before routing) | run cts-04 |
+| global-route overflow | none | 0 | run cts-04 |
+| setup at global route, ss | met | -3.574 ns | run cts-04 |
 | static IR drop per rail | 3% | not run | -- |
 | idle power / full load | at most 15% | not run | -- |
 | production ECO (hold 60 ps, slew 1.0 ns) | signed off | not started | -- |
@@ -63,10 +69,14 @@ It runs the reference model's unit tests, `signoff run signoff/risley_cpf.toml
 --only lock,design,bench,mutants`, the testbench with the RTL's assertions
 compiled in (`checks/bench_assert`), the four-state reset check
 (`checks/xcheck`), the flow through placement with the floorplan check, and
-`signoff run --early` on the placed database. A full run took about 21
-minutes here with eight threads before the place stage gained its setup
-repair, which adds about seven. It ends with one line
-`ci: N passed, M failed`. CI (`.ci/run`) calls it.
+`signoff run --early` on the placed database. It ends with one line
+`ci: N passed, M failed`. CI (`.ci/run`) calls it. A rehearsal from an empty
+checkout and an empty HOME on commit 331b917 took about 29 minutes with
+eight threads (25 of them in the flow) and ended `ci: 6 passed, 0 failed`.
+
+`make signoff` builds the whole flow to GDS, runs the project's own clock,
+gating and scan checks on the final database, and then `signoff run
+signoff/risley_cpf.toml` with `--record`.
 
 ## Layout of the repository
 
@@ -78,18 +88,17 @@ repair, which adds about seven. It ends with one line
 | `tests/` | case generator, generated cases, unit benches, four-state check bench |
 | `constraints/` | SDC for the modes `func`, `idle`, `shift` and the flow |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and `flow.mk` |
-| `checks/` | floorplan check and four-state reset check |
+| `checks/` | floorplan, clock, gating, scan-shift and four-state reset checks |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, micro-architecture, physical design, review |
 | `runs/` | run table and records |
 
 Stages are redone when the content of their inputs changes. `make synth`,
-`make floorplan`, `make pdn`, `make place`, `make cts` and `make grt` build
-into `build/flow`. `make scan-check`, `make gating-check` and
+`make floorplan`, `make pdn`, `make place`, `make cts`, `make grt`,
+`make route` and `make final` (database and GDS) build into `build/flow`. `make scan-check`, `make gating-check` and
 `make clock-check` run the project's own checks on a database.
 
-The sign-off command's `signoff run signoff/risley_cpf.toml` has not been run
-in full, since there is no routed database. The checks it makes are not
+The checks it makes are not
 repeated by any script here; the project's own scripts cover only what it
 does not measure (scan shift, clock gating, clock insertion and skew,
 floorplan and scan targets, the four-state reset check).
