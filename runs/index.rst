@@ -25,6 +25,7 @@ place-06       8b5d6d4   placement  -1.252     -246        +0.012     --        
 cts-03         8b5d6d4   glob. rte  -1.496     -402        +0.038     5,474     --     654,579
 place-07       8b5d6d4   glob. rte  -0.732     -108        +0.046     3,492     --     --
 place-08       c6f2729   placement  -0.727     -57         +0.012     --        --     --
+cts-04         331b917   glob. rte  -3.574     -1,524      -0.110     0         --     658,525
 =============  ========  =========  =========  ==========  =========  ========  =====  ==============
 
 The records are:
@@ -46,6 +47,8 @@ The records are:
   cts-02a to cts-02c and run cts-03).
 * ``place-07.rst``: the outer gaps blocked as routing channels (trial
   place-07) and the floorplan grown to hold 45% (run place-08).
+* ``cts-04.rst``: tree and global route on the grown floorplan; no overflow,
+  setup at global route far off.
 * ``bench-02.rst``: the surviving mutants analysed, and the cancellation
   run that catches the lane's mutant 18.
 * ``floorplan_check.rst``: the floorplan check on the first placement, and
