@@ -55,18 +55,18 @@ specification, and the test or run that covers it.
    * - DR-7
      - The outline counted macro halos as usable area, so utilization was 49%, not 45%.
      - serious
-     - Usable area excludes macros, halos, tie strips and routing-only channels.
-     - floorplan check in CI
+     - Usable area excludes macros, halos, tie strips and the routing channels of all three gaps.
+     - floorplan check in CI (44.8% on run place-08)
    * - DR-8
      - The west of the band was overfilled, with no room for the production ECO.
      - serious
      - Estimator moved east beside ``est0`` and ``est1``; each section at or below 62%.
-     - floorplan check, section densities
+     - floorplan check, section densities (51.6, 47.5 and 60.4% on run place-08)
    * - DR-9
      - The turned banks' port 1 tie pins faced the core edge with no route to them.
      - serious
      - Turned banks stand 15 um off their outer core edges, ties routed in that strip.
-     - detailed route and LVS (not yet run)
+     - detailed route and LVS (not yet run; the first detailed route, run route-01, did not converge)
 
 2 Second review
 ===============

@@ -11,22 +11,23 @@ given in the following table. Timing is at ss_100C_1v60 for setup and
 ff_n40C_1v95 for hold, in the flow's constraints, with ideal clocks before
 the clock tree. A dash marks a figure that the stage does not produce.
 
-=============  ========  =========  =========  ==========  =========  ========  =====  ==============
-Run            RTL       Stage      WNS (ns)   TNS (ns)    Hold (ns)  Overflow  DRC    Cell area um2
-=============  ========  =========  =========  ==========  =========  ========  =====  ==============
-synth-01       47d1d71   synthesis  --         --          --         --        --     446,167
-place-01       47d1d71   placement  -7.625     -3,157      +0.012     --        --     476,170
-place-02       d75cd0b   placement  -4.089     -1,054      +0.013     --        --     --
-place-03       56ac835   placement  -2.777     -949        +0.012     --        --     496,853
-place-04       56ac835   placement  -1.958     -354        +0.012     --        --     506,134
-cts-01         47d1d71   glob. rte  -7.64      --          +0.037     3,473     --     601,248
-place-05       2abd398   placement  -1.163     -167        +0.012     --        --     --
-place-06       8b5d6d4   placement  -1.252     -246        +0.012     --        --     --
-cts-03         8b5d6d4   glob. rte  -1.496     -402        +0.038     5,474     --     654,579
-place-07       8b5d6d4   glob. rte  -0.732     -108        +0.046     3,492     --     --
-place-08       c6f2729   placement  -0.727     -57         +0.012     --        --     --
-cts-04         331b917   glob. rte  -3.574     -1,524      -0.110     0         --     658,525
-=============  ========  =========  =========  ==========  =========  ========  =====  ==============
+=============  ========  =========  =========  ==========  =========  ========  ======  ==============
+Run            RTL       Stage      WNS (ns)   TNS (ns)    Hold (ns)  Overflow  DRC     Cell area um2
+=============  ========  =========  =========  ==========  =========  ========  ======  ==============
+synth-01       47d1d71   synthesis  --         --          --         --        --      446,167
+place-01       47d1d71   placement  -7.625     -3,157      +0.012     --        --      476,170
+place-02       d75cd0b   placement  -4.089     -1,054      +0.013     --        --      --
+place-03       56ac835   placement  -2.777     -949        +0.012     --        --      496,853
+place-04       56ac835   placement  -1.958     -354        +0.012     --        --      506,134
+cts-01         47d1d71   glob. rte  -7.64      --          +0.037     3,473     --      601,248
+place-05       2abd398   placement  -1.163     -167        +0.012     --        --      --
+place-06       8b5d6d4   placement  -1.252     -246        +0.012     --        --      --
+cts-03         8b5d6d4   glob. rte  -1.496     -402        +0.038     5,474     --      654,579
+place-07       8b5d6d4   glob. rte  -0.732     -108        +0.046     3,492     --      --
+place-08       c6f2729   placement  -0.727     -57         +0.012     --        --      --
+cts-04         331b917   glob. rte  -3.574     -1,524      -0.110     0         --      658,525
+route-01       14a8f2f   det. rte   --         --          --         0         50,827  --
+=============  ========  =========  =========  ==========  =========  ========  ======  ==============
 
 The records are:
 
@@ -49,6 +50,8 @@ The records are:
   place-07) and the floorplan grown to hold 45% (run place-08).
 * ``cts-04.rst``: tree and global route on the grown floorplan; no overflow,
   setup at global route far off.
+* ``route-01.rst``: first detailed route, stopped unconverged with met1
+  shorts, and a repair trial at global route.
 * ``bench-02.rst``: the surviving mutants analysed, and the cancellation
   run that catches the lane's mutant 18.
 * ``floorplan_check.rst``: the floorplan check on the first placement, and

@@ -16,12 +16,13 @@ The block is **not signed off**. The flow runs from synthesis through the
 clock tree and a global route without overflow (runs place-08 and cts-04, on
 the floorplan grown in commit c6f2729). Setup misses by 0.73 ns after
 placement and by 0.74 ns after the tree at ss in the flow's constraints, and
-by 3.57 ns with global-route parasitics, which no stage repairs yet. The
-`clk_core` insertion delay (4.47 ns) misses its 3.5 ns target; skew is met.
-Detailed routing, GDS and the whole sign-off run are described under the run
-they came from in `runs/`. The hand-off views and the production ECO have
-not been run, and RTL freeze is not declared. Every open check stands in
-`signoff/pending`.
+by 3.57 ns with global-route parasitics, which no stage repairs yet (a trial
+repair reached -1.79 ns, run route-01). The `clk_core` insertion delay
+(4.47 ns) misses its 3.5 ns target; skew is met. The first detailed route did
+not converge (50,827 violations after three iterations, mostly met1 shorts,
+run route-01), so there is no routed database, no GDS and no whole sign-off run.
+The hand-off views and the production ECO have not been run, and RTL freeze
+is not declared. Every open check stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -48,6 +49,7 @@ with the run or commit that gave each.
 | clock skew, clk_core, ss / ff | 0.7 ns | 0.378 / 0.151 ns | `checks/clock_check.tcl`, run cts-04 |
 | hold buffers | under 8% of cell area | 0.20% (130 buffers, before routing) | run cts-04 |
 | global-route overflow | none | 0 | run cts-04 |
+| detailed-route violations | none | 50,827 after three iterations, stopped | run route-01 |
 | setup at global route, ss | met | -3.574 ns | run cts-04 |
 | static IR drop per rail | 3% | not run | -- |
 | idle power / full load | at most 15% | not run | -- |
