@@ -23,13 +23,14 @@ if {[regexp -all -line {^\[WARNING STA-\d+\].*not found} $sdc_messages] > 0} {
 set_routing_layers -signal met1-met4 -clock met3-met4
 
 # Pin access takes tracks on met1 and met2. Adjustments of 0.60 and 0.45
-# there overflowed far more than these values. With 0.45, 0.35, 0.15 and
-# 0.10 the overflow after the outer gaps were blocked was spread at one or
-# two tracks a cell over the band (3,492 in trial place-07), with met4 only
-# half used, so the derating is eased a step.
-set_global_routing_layer_adjustment met1 0.35
+# there overflowed far more than these values. Eased to 0.35 on met1, the
+# route had no overflow but handed the detailed router so much met1 that it
+# left 50,827 violations, two thirds met1 shorts (run route-01). At 0.50 on
+# met1 and 0.10 on met3 the same tree still routes globally without
+# overflow, with 17,000 tracks of demand moved from met1 to met3.
+set_global_routing_layer_adjustment met1 0.50
 set_global_routing_layer_adjustment met2 0.30
-set_global_routing_layer_adjustment met3 0.12
+set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.08
 
 # =============================================================================

@@ -51,10 +51,11 @@ rails leave it. The third iteration removed only 5% of the violations, so
 the run was stopped there as not converging. There is no routed database, no
 GDS and no sign-off run on a layout yet.
 
-The next attempt should give met1 back its derating (0.45 or more) and find
-the horizontal capacity elsewhere: lower cell density in the band's centre,
-where the Kalman engine and the lanes' issue muxes sit, rather than easing
-the router's estimate.
+A global route of the same tree with met1 derated at 0.50 and met3 at 0.10
+also ended without overflow, with met1 demand down from 161,590 to 144,890
+tracks and met3 demand up from 134,882 to 161,606. The global-route stage
+now uses these values. Whether the detailed route then converges is not
+known: it was not run.
 
 2 Repair at global route
 ========================
