@@ -53,7 +53,10 @@ GDS and no sign-off run on a layout yet.
 
 A global route of the same tree with met1 derated at 0.50 and met3 at 0.10
 also ended without overflow, with met1 demand down from 161,590 to 144,890
-tracks and met3 demand up from 134,882 to 161,606. The global-route stage
+tracks and met3 demand up from 134,882 to 161,606. Setup at that global
+route read -5.37 ns (TNS -2,141 ns), 1.8 ns worse than at 0.35, and hold
+-0.56 ns at ff, with 51 nets still breaking the antenna rule, so the repair
+at global route of section 2 is needed all the more. The global-route stage
 now uses these values. Whether the detailed route then converges is not
 known: it was not run.
 
