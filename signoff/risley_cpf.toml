@@ -25,6 +25,15 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
 # =============================================================================
+# Benches
+# =============================================================================
+# The gating bench watches the unit clock gates through probes bound to the
+# gate cell, so it runs on the RTL only
+[[extra_bench]]
+top   = "risley_cpf_gating_tb"
+files = ["tests/gating/risley_cpf_gating_tb.sv"]
+
+# =============================================================================
 # SRAM
 # =============================================================================
 # The layout is made with a run-time copy of the kit's LEF that adds a gate
