@@ -7,7 +7,7 @@ CONFIG  := signoff/risley_cpf.toml
 
 .PHONY: all test model-test cases xcheck bench-assert function signoff
 
-all: final
+all: final views
 
 # Tests
 test:
@@ -32,14 +32,28 @@ function:
 # A miss of an own check is listed in signoff/pending and does not stop the
 # sign-off run.
 signoff: final
-	-$(MAKE) clock-check gating-check scan-check CLOCK_DB=$(FLOW_BUILD)/final.odb \
-		CHECK_DATABASE=$(FLOW_BUILD)/final.odb FLOW_BUILD=$(FLOW_BUILD)
+	-$(MAKE) clock-check gating-check scan-check hold-check power-check section-check CLOCK_DB=$(FLOW_BUILD)/final.odb \
+		CHECK_DATABASE=$(FLOW_BUILD)/final.odb POWER_DATABASE=$(FLOW_BUILD)/final.odb FLOW_BUILD=$(FLOW_BUILD)
 	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/full --record
 
 # Scan and clock gating checks
 CHECK_DATABASE ?= build/flow/place.odb
 
-.PHONY: scan-check gating-check
+.PHONY: scan-check gating-check hold-check power-check section-check
+
+# Band sections after the tree and after routing
+section-check:
+	status=0; \
+	FLOW_STAGE=tree FLOW_PLACED=$(FLOW_BUILD)/cts.odb openroad -no_init -exit checks/floorplan_check.tcl || status=1; \
+	FLOW_STAGE=route FLOW_PLACED=$(FLOW_BUILD)/final.odb openroad -no_init -exit checks/floorplan_check.tcl || status=1; \
+	exit $$status
+POWER_DATABASE ?= $(FLOW_BUILD)/final.odb
+
+power-check:
+	checks/idle_power $(POWER_DATABASE) --threads $(THREADS) --out build/power/idle_power
+
+hold-check:
+	CHECK_DATABASE=$(CHECK_DATABASE) openroad -no_init -exit checks/hold_buffers.tcl
 
 scan-check:
 	checks/scan_shift $(CHECK_DATABASE) --out build/checks/scan_shift

@@ -1,7 +1,7 @@
 # -----------------------------------------------------------------------------
 # floorplan_check.tcl  Placed layout against floorplan and scan targets
 # -----------------------------------------------------------------------------
-# Usage: FLOW_PLACED=build/flow/place.odb openroad -no_init -exit checks/floorplan_check.tcl
+# Usage: FLOW_PLACED=build/flow/place.odb [FLOW_STAGE=tree|route] openroad -no_init -exit checks/floorplan_check.tcl
 
 set target_utilization 0.45
 set utilization_tolerance 0.02
@@ -209,8 +209,12 @@ foreach inst [$block getInsts] {
             break
         }
     }
+    # Fill and decap that routing adds are no logic and are left out
+    if {[$master getType] eq "CORE_SPACER" || [string match sky130_fd_sc_hd__decap_* [$master getName]]} {
+        continue
+    }
     if {[$master getType] ne "CORE_WELLTAP"} {
-        set added [regexp {^(place|load_slew|wire|max_cap|max_length|split|rebuffer|fanout|input|output|clkbuf|hold)\d+} [$inst getName]]
+        set added [regexp {^(place|load_slew|wire|max_cap|max_length|split|rebuffer|fanout|input|output|clkbuf|clkpad|clkleaf|clknode|clkclass|clkstage|hold|ANTENNA)_?\d+} [$inst getName]]
         set added [expr {$added || [$master getName] eq "sky130_fd_sc_hd__conb_1"}]
         lappend cells [list [expr {([lindex $rect 0] + [lindex $rect 2]) / 2}] [expr {([lindex $rect 2] - [lindex $rect 0]) * ([lindex $rect 3] - [lindex $rect 1])}] $added]
     }
@@ -233,9 +237,19 @@ foreach cell $cells {
         set netlist_area [expr {$netlist_area + $size}]
     }
 }
+# Utilization is the starting one, so it is judged on a placed database
+# only. Gate clones and tree cells count as netlist cells after the tree.
 set utilization [expr {$netlist_area / $usable}]
-result "utilization over usable area" [format "%.1f%% (%.0f / %.0f um2)" [expr {100 * $utilization}] $netlist_area $usable] \
-    [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}]
+set stage [expr {[info exists ::env(FLOW_STAGE)] ? $::env(FLOW_STAGE) : "placement"}]
+if {$stage ni {placement tree route}} {
+    error "FLOW_STAGE must be placement, tree or route, not '$stage'"
+}
+set figure [format "%.1f%% (%.0f / %.0f um2)" [expr {100 * $utilization}] $netlist_area $usable]
+if {$stage eq "placement"} {
+    result "utilization over usable area" $figure [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}]
+} else {
+    puts [format "check: %-34s %-40s %s" "utilization over usable area" $figure "not judged after placement"]
+}
 puts [format "check: %-34s %.1f%% with repair buffers and ties" "utilization after repair" [expr {100 * $placed_area / $usable}]]
 set aspect [expr {($core_x1 - $core_x0) / ($core_y1 - $core_y0)}]
 puts [format "check: %-34s %.3f (plan 1.3 to 1.5, not judged here)" "core aspect" $aspect]
@@ -362,12 +376,17 @@ proc clock_port {net} {
     return $port
 }
 
-# Repair buffers may stand on chain nets and on the scan enable
+# Repair buffers and hold delay cells may stand on chain nets and on the
+# scan enable
+proc is_buffer {inst} {
+    return [regexp {^sky130_fd_sc_hd__(\w*buf|dlygate|dlymetal)\w*_\d+$} [[$inst getMaster] getName]]
+}
+
 proc buffered {net} {
     set nets [list $net]
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [string match sky130_fd_sc_hd__*buf_* [[$inst getMaster] getName]]} {
+        if {[$iterm isInputSignal] && [is_buffer $inst]} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     lappend nets {*}[buffered [$output getNet]]
@@ -383,7 +402,7 @@ proc source_port {net} {
     }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isOutputSignal] && [string match sky130_fd_sc_hd__*buf_* [[$inst getMaster] getName]]} {
+        if {[$iterm isOutputSignal] && [is_buffer $inst]} {
             return [source_port [[$inst findITerm A] getNet]]
         }
     }

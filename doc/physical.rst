@@ -147,14 +147,41 @@ below, grouped by location. Where a net holds sinks of different gate depth
 its own tree under a class buffer beside the net's driver. Latency is then
 balanced at ss in two steps: ``clkbuf_16`` stages ahead of the early class
 buffers, then chains of ``clkbuf_2`` ahead of every driver whose sinks are
-more than 0.3 ns early.
+more than 0.3 ns earlier than the 95th percentile of all drivers' latencies.
+The few drivers above that percentile are left as they are, which keeps the
+skew within its 0.7 ns limit and took the pads from 4,098 to 900 (runs cts-04
+and cts-05).
 
 The gate delays set the floor of the insertion delay. At ss the trunk takes
 about 1.0 ns, the upper tree about 2.0 ns and each gate level about 0.5 ns,
 so the deepest registers, behind a unit gate and a leaf gate, are clocked
 about 4.5 ns after the pin, over the 3.5 ns target.
 
-4 Scan
+4 Routing
+=========
+
+Signals and clocks route on met1 to met4. Clocks take the same layers as
+signals, because the band's met3 tracks are full and a clock held to met3
+and met4 was taken round the die's edge by the global router.
+
+The global-route stage (``flow/grt.tcl``) derates met1 by 0.50, met2 by
+0.30, met3 by 0.10 and met4 by 0.08. It repairs the netlist with global-route
+parasitics, since the placement estimate reads the long band-wide nets far
+too short: slew and capacitance first, to a transition limit of 1.0 ns,
+which is the production revision's own limit, then setup with buffering,
+then hold with a margin of 0.05 ns. Each repair is legalised and routed
+incrementally, and the repaired netlist is routed again in full, because the
+incremental routes leave overflow. Antenna repair follows, with a margin of
+30% for the wire that detailed routing adds.
+
+The route stage (``flow/route.tcl``) places decap and fill, routes in
+detail, and writes the database and its extracted parasitics. The ECO stage
+(``flow/eco.tcl``) reads them, moves any pin that reaches outside the die
+back inside it, repairs slew, setup and hold with the extracted parasitics,
+and routes again only the nets of the cells that it added, resized or moved.
+Its database is the final one.
+
+5 Scan
 ======
 
 Flops are replaced by their scan equivalents before the outline is sized.
@@ -164,10 +191,10 @@ and chain 8 holds the ``clk_nav`` flops. Each chain runs north through the
 west half of its slice and back south through the east half, so that both
 ends lie near the south pins. No chain ends on a synchronizer's first stage.
 
-5 Constraints
+6 Constraints
 =============
 
-5.1 Clocks and modes
+6.1 Clocks and modes
 --------------------
 
 The constraints are one shared file, ``constraints/risley_cpf.sdc``, read
@@ -199,7 +226,7 @@ Inputs are driven by ``sky130_fd_sc_hd__buf_4``. Outputs see 10 fF, and the
 are derated by 5% early and late, and the SRAM, which has a typical view only,
 by 10%.
 
-5.2 Port budgets
+6.2 Port budgets
 ----------------
 
 Port delays count from the mean clock arrival at the registers. The budgets
@@ -234,7 +261,7 @@ tester applies and strobes every pin within 40% of its 40 ns cycle. In shift
 ``clk_nav``, because ``test_mode`` bypasses the reset synchronizers and the
 pins then act as synchronous data.
 
-5.3 Exceptions
+6.3 Exceptions
 --------------
 
 Every exception and its reason are given in the following table. There is no

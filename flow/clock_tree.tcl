@@ -352,16 +352,22 @@ set pads 0
 for {set round 0} {$round < 3} {incr round} {
     set latencies [driver_latencies $block]
     # The target is set in the first round only: a chain that overshoots
-    # would otherwise raise it for every other driver
+    # would otherwise raise it for every other driver. It is the 95th
+    # percentile of the drivers' latencies, not the latest one: padding every
+    # driver to the single latest took 4,098 pads (run cts-04), and the few
+    # drivers above the percentile stay within the skew limit.
     dict for {name late} $latencies {
         set inst [$block findInst $name]
         set clock [root_port [[driver_input $inst] getNet]]
         dict set clock_of $name $clock
         if {$round == 0} {
-            if {![info exists target($clock)]} {
-                set target($clock) 0.0
-            }
-            set target($clock) [expr {max($target($clock), $late)}]
+            lappend clock_latencies($clock) $late
+        }
+    }
+    if {$round == 0} {
+        foreach clock [array names clock_latencies] {
+            set sorted [lsort -real $clock_latencies($clock)]
+            set target($clock) [lindex $sorted [expr {int(0.95 * ([llength $sorted] - 1))}]]
         }
     }
     set added 0

@@ -7,6 +7,9 @@
 FLOW_DESIGN    ?= design.json
 FLOW_BUILD     ?= build/flow
 FLOW_THREADS   ?= $(or $(THREADS),4)
+# Detailed routing is most of the run and scales with threads, so the route
+# and ECO stages may take their own count
+ROUTE_THREADS  ?= $(FLOW_THREADS)
 FLOW_PERIOD_PS ?= 12219
 FLOW_HOME      ?= /opt/orfs/flow
 PDK_ROOT       ?= /opt/pdk
@@ -63,7 +66,7 @@ define flow_units
 		>> $(FLOW_BUILD)/$(1)_units.log 2>&1
 endef
 
-.PHONY: synth floorplan pdn place cts grt route final flow-ci flow-check clock-check flow-clean flow-always
+.PHONY: synth floorplan pdn place cts grt route eco final flow-ci flow-check clock-check flow-clean flow-always
 
 synth:     $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -72,6 +75,7 @@ place:     $(FLOW_BUILD)/place.odb
 cts:       $(FLOW_BUILD)/cts.odb
 grt:       $(FLOW_BUILD)/grt.odb
 route:     $(FLOW_BUILD)/route.odb
+eco:       $(FLOW_BUILD)/eco.odb
 final:     $(FLOW_BUILD)/final.gds
 
 flow-ci: place flow-check
@@ -144,20 +148,67 @@ $(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/grt.hash $(FLOW_BUILD)/cts.odb
 	$(call flow_image,grt)
 
 $(FLOW_BUILD)/route.hash: flow-always
-	$(call flow_hash,flow/route.tcl flow/setup.tcl $(FLOW_SDC),$(FLOW_THREADS))
+	$(call flow_hash,flow/route.tcl flow/setup.tcl $(FLOW_SDC),$(ROUTE_THREADS))
 
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.hash $(FLOW_BUILD)/grt.odb
-	$(call flow_run,route,$(FLOW_OPENROAD) flow/route.tcl)
+	$(call flow_run,route,env FLOW_THREADS=$(ROUTE_THREADS) $(FLOW_OPENROAD) flow/route.tcl)
 	$(call flow_image,route)
+
+$(FLOW_BUILD)/eco.hash: flow-always
+	$(call flow_hash,flow/eco.tcl flow/setup.tcl $(FLOW_SDC),$(ROUTE_THREADS))
+
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.hash $(FLOW_BUILD)/route.odb
+	$(call flow_run,eco,env FLOW_THREADS=$(ROUTE_THREADS) $(FLOW_OPENROAD) flow/eco.tcl)
+	$(call flow_image,eco)
 
 # =============================================================================
 # Final database and GDS
 # =============================================================================
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/route.odb
-	cp $(FLOW_BUILD)/route.odb $@
-	cp $(FLOW_BUILD)/route.def $(FLOW_BUILD)/final.def
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/eco.odb
+	cp $(FLOW_BUILD)/eco.odb $@
+	cp $(FLOW_BUILD)/eco.def $(FLOW_BUILD)/final.def
+	cp $(FLOW_BUILD)/eco.spef $(FLOW_BUILD)/final.spef
+
+$(FLOW_BUILD)/final.spef: $(FLOW_BUILD)/final.odb
 
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb flow/gds.py
 	$(call flow_run,gds,klayout -zz -r flow/gds.py -rd routed=$(FLOW_BUILD)/final.def -rd top=$(FLOW_TOP) \
 		-rd gds=$@ -rd lyt=$(FLOW_PLATFORM)/sky130hd.lyt -rd lefs="$(FLOW_LEFS)" \
 		-rd cells="$(FLOW_PLATFORM)/gds/sky130_fd_sc_hd.gds $(FLOW_KIT_SRAM)/gds/$(FLOW_SRAM).gds")
+
+# =============================================================================
+# Hand-off views
+# =============================================================================
+# One OpenROAD session for the abstract and netlists, and one for each corner's
+# timing model, so that no model mixes corners.
+VIEWS_DB      ?= $(FLOW_BUILD)/final.odb
+VIEWS_SPEF    ?= $(FLOW_BUILD)/final.spef
+VIEWS_OUT     ?= $(FLOW_BUILD)/views_handoff
+VIEWS_CORNERS := ss_100C_1v60 ff_n40C_1v95
+VIEWS_ENV      = VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_OUT=$(VIEWS_OUT)
+
+VIEWS_PHYSICAL := $(VIEWS_OUT)/$(FLOW_TOP).lef $(VIEWS_OUT)/$(FLOW_TOP).v $(VIEWS_OUT)/$(FLOW_TOP)_power.v
+VIEWS_TIMING   := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/$(FLOW_TOP)_$(corner).lib $(VIEWS_OUT)/$(FLOW_TOP)_$(corner).sdc)
+VIEWS_COPIES   := $(VIEWS_OUT)/$(FLOW_TOP).spef
+
+.PHONY: views views-check
+
+views: $(VIEWS_PHYSICAL) $(VIEWS_TIMING) $(VIEWS_COPIES)
+	checks/views_check $(VIEWS_OUT) --design $(FLOW_DESIGN) --corners $(VIEWS_CORNERS)
+
+views-check:
+	checks/views_check $(VIEWS_OUT) --design $(FLOW_DESIGN) --corners $(VIEWS_CORNERS)
+
+$(FLOW_BUILD)/views_handoff.hash: flow-always
+	$(call flow_hash,flow/views.tcl constraints/func.sdc constraints/risley_cpf.sdc,$(VIEWS_DB) $(VIEWS_SPEF) $(VIEWS_OUT))
+
+$(VIEWS_PHYSICAL) &: $(FLOW_BUILD)/views_handoff.hash $(VIEWS_DB)
+	$(call flow_run,views_physical,env $(VIEWS_ENV) VIEWS_CORNER=physical $(FLOW_OPENROAD) flow/views.tcl)
+
+$(VIEWS_OUT)/$(FLOW_TOP)_%.lib $(VIEWS_OUT)/$(FLOW_TOP)_%.sdc: $(FLOW_BUILD)/views_handoff.hash $(VIEWS_DB) $(VIEWS_SPEF) \
+		$(FLOW_VIEWS)/$(FLOW_SRAM).lef
+	$(call flow_run,views_$*,env $(VIEWS_ENV) VIEWS_CORNER=$* $(FLOW_OPENROAD) flow/views.tcl)
+
+$(VIEWS_OUT)/$(FLOW_TOP).spef: $(VIEWS_SPEF)
+	@mkdir -p $(@D)
+	cp $< $@

@@ -20,7 +20,12 @@ if {[regexp -all -line {^\[WARNING STA-\d+\].*not found} $sdc_messages] > 0} {
 # =============================================================================
 # Layers and capacity
 # =============================================================================
-set_routing_layers -signal met1-met4 -clock met3-met4
+# Clocks take every signal layer. Held to met3 and met4, where the band's
+# horizontal tracks are full, the global router took a class net of the tree
+# round the die's edge (4.5 mm for an 830 um span). On met1 to met4 the same
+# tree read -3.45 ns of setup and -0.45 ns of hold before repair, against
+# -4.05 and -0.62 ns.
+set_routing_layers -signal met1-met4 -clock met1-met4
 
 # Pin access takes tracks on met1 and met2. Adjustments of 0.60 and 0.45
 # there overflowed far more than these values. Eased to 0.35 on met1, the
@@ -36,17 +41,88 @@ set_global_routing_layer_adjustment met4 0.08
 # =============================================================================
 # Global routing
 # =============================================================================
-# Congestion is allowed to remain so that the stage always reports it. More
-# than ten rounds of congestion repair detoured nets here and raised the
-# overflow, so the router stops at ten.
+# Congestion is allowed to remain so that the stage always reports it, and
+# the stage fails at its end on any overflow that is left.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-utl::teeStringBegin
-global_route -congestion_iterations 30 -congestion_report_file $out/grt_congestion.rpt -allow_congestion -verbose
-set route_log [utl::teeStringEnd]
-if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $route_log -> overflow]} {
-    error "no congestion total in the global router's report"
+
+# Overflow from the congestion total of the router's own report
+proc route_overflow {route_log} {
+    if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $route_log -> overflow]} {
+        error "no congestion total in the global router's report"
+    }
+    return $overflow
 }
+
+proc full_route {} {
+    global out
+    utl::teeStringBegin
+    global_route -congestion_iterations 30 -congestion_report_file $out/grt_congestion.rpt -allow_congestion -verbose
+    return [route_overflow [utl::teeStringEnd]]
+}
+
+set overflow [full_route]
 puts "grt: overflow $overflow"
+
+# =============================================================================
+# Repair with global-route parasitics
+# =============================================================================
+# The placed estimate missed the routed wire: the tree's repair ended at
+# -0.742 ns and the same netlist read -3.574 ns with global-route parasitics
+# (run cts-04), its worst cells each driving a long wire at a slew of over
+# 1.3 ns. A trial of slew repair and sizing without buffering here reached
+# -1.79 ns. Every repair below is followed by legalisation and an
+# incremental route of the nets it touched.
+proc report_slack {label} {
+    set wns [sta::worst_slack -max -corner slow]
+    set tns [sta::total_negative_slack -max -corner slow]
+    set hold [sta::worst_slack -min -corner fast]
+    puts [format "grt: %-22s setup WNS %.3f ns, TNS %.1f ns at ss; hold WNS %.3f ns at ff" $label $wns $tns $hold]
+}
+
+proc incremental_route {} {
+    global overflow
+    global_route -start_incremental
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+    # Repeaters on a net across an SRAM land on the macro, up to 240 um
+    # from the nearest row, beyond the legaliser's default reach
+    detailed_placement -max_displacement {600 600}
+    utl::teeStringBegin
+    global_route -end_incremental -allow_congestion -verbose
+    set overflow [route_overflow [utl::teeStringEnd]]
+    puts "grt: overflow $overflow after the incremental route"
+    estimate_parasitics -global_routing
+}
+
+estimate_parasitics -global_routing
+report_slack "global route"
+
+# The production revision holds every net to 1.0 ns of transition. The base
+# is repaired to that limit here, so that slow edges on long wires cost no
+# delay and the revision starts from nets that already meet it.
+set_max_transition 1.0 [current_design]
+set_max_fanout 24 [current_design]
+repair_design -slew_margin 10 -cap_margin 10
+incremental_route
+report_slack "after slew repair"
+
+# Setup repair may buffer here: the long wires want repeaters, not larger
+# drivers alone
+repair_timing -setup -setup_margin 0.0 -max_passes 100 -repair_tns 30 -max_buffer_percent 5
+incremental_route
+report_slack "after setup repair"
+
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
+incremental_route
+report_slack "after hold repair"
+
+# The incremental routes keep the parasitics current during repair, but
+# they left an overflow of 308 after slew repair here. The repaired
+# netlist is therefore routed again in full, with congestion iterations.
+set overflow [full_route]
+puts "grt: overflow $overflow after the final route"
+estimate_parasitics -global_routing
+report_slack "after the final route"
 
 # =============================================================================
 # Antennas

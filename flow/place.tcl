@@ -7,7 +7,7 @@ read_db $out/pdn.odb
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 source $platform/setRC.tcl
-set_routing_layers -signal met1-met4 -clock met3-met4
+set_routing_layers -signal met1-met4 -clock met1-met4
 
 # =============================================================================
 # Constraints, read strictly
@@ -300,6 +300,15 @@ if {[llength $runs] > 0} {
 global_connect
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+optimize_mirroring
+
+# Legalisation cost the repaired paths about 0.1 ns (-0.631 to -0.727 ns in
+# place-08), so they are sized again on the legal placement, and the cells
+# that grew are legalised once more
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.0 -max_passes 100 -skip_buffering
+global_connect
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -9,7 +9,7 @@ set_dont_use $dont_use_cells
 source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
-set_routing_layers -signal met1-met4 -clock met3-met4
+set_routing_layers -signal met1-met4 -clock met1-met4
 read_guides $out/grt.guide
 
 # =============================================================================
@@ -28,9 +28,12 @@ check_placement -verbose
 # =============================================================================
 # Detailed routing
 # =============================================================================
+# The count fell to about 800 by the twelfth iteration and then by 1% to 10%
+# an iteration, most of the rest at the pins of the turned banks (run
+# route-02), so the stage stops after iteration 16 and reports what is left.
 detailed_route \
     -output_drc $out/route_drc.rpt \
-    -droute_end_iter 64 \
+    -droute_end_iter 16 \
     -verbose 1
 
 set violations [detailed_route_num_drvs]
@@ -45,10 +48,26 @@ foreach net {VDD VSS} {
     check_power_grid -net $net
 }
 
-estimate_parasitics -placement
+# Extraction drops the router's patches, so the database is written first
+checkpoint route
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/route.spef
+read_spef -corner slow $out/route.spef
+read_spef -corner fast $out/route.spef
+
+# Port budgets count from the mean clock arrival, which the parasitics move
+read_sdc constraints/flow.sdc
+
+set setup_wns [sta::worst_slack -max -corner slow]
+set setup_tns [sta::total_negative_slack -max -corner slow]
+set hold_wns  [sta::worst_slack -min -corner fast]
 set metrics [open $out/route_metrics.txt w]
 puts $metrics [format "drc_violations   %d" $violations]
 puts $metrics [format "antenna_nets     %d" $antenna_nets]
+puts $metrics [format "setup_wns_ss_ns  %.3f" $setup_wns]
+puts $metrics [format "setup_tns_ss_ns  %.3f" $setup_tns]
+puts $metrics [format "hold_wns_ff_ns   %.3f" $hold_wns]
 close $metrics
 puts [exec cat $out/route_metrics.txt]
-checkpoint route
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} > $out/route_setup.rpt
+report_checks -path_delay min -group_path_count 5 -fields {fanout cap slew} > $out/route_hold.rpt

@@ -1,0 +1,164 @@
+# -----------------------------------------------------------------------------
+# eco.tcl  Timing ECO on the routed database
+# -----------------------------------------------------------------------------
+source flow/setup.tcl
+read_db $out/route.odb
+
+set block [ord::get_db_block]
+set_dont_use $dont_use_cells
+source $platform/setRC.tcl
+set_routing_layers -signal met1-met4 -clock met1-met4
+
+# =============================================================================
+# Extracted parasitics
+# =============================================================================
+# The platform's extraction rules are a single typical set, read into both
+# corners as the stages before did with their estimates. Extraction drops
+# the router's patches, so it runs only once the database is written.
+# Port budgets count from the mean clock arrival, so the constraints are
+# read again once the parasitics are in. The placement estimate comes first,
+# so that the nets that repair makes or changes get one; the extracted
+# values then replace it on every other net.
+proc read_parasitics {spef} {
+    estimate_parasitics -placement
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+    set ::clock_tree_built 1
+    read_sdc constraints/flow.sdc
+}
+
+proc extract {name} {
+    global out platform
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $out/$name.spef
+    read_parasitics $out/$name.spef
+}
+
+proc report_slack {label} {
+    set wns [sta::worst_slack -max -corner slow]
+    set tns [sta::total_negative_slack -max -corner slow]
+    set hold [sta::worst_slack -min -corner fast]
+    puts [format "eco: %-14s setup WNS %.3f ns, TNS %.1f ns at ss; hold WNS %.3f ns at ff" $label $wns $tns $hold]
+    return [list $wns $tns $hold]
+}
+
+read_parasitics $out/route.spef
+set before [report_slack "before"]
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} > $out/eco_before_setup.rpt
+report_checks -path_delay min -group_path_count 5 -fields {fanout cap slew} > $out/eco_before_hold.rpt
+
+# =============================================================================
+# Repair
+# =============================================================================
+# Every standard cell except the new ones keeps its place: the state of each
+# instance is taken before repair, and the nets of every cell that was added,
+# resized or moved lose their wires, so that the router connects them again.
+proc cell_state {block} {
+    set state {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            continue
+        }
+        dict set state [$inst getName] [list [$master getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $state
+}
+
+# =============================================================================
+# Pins inside the die
+# =============================================================================
+# A pin placed with its centre on the die's edge reaches half its length
+# outside (clk_core on the south edge, 1 um). Its shape is moved inward by
+# that much; the routed wire meets the part that stays.
+set die [$block getDieArea]
+set pins_moved 0
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set dx [expr {max(0, [$die xMin] - [$box xMin]) - max(0, [$box xMax] - [$die xMax])}]
+            set dy [expr {max(0, [$die yMin] - [$box yMin]) - max(0, [$box yMax] - [$die yMax])}]
+            if {$dx == 0 && $dy == 0} {
+                continue
+            }
+            set layer [$box getTechLayer]
+            set rect [list [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
+            odb::dbBox_destroy $box
+            odb::dbBox_create $bpin $layer {*}$rect
+            puts "eco: pin [$bterm getName] moved by [ord::dbu_to_microns $dx] [ord::dbu_to_microns $dy] um into the die"
+            incr pins_moved
+        }
+    }
+}
+
+remove_fillers
+set state_before [cell_state $block]
+global_route -start_incremental
+
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.0 -max_passes 50 -repair_tns 100 -max_buffer_percent 2
+repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement -max_displacement {100 100}
+check_placement -verbose
+
+set touched {}
+set changed 0
+set state_after [cell_state $block]
+dict for {name value} $state_after {
+    if {[dict exists $state_before $name] && [dict get $state_before $name] eq $value} {
+        continue
+    }
+    incr changed
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: $changed cells added, resized or moved; [dict size $touched] nets to route again"
+global_route -end_incremental -allow_congestion
+
+# =============================================================================
+# Routing, antennas and fill
+# =============================================================================
+detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 8 -verbose 1
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3
+check_antennas -report_file $out/eco_antenna.rpt
+filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+                  sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2
+                  sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement -verbose
+
+set violations [detailed_route_num_drvs]
+set antenna_nets [ant::antenna_violation_count]
+checkpoint eco
+
+# =============================================================================
+# Checks and reports
+# =============================================================================
+extract eco
+set after [report_slack "after"]
+set metrics [open $out/eco_metrics.txt w]
+foreach label {before after} figures [list $before $after] {
+    lassign $figures wns tns hold
+    puts $metrics [format "%-7s setup_wns_ss_ns %.3f setup_tns_ss_ns %.3f hold_wns_ff_ns %.3f" $label $wns $tns $hold]
+}
+puts $metrics [format "pins_moved       %d" $pins_moved]
+puts $metrics [format "cells_changed    %d" $changed]
+puts $metrics [format "nets_rerouted    %d" [dict size $touched]]
+puts $metrics [format "drc_violations   %d" $violations]
+puts $metrics [format "antenna_nets     %d" $antenna_nets]
+close $metrics
+puts [exec cat $out/eco_metrics.txt]
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} > $out/eco_setup.rpt
+report_checks -path_delay min -group_path_count 5 -fields {fanout cap slew} > $out/eco_hold.rpt
