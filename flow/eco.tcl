@@ -10,17 +10,25 @@ source $platform/setRC.tcl
 set_routing_layers -signal met1-met4 -clock met1-met4
 
 # =============================================================================
+# Net names
+# =============================================================================
+# The route stage renamed every net that shared an instance's name; one that
+# still does stops the stage
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        error "net [$net getName] shares its name with an instance"
+    }
+}
+
+# =============================================================================
 # Extracted parasitics
 # =============================================================================
 # The platform's extraction rules are a single typical set, read into both
 # corners as the stages before did with their estimates. Extraction drops
 # the router's patches, so it runs only once the database is written.
 # Port budgets count from the mean clock arrival, so the constraints are
-# read again once the parasitics are in. The placement estimate comes first,
-# so that the nets that repair makes or changes get one; the extracted
-# values then replace it on every other net.
+# read again once the parasitics are in
 proc read_parasitics {spef} {
-    estimate_parasitics -placement
     read_spef -corner slow $spef
     read_spef -corner fast $spef
     set ::clock_tree_built 1
@@ -131,7 +139,18 @@ global_route -end_incremental -allow_congestion
 # Routing, antennas and fill
 # =============================================================================
 detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 8 -verbose 1
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3
+
+# Rerouted nets can break antenna rules again: each round adds diodes and
+# routes their nets
+for {set round 0} {$round < 2} {incr round} {
+    check_antennas
+    if {[ant::antenna_violation_count] == 0} {
+        break
+    }
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5
+    global_connect
+    detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 8 -verbose 1
+}
 check_antennas -report_file $out/eco_antenna.rpt
 filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
                   sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2
@@ -141,6 +160,7 @@ check_placement -verbose
 
 set violations [detailed_route_num_drvs]
 set antenna_nets [ant::antenna_violation_count]
+
 checkpoint eco
 
 # =============================================================================

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# grt.tcl  Global routing, antenna repair and congestion report
+# grt.tcl  Global route and repair with its parasitics
 # -----------------------------------------------------------------------------
 source flow/setup.tcl
 read_db $out/cts.odb
@@ -112,58 +112,9 @@ repair_timing -setup -setup_margin 0.0 -max_passes 100 -repair_tns 30 -max_buffe
 incremental_route
 report_slack "after setup repair"
 
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
-incremental_route
-report_slack "after hold repair"
-
-# The incremental routes keep the parasitics current during repair, but
-# they left an overflow of 308 after slew repair here. The repaired
-# netlist is therefore routed again in full, with congestion iterations.
-set overflow [full_route]
-puts "grt: overflow $overflow after the final route"
-estimate_parasitics -global_routing
-report_slack "after the final route"
-
-# =============================================================================
-# Antennas
-# =============================================================================
-# A margin of 30% covers the wire that detailed routing adds to each net
-estimate_parasitics -global_routing
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
-check_placement -verbose
-global_connect
-
-check_antennas -report_file $out/grt_antenna.rpt
-set antenna_nets [ant::antenna_violation_count]
-
-# =============================================================================
-# Checks and reports
-# =============================================================================
-foreach net {VDD VSS} {
-    check_power_grid -net $net
-}
-estimate_parasitics -global_routing
-
-set setup_wns [sta::worst_slack -max -corner slow]
-set setup_tns [sta::total_negative_slack -max -corner slow]
-set hold_wns  [sta::worst_slack -min -corner fast]
-set metrics [open $out/grt_metrics.txt w]
-puts $metrics [format "setup_wns_ss_ns  %.3f" $setup_wns]
-puts $metrics [format "setup_tns_ss_ns  %.3f" $setup_tns]
-puts $metrics [format "hold_wns_ff_ns   %.3f" $hold_wns]
-puts $metrics [format "overflow         %d" $overflow]
-puts $metrics [format "antenna_nets     %d" $antenna_nets]
-close $metrics
-puts [exec cat $out/grt_metrics.txt]
-
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $out/grt_hold.rpt
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $out/grt_setup.rpt
-write_guides $out/grt.guide
-
-# A congested route is kept under its own name for inspection, so that make
-# never takes it for a finished stage
-if {$overflow > 0} {
-    checkpoint grt_congested
-    error "global routing left an overflow of $overflow"
-}
-checkpoint grt
+# Hold is left to the ECO stage on extracted parasitics. Here 8 hold
+# buffers and 25 resized cells were followed by a legalisation that moved
+# cells by 46,000 um in all, an overflow of 2,718 and setup at -19.2 ns
+# (run cts-05). The route of the repaired netlist is made afresh in a
+# session of its own (flow/grt_route.tcl).
+write_db $out/grt_repaired.odb

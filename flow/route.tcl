@@ -13,15 +13,36 @@ set_routing_layers -signal met1-met4 -clock met1-met4
 read_guides $out/grt.guide
 
 # =============================================================================
+# Net names
+# =============================================================================
+# The tree's buffers and their output nets were given one name each. A
+# Verilog reader cannot hold a net and an instance of the same name, and a
+# SPEF reader takes the net's nodes for the instance's pins, so such a net
+# takes the suffix _net.
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        if {[$block findNet ${name}_net] ne "NULL"} {
+            error "net ${name}_net exists already"
+        }
+        $net rename ${name}_net
+        incr renamed
+    }
+}
+puts "route: $renamed nets renamed apart from instances"
+
+# =============================================================================
 # Decap and fill
 # =============================================================================
 # Decap cells take the free rows ahead of routing, and plain fill closes the
 # gaps that remain. Neither has a signal pin, so the guides stay valid.
 # One call takes both lists, because decap cells alone cannot close every
 # gap (DPL-0002 on a 29-site gap beside a tap).
-filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
-                  sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2
-                  sky130_fd_sc_hd__fill_1}
+set fill_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+                sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2
+                sky130_fd_sc_hd__fill_1}
+filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
@@ -38,6 +59,27 @@ detailed_route \
 
 set violations [detailed_route_num_drvs]
 puts "route: $violations violations after detailed routing"
+
+# =============================================================================
+# Antennas
+# =============================================================================
+# The detailed route left 194 nets over the antenna ratio on the trial route
+# (run route-02), about half of them at SRAM inputs. Each round puts diodes or
+# jumpers in the fill's place and routes their nets again.
+for {set round 0} {$round < 3} {incr round} {
+    check_antennas
+    set antenna_nets [ant::antenna_violation_count]
+    puts "route: $antenna_nets nets break an antenna rule before round $round"
+    if {$antenna_nets == 0} {
+        break
+    }
+    remove_fillers
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5
+    filler_placement $fill_cells
+    global_connect
+    detailed_route -output_drc $out/route_drc.rpt -droute_end_iter 8 -verbose 1
+    set violations [detailed_route_num_drvs]
+}
 
 # =============================================================================
 # Checks and reports
