@@ -9,7 +9,10 @@ Risley-CPF runs
 Each run that decided something has a record beside this file. The runs are
 given in the following table. Timing is at ss_100C_1v60 for setup and
 ff_n40C_1v95 for hold, in the flow's constraints, with ideal clocks before
-the clock tree. A dash marks a figure that the stage does not produce.
+the clock tree. The route-02 row gives the sign-off's own figures (setup in
+``func`` at ss, hold at ss, its cell area without fill and decap), and the
+cts-05 global-route row those after setup repair. A dash marks a figure that
+the stage does not produce.
 
 =============  ========  =========  =========  ==========  =========  ========  ======  ==============
 Run            RTL       Stage      WNS (ns)   TNS (ns)    Hold (ns)  Overflow  DRC     Cell area um2
@@ -27,6 +30,10 @@ place-07       8b5d6d4   glob. rte  -0.732     -108        +0.046     3,492     
 place-08       c6f2729   placement  -0.727     -57         +0.012     --        --      --
 cts-04         331b917   glob. rte  -3.574     -1,524      -0.110     0         --      658,525
 route-01       14a8f2f   det. rte   --         --          --         0         50,827  --
+route-02       abe9595   det. rte   -7.114     -2,822      -1.086     0         1,119   683,440
+place-09       7694461   placement  -0.628     -33         +0.012     --        --      --
+cts-05         7694461   tree       -0.704     -68         +0.039     --        --      644,865
+cts-05         7694461   glob. rte  -1.825     -866        -0.871     6         --      --
 =============  ========  =========  =========  ==========  =========  ========  ======  ==============
 
 The records are:
@@ -52,6 +59,11 @@ The records are:
   setup at global route far off.
 * ``route-01.rst``: first detailed route, stopped unconverged with met1
   shorts, and a repair trial at global route.
+* ``route-02.rst``: detailed route at the new derating, its residual
+  markers at the turned banks, and the first sign-off of a routed layout.
+* ``place-09.rst``: sizing after legalisation.
+* ``cts-05.rst``: the pad target at the 95th percentile, and repair at
+  global route with the hold repair that broke it.
 * ``bench-02.rst``: the surviving mutants analysed, and the cancellation
   run that catches the lane's mutant 18.
 * ``floorplan_check.rst``: the floorplan check on the first placement, and

@@ -10,19 +10,28 @@ variances, C/N0 and lock flags go to the navigation processor through an
 asynchronous FIFO. It is built in sky130 (sky130_fd_sc_hd cells and eight
 `sky130_sram_1kbyte_1rw1r_32x256_8` macros) for 81.84 MHz at ss_100C_1v60.
 
-![Placement of run place-08, registers coloured by unit](runs/place-08.png)
+![Routed layout of run route-02](runs/route-02.png)
 
-The block is **not signed off**. The flow runs from synthesis through the
-clock tree and a global route without overflow (runs place-08 and cts-04, on
-the floorplan grown in commit c6f2729). Setup misses by 0.73 ns after
-placement and by 0.74 ns after the tree at ss in the flow's constraints, and
-by 3.57 ns with global-route parasitics, which no stage repairs yet (a trial
-repair reached -1.79 ns, run route-01). The `clk_core` insertion delay
-(4.47 ns) misses its 3.5 ns target; skew is met. The first detailed route did
-not converge (50,827 violations after three iterations, mostly met1 shorts,
-run route-01), so there is no routed database, no GDS and no whole sign-off run.
-The hand-off views and the production ECO have not been run, and RTL freeze
-is not declared. Every open check stands in `signoff/pending`.
+The block is **not signed off**. A first routed layout exists (run
+route-02): the global route of run cts-04 at the derating of commit 94911f6,
+routed in detail with the route stage of commit abe9595 and stopped after
+iteration 8 with 1,119 router violations, then streamed to GDS and signed off
+in full in every mode and corner. Its tree nets were renamed apart from their
+buffers by a short script, as `flow/route.tcl` now does, before that run.
+The sign-off run (runs/signoff.csv) gives setup -7.11 ns and hold -1.09 ns
+at ss in `func`, with misses in routing, antennas, DRC, LVS shorts, clocks,
+electrical rules, crossings and the RTL comparison. Every miss stands in
+`signoff/pending` with its figure.
+
+The flow files of this commit carry the fixes that followed (placement
+sizing after legalisation, latency pads at the 95th percentile, clocks on
+met1 to met4, repair at global route in its own session, antenna rounds after
+the detailed route, nets renamed before extraction, an ECO stage on the
+routed database, hand-off views). They have run through the clock tree (runs
+place-09 and cts-05) and through setup repair at global route; the split
+global route, the route, ECO, GDS and view stages of this commit have not
+run to their end. The production ECO has not started, and RTL freeze is not
+declared.
 
 ## Targets and results
 
@@ -31,28 +40,29 @@ with the run or commit that gave each.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| update interval | at most 32 core cycles | 32.00 | bench workload run, commit 8b5d6d4 |
-| testbench runs on RTL | all pass | 11 of 11 | `signoff --only bench`, commit 35faf28 |
-| testbench runs with RTL assertions | all pass | 11 of 11 | `checks/bench_assert`, commit 35faf28 |
-| line / branch coverage | 90% / 90% | 99.76% / 99.27% | `signoff --only coverage`, commit 35faf28 |
-| mutants caught (all / control) | 26 of 30 / 14 of 20 | 25 of 30 / 18 of 20 | `signoff --only mutants`, commit 35faf28 (runs/bench-02.rst) |
+| update interval | at most 32 core cycles | 32.00 | bench workload run, commit 074aaab |
+| testbench runs on RTL | all pass | 11 of 11 | sign-off run of route-02, commit 074aaab |
+| line / branch coverage | 90% / 90% | 99.76% / 99.27% | sign-off run of route-02 |
+| mutants caught (all / control) | 26 of 30 / 14 of 20 | 26 of 30 / 20 of 20 (25 of 30 by the main bench alone) | sign-off run of route-02, gating bench of commit 074aaab |
 | MAC lane equal to its previous form | proved | proved (SAT), 10 M random issues agree | `make -C tests/lane`, commit 8b5d6d4 |
-| gate-level runs on the synthesized netlist | all pass | 10 of 10 | `signoff --only gatesim`, commit 47d1d71 |
-| scan shift through every chain | all chains, no SRAM write | 9 of 9, no word changed | run checks-01 |
-| cells at synthesis | at most 1.5 x 72,000 | 73,549 | synthesis of commit 8b5d6d4 (`build/flow/synth_stat.rpt`) |
-| utilization at placement | 45% over usable area | 44.8% | run place-08 |
-| band section density | at most 62% | 51.6 / 47.5 / 60.4% | run place-08 |
-| setup at placement, func, ss | WNS at least -0.61 ns | -0.727 ns | run place-08 |
-| hold at placement, ff | met | +0.012 ns | run place-08 |
+| gate-level runs on synthesized and final netlists | all pass | pass | sign-off run of route-02 |
+| final netlist equal to the synthesized one | proved | proved (scan held at 0) | sign-off run of route-02 |
+| scan shift through every chain | all chains, no SRAM write | 9 of 9, no word changed | run checks-01 (placed netlist) |
+| cells at synthesis | at most 1.5 x 72,000 | 73,541 | sign-off run of route-02 |
+| utilization at placement | 45% over usable area | 44.9% | run place-09 |
+| band section density after placement | at most 62% | 51.8 / 47.7 / 60.4% | run place-09 |
+| band section density after the tree | at most 62% | 56.0 / 53.3 / 67.7% | run cts-05 |
+| setup at placement, func, ss | WNS at least -0.61 ns | -0.628 ns | run place-09 |
+| hold at placement, ff | met | +0.012 ns | run place-09 |
 | flops behind clock gates | at least 90% | 96.2% | `make gating-check` on the tree of run cts-04 |
-| clock insertion, clk_core, ss | 3.5 ns | 4.47 ns | `checks/clock_check.tcl`, run cts-04 |
-| clock skew, clk_core, ss / ff | 0.7 ns | 0.378 / 0.151 ns | `checks/clock_check.tcl`, run cts-04 |
-| hold buffers | under 8% of cell area | 0.20% (130 buffers, before routing) | run cts-04 |
-| global-route overflow | none | 0 | run cts-04 |
-| detailed-route violations | none | 50,827 after three iterations, stopped | run route-01 |
-| setup at global route, ss | met | -3.574 ns | run cts-04 |
-| static IR drop per rail | 3% | not run | -- |
-| idle power / full load | at most 15% | not run | -- |
+| clock insertion, clk_core, ss | 3.5 ns | 4.37 ns | `checks/clock_check.tcl`, run cts-05 |
+| clock skew, clk_core, ss / ff | 0.7 ns | 0.614 / 0.279 ns | `checks/clock_check.tcl`, run cts-05 |
+| hold buffers | under 8% of cell area | 0.40% (257 buffers, before routing) | run cts-05 |
+| setup at global route after repair, ss | met | -1.825 ns | run cts-05 |
+| detailed-route violations | none | 1,119 after iteration 8 | run route-02 |
+| setup / hold, func, ss, sign-off | met | -7.11 / -1.09 ns | sign-off run of route-02 |
+| static IR drop per rail | 3% | passes | sign-off run of route-02 |
+| idle power / full load | at most 15% | 25.8% (global-route estimate) | `checks/idle_power --estimate` on the global route of cts-04 |
 | production ECO (hold 60 ps, slew 1.0 ns) | signed off | not started | -- |
 
 ## Tools
@@ -68,7 +78,7 @@ RC settings only).
     make test
 
 It runs the reference model's unit tests, `signoff run signoff/risley_cpf.toml
---only lock,design,bench,mutants`, the testbench with the RTL's assertions
+--only lock,design,bench,mutants` (with the gating bench as an extra bench), the testbench with the RTL's assertions
 compiled in (`checks/bench_assert`), the four-state reset check
 (`checks/xcheck`), the flow through placement with the floorplan check, and
 `signoff run --early` on the placed database. It ends with one line
@@ -76,9 +86,13 @@ compiled in (`checks/bench_assert`), the four-state reset check
 checkout and an empty HOME on commit 331b917 took about 29 minutes with
 eight threads (25 of them in the flow) and ended `ci: 6 passed, 0 failed`.
 
-`make signoff` builds the whole flow to GDS, runs the project's own clock,
-gating and scan checks on the final database, and then `signoff run
-signoff/risley_cpf.toml` with `--record`.
+`make signoff` builds the whole flow to GDS, runs the project's own checks
+on the final database (clock insertion and skew, clock gating, scan shift,
+hold buffers, idle power, band sections after the tree and after routing),
+and then `signoff run signoff/risley_cpf.toml` with `--record`. `make` also
+builds the hand-off views (abstract LEF, a Liberty model for each corner,
+netlists and SDC) and checks them with `checks/views_check`; those rules
+have run only on the tree of run cts-04, with estimated parasitics.
 
 ## Layout of the repository
 
@@ -97,10 +111,14 @@ signoff/risley_cpf.toml` with `--record`.
 
 Stages are redone when the content of their inputs changes. `make synth`,
 `make floorplan`, `make pdn`, `make place`, `make cts`, `make grt`,
-`make route` and `make final` (database and GDS) build into `build/flow`. `make scan-check`, `make gating-check` and
-`make clock-check` run the project's own checks on a database.
+`make route`, `make eco` and `make final` (database, SPEF and GDS) build into
+`build/flow`. `make scan-check`, `make gating-check`, `make clock-check`,
+`make hold-check`, `make power-check` and `make section-check` run the
+project's own checks on a database. The route and ECO stages take their own
+thread count (`ROUTE_THREADS`, default the flow's).
 
 The checks it makes are not
 repeated by any script here; the project's own scripts cover only what it
 does not measure (scan shift, clock gating, clock insertion and skew,
-floorplan and scan targets, the four-state reset check).
+hold-buffer share, idle power ratio, floorplan and scan targets, the
+hand-off views, the four-state reset check).
