@@ -56,17 +56,17 @@ specification, and the test or run that covers it.
      - The outline counted macro halos as usable area, so utilization was 49%, not 45%.
      - serious
      - Usable area excludes macros, halos, tie strips and the routing channels of all three gaps.
-     - floorplan check in CI (44.8% on run place-08)
+     - floorplan check in CI (44.9% on run place-09)
    * - DR-8
      - The west of the band was overfilled, with no room for the production ECO.
      - serious
      - Estimator moved east beside ``est0`` and ``est1``; each section at or below 62%.
-     - floorplan check, section densities (51.6, 47.5 and 60.4% on run place-08)
+     - floorplan check, section densities after placement (51.8, 47.7 and 60.4% on run place-09); after the clock tree the east section is 67.7% (run cts-05), an open item
    * - DR-9
      - The turned banks' port 1 tie pins faced the core edge with no route to them.
      - serious
      - Turned banks stand 15 um off their outer core edges, ties routed in that strip.
-     - detailed route and LVS (not yet run; the first detailed route, run route-01, did not converge)
+     - detailed route and LVS: run route-02 routed the tie pins, and its LVS check reported 35 shorts, not yet traced to their nets; about half of route-02's router markers lie at the turned banks' met4 pins, which stood 0.11 um off the met3 tracks (moved onto them at the floorplan since)
 
 2 Second review
 ===============
@@ -84,9 +84,9 @@ was worked through the plan as written.
      - Covered by
    * - R2-1
      - Records of two words in a FIFO that counts words: a reset between the two words leaves the stream offset by one word for good.
-     - serious r
-     - FIFO of four 128-bit records, pointers count ecords, word select in ``clk_nav`` cleared by  ( the nav reset, flush by whole records.
-     - bench runs reset_core and reset_nav first word after a reset is word 0), FIFO unit bench
+     - serious
+     - FIFO of four 128-bit records, pointers count records, word select in ``clk_nav`` cleared by the nav reset, flush by whole records.
+     - bench runs reset_core and reset_nav (first word after a reset is word 0), FIFO unit bench
    * - R2-2
      - An asynchronous reset assertion just before a clock edge leaves a retained FIFO pointer half-updated, and static timing does not see the path.
      - serious

@@ -91,8 +91,9 @@ reason = "scan flops are swapped in at the floorplan and the nine chains are sti
 # =============================================================================
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_fifo.write_gray", "u_fifo.read_gray"]
-reason = "FIFO record pointers in Gray code, each through a cpf_sync"
+from   = ["u_fifo.read_gray", "u_fifo.write_gray[*]_reg",
+          "u_fifo.write_count[2]_reg", "u_fifo.read_count[2]_reg"]
+reason = "FIFO record pointers in Gray code, each through a cpf_sync; a Gray code's top bit equals the count's, so synthesis keeps one register for both and names it after the count, and the write pointer's registers drive the synchroniser's input net"
 
 [[crossing]]
 scheme = "synchroniser"
