@@ -204,6 +204,39 @@ proc to_die {box side} {
     return [list [expr {$x0 + $die_margin_x}] [expr {$y0 + $die_margin_y}] [expr {$x1 + $die_margin_x}] [expr {$y1 + $die_margin_y}]]
 }
 
+# Pin stubs on the met3 tracks
+# A bank's pin stubs that lie along met3 (its met4 pins once turned, its met3
+# pins upright) sit 0.07 to 0.11 um off the met3 tracks where the bank's edge
+# is on the plan's grid. A via on such a stub then stands too close to the
+# wire on the next track. Each bank is moved by the residue, under one track
+# pitch, so that the stubs' centre lines fall on the tracks.
+proc align_to_tracks {inst} {
+    global block
+    set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer met3]] getGridY]
+    set origin [lindex $tracks 0]
+    set pitch [expr {[lindex $tracks 1] - $origin}]
+    set residues {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set box [$iterm getBBox]
+        if {[$box dx] > [$box dy]} {
+            set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+            dict incr residues [expr {($centre - $origin) % $pitch}]
+        }
+    }
+    if {[dict size $residues] != 1} {
+        error "[$inst getName]: stubs along met3 with residues $residues against the tracks, expected one"
+    }
+    set residue [lindex [dict keys $residues] 0]
+    set shift [expr {$residue > $pitch / 2 ? $pitch - $residue : -$residue}]
+    lassign [$inst getLocation] x y
+    $inst setLocation $x [expr {$y + $shift}]
+    puts [format "floorplan: %s moved %.3f um onto the met3 tracks ([dict get $residues $residue] stubs)" \
+        [$inst getName] [microns $shift]]
+}
+
 foreach side {south north} {
     set column 0
     foreach {bank orient} [dict get $bank_plan $side] {
@@ -214,8 +247,10 @@ foreach side {south north} {
         $inst setLocation 0 0
         set bbox [$inst getBBox]
         $inst setLocation [expr {[dbu $x0] - [$bbox xMin]}] [expr {[dbu $y0] - [$bbox yMin]}]
+        align_to_tracks $inst
         $inst setPlacementStatus FIRM
-        puts [format "floorplan: %-7s %-6s at %8.2f %8.2f" $bank $orient $x0 $y0]
+        lassign [$inst getLocation] lx ly
+        puts [format "floorplan: %-7s %-6s at %8.2f %8.2f" $bank $orient [microns $lx] [microns $ly]]
         incr column
     }
 }
@@ -298,9 +333,10 @@ set_io_pin_constraint -region bottom:[mouth $west_gap] \
                 scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}
 set_io_pin_constraint -region bottom:[mouth $east_gap] -pin_names {clk_nav rst_nav_n scan_in[8] scan_out[8]}
 
-# Core clock pin on the centre line of the centre gap, where the trunk starts
+# Core clock pin on the centre line of the centre gap, where the trunk starts;
+# the location is the pin's centre, so it stands half its length inside the die
 lassign $centre_gap gap_x0 - gap_x1
-place_pin -pin_name clk_core -layer met2 -location [list [expr {($gap_x0 + $gap_x1) / 2}] 0] -pin_size {0.28 2.0}
+place_pin -pin_name clk_core -layer met2 -location [list [expr {($gap_x0 + $gap_x1) / 2}] 1.0] -pin_size {0.28 2.0}
 place_pins -hor_layers met3 -ver_layers met2 -min_distance 1.36
 
 # =============================================================================

@@ -75,11 +75,13 @@ check_supplies $block
 # =============================================================================
 # At a target of 0.60 the Kalman engine packed the band's centre, and global
 # routing overflowed there (3,362 after the tree on place-04). A flat 0.50
-# pushed logic into the gaps between the SRAMs and overflowed more (9,631),
-# so the target stays at 0.60 and the placer inflates the cells where its
-# own congestion estimate runs high.
+# pushed logic into the gaps between the SRAMs and overflowed more (9,631).
+# At 0.60 the east section filled to 60% and the tree and repair took it to
+# 68%, where the routed layout kept its shorts (route-02), so the target is
+# 0.55, and the placer inflates the cells where its own congestion estimate
+# runs high.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-global_placement -timing_driven -routability_driven -density 0.60
+global_placement -timing_driven -routability_driven -density 0.55
 
 # =============================================================================
 # Scan chains

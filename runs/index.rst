@@ -34,6 +34,7 @@ route-02       abe9595   det. rte   -7.114     -2,822      -1.086     0         
 place-09       7694461   placement  -0.628     -33         +0.012     --        --      --
 cts-05         7694461   tree       -0.704     -68         +0.039     --        --      644,865
 cts-05         7694461   glob. rte  -1.825     -866        -0.871     6         --      --
+place-10       ff207dd   placement  -0.103     -0.7        +0.012     --        --      --
 =============  ========  =========  =========  ==========  =========  ========  ======  ==============
 
 The records are:
@@ -64,6 +65,8 @@ The records are:
 * ``place-09.rst``: sizing after legalisation.
 * ``cts-05.rst``: the pad target at the 95th percentile, and repair at
   global route with the hold repair that broke it.
+* ``place-10.rst``: banks moved onto the met3 tracks, and a placement
+  density of 0.55 that meets the placed setup target.
 * ``bench-02.rst``: the surviving mutants analysed, and the cancellation
   run that catches the lane's mutant 18.
 * ``floorplan_check.rst``: the floorplan check on the first placement, and
