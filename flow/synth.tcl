@@ -21,7 +21,10 @@ hierarchy -check -top $top
 # Coarse synthesis, unit by unit
 # Hierarchy is kept up to mapping so that equal registers of separate lanes
 # are not merged into one flop that would then serve the whole band.
-synth -top $top -booth -run :fine
+# Flops are kept out of memory read ports. A flop merged into a table comes
+# back from memory_map on the far side of the table, without a name, and
+# register-by-register equivalence with the RTL then fails.
+synth -top $top -booth -nordff -run :fine
 opt -purge
 
 # Fine synthesis without adder cells

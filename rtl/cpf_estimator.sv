@@ -567,6 +567,7 @@ module cpf_estimator
 
   // g = Pn / Ps, then R(i) = fscale(g, rscale_i) raised to rmin_i
   cpf_float_t scaled;
+  logic [5:0] scaled_floor_exp;
   cpf_float_t scaled_floor;
   logic [1:0] scale_index;
 
@@ -580,10 +581,12 @@ module cpf_estimator
 
   always_ff @(posedge gclk)
     if (scale_active) begin
-      scaled       <= normal;
-      scaled_floor <= f_expf(scale_count == 2'd0 ? window_rmin[0] : scale_count == 2'd1 ? window_rmin[1] : window_rmin[2]);
-      scale_index  <= scale_count;
+      scaled           <= normal;
+      scaled_floor_exp <= scale_count == 2'd0 ? window_rmin[0] : scale_count == 2'd1 ? window_rmin[1] : window_rmin[2];
+      scale_index      <= scale_count;
     end
+
+  assign scaled_floor = f_expf(scaled_floor_exp);
 
   always_ff @(posedge gclk)
     if (handoff)

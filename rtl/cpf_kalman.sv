@@ -525,11 +525,12 @@ module cpf_kalman
 
     // Issue registers. The op, its one-hot copy and the floor are kept per
     // lane so that each lane drives them from its own flops rather than from
-    // one shared copy.
+    // one shared copy. Only the floor's exponent is stored, because its
+    // mantissa is a constant.
     logic       issue_valid;
     logic [1:0] issue_op;
     logic [3:0] issue_op_flags;
-    cpf_float_t issue_floor;
+    logic [5:0] issue_floor_exp;
     cpf_float_t issue_a;
     cpf_float_t issue_b;
     cpf_float_t issue_c;
@@ -548,9 +549,9 @@ module cpf_kalman
     (* keep *)
     always_ff @(posedge gclk) begin
       if (next_valid) begin
-        issue_op       <= next_op;
-        issue_op_flags <= 4'b0001 << next_op;
-        issue_floor    <= f_expf(pmin[next_prev_ab]);
+        issue_op        <= next_op;
+        issue_op_flags  <= 4'b0001 << next_op;
+        issue_floor_exp <= pmin[next_prev_ab];
       end
     end
 
@@ -571,7 +572,7 @@ module cpf_kalman
     assign lane_c[l]     = issue_c;
     assign lane_shift[l] = issue_shift;
     assign lane_clamp[l] = issue_clamp;
-    assign lane_floor[l] = issue_floor;
+    assign lane_floor[l] = f_expf(issue_floor_exp);
 
     cpf_mac_lane #(.TAG_W(8)) u_lane (
       .clk         (clk),

@@ -49,7 +49,7 @@ module cpf_output (
   logic              gclk;
   logic              gate_q;
   logic [63:0]       word0 [2];
-  logic [63:0]       word1 [2];
+  logic [57:0]       word1 [2];
   logic              write_q;
   logic              write_ab;
   logic              discard;
@@ -96,7 +96,7 @@ module cpf_output (
     for (int ab = 0; ab < 2; ab++) begin
       if (hand_q[ab]) begin
         word0[ab][63:48] <= {pass_channel, fe_lock[ab], fe_cn0[ab]};
-        word1[ab][63:48] <= {fe_sequence[ab], 6'd0, fe_window_end[ab], pass_first};
+        word1[ab][57:48] <= {fe_sequence[ab], fe_window_end[ab], pass_first};
       end
     end
     if (result_valid) begin
@@ -138,7 +138,10 @@ module cpf_output (
   // Records completing while the navigation side is in reset are dropped
   assign discard = w_peer_reset || w_free == 3'd0;
   assign w_en      = write_q && !discard;
-  assign w_data    = {word1[write_ab], word0[write_ab]};
+
+  // Word 1 is stored without its zero field (bits 55:50), which is put
+  // back here
+  assign w_data    = {word1[write_ab][57:50], 6'd0, word1[write_ab][49:0], word0[write_ab]};
 
   // The beat leaves with its record, written or discarded, so the two stay
   // in one order and a beat always marks a completed update

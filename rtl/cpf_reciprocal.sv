@@ -124,6 +124,7 @@ module cpf_reciprocal
   // ---------------------------------------------------------------------------
 
   logic [16:0]      seed_mant;
+  logic [7:0]       seed_low;
   logic [8:0]       seed_y0;
   logic [5:0]       seed_exp;
   logic             seed_maxf;
@@ -132,17 +133,21 @@ module cpf_reciprocal
   always_ff @(posedge gclk)
     if (in_valid) begin
       seed_mant <= in_x[16:0];
-      seed_y0   <= seed_table(in_x[15:10]);
+      seed_low  <= 8'(seed_table(in_x[15:10]));
       seed_exp  <= 6'd63 - in_x[23:18];
       seed_maxf <= in_x[17] || in_x[17:0] == '0;
       seed_tag  <= in_tag;
     end
+
+  // Every seed lies between 257 and 508, so bit 8 is set and is not stored
+  assign seed_y0 = {1'b1, seed_low};
 
   // ---------------------------------------------------------------------------
   // Stage 2: t = m y0
   // ---------------------------------------------------------------------------
 
   logic [25:0]      product_t;
+  logic [7:0]       product_low;
   logic [8:0]       product_y0;
   logic [5:0]       product_exp;
   logic             product_maxf;
@@ -161,11 +166,13 @@ module cpf_reciprocal
   always_ff @(posedge gclk)
     if (valid_seed) begin
       product_t    <= 26'(f_add48(seed_sums[0], seed_sums[1]));
-      product_y0   <= seed_y0;
+      product_low  <= seed_low;
       product_exp  <= seed_exp;
       product_maxf <= seed_maxf;
       product_tag  <= seed_tag;
     end
+
+  assign product_y0 = {1'b1, product_low};
 
   // ---------------------------------------------------------------------------
   // Stage 3: y1 = y0 (2^26 - t)

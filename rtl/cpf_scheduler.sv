@@ -446,14 +446,24 @@ module cpf_scheduler #(
     cur_sub      <= cur_sub_n;
     cur_first    <= cur_first_n;
     cur_channel  <= cur_channel_n;
-    cur_last     <= cur_last_n;
     prev_off     <= prev_off_n;
     prev_empty   <= prev_empty_n;
     prev_kind    <= prev_kind_n;
     prev_ab      <= prev_ab_n;
     prev_sub     <= prev_sub_n;
     prev_channel <= prev_channel_n;
-    prev_last    <= prev_last_n;
+  end
+
+  // With one pass per row group every pass is the last of its group, so the
+  // marks are constants rather than flops
+  if (RPL == 1) begin : gen_last_fixed
+    assign cur_last  = 1'b1;
+    assign prev_last = 1'b1;
+  end else begin : gen_last_registered
+    always_ff @(posedge gclk) begin
+      cur_last  <= cur_last_n;
+      prev_last <= prev_last_n;
+    end
   end
 
   always_ff @(posedge gclk) begin
