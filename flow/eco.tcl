@@ -107,8 +107,23 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.0 -max_passes 50 -repair_tns 100 -max_buffer_percent 2
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
 
+# Only new and resized cells move: every cell that kept its master and place
+# is locked while the new ones are legalised, and placed again after
+set locked {}
+dict for {name value} [cell_state $block] {
+    if {[dict exists $state_before $name] && [dict get $state_before $name] eq $value} {
+        set inst [$block findInst $name]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement -max_displacement {100 100}
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 set touched {}
@@ -140,21 +155,15 @@ global_route -end_incremental -allow_congestion
 # =============================================================================
 detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 8 -verbose 1
 
-# Rerouted nets can break antenna rules again: each round adds diodes and
-# routes their nets
-for {set round 0} {$round < 2} {incr round} {
-    check_antennas
-    if {[ant::antenna_violation_count] == 0} {
-        break
-    }
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5
-    global_connect
-    detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 8 -verbose 1
-}
+# Rerouted nets can break antenna rules again
+set fill_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+                sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2
+                sky130_fd_sc_hd__fill_1}
+source flow/antennas.tcl
+antenna_rounds 2 $fill_cells $out/eco_drc.rpt
+remove_fillers
 check_antennas -report_file $out/eco_antenna.rpt
-filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
-                  sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2
-                  sky130_fd_sc_hd__fill_1}
+filler_placement $fill_cells
 global_connect
 check_placement -verbose
 

@@ -149,14 +149,14 @@ $(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/grt.hash $(FLOW_BUILD)/cts.odb
 	$(call flow_image,grt)
 
 $(FLOW_BUILD)/route.hash: flow-always
-	$(call flow_hash,flow/route.tcl flow/setup.tcl $(FLOW_SDC),$(ROUTE_THREADS))
+	$(call flow_hash,flow/route.tcl flow/antennas.tcl flow/setup.tcl $(FLOW_SDC),$(ROUTE_THREADS))
 
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.hash $(FLOW_BUILD)/grt.odb
 	$(call flow_run,route,env FLOW_THREADS=$(ROUTE_THREADS) $(FLOW_OPENROAD) flow/route.tcl)
 	$(call flow_image,route)
 
 $(FLOW_BUILD)/eco.hash: flow-always
-	$(call flow_hash,flow/eco.tcl flow/setup.tcl $(FLOW_SDC),$(ROUTE_THREADS))
+	$(call flow_hash,flow/eco.tcl flow/antennas.tcl flow/setup.tcl $(FLOW_SDC),$(ROUTE_THREADS))
 
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.hash $(FLOW_BUILD)/route.odb
 	$(call flow_run,eco,env FLOW_THREADS=$(ROUTE_THREADS) $(FLOW_OPENROAD) flow/eco.tcl)

@@ -20,13 +20,16 @@ if {[regexp -all -line {^\[WARNING STA-\d+\].*not found} $sdc_messages] > 0} {
 # =============================================================================
 # Layers and capacity
 # =============================================================================
-# Layers and derating as in the repair session (flow/grt.tcl)
+# met1 and met2 keep the repair session's derating (flow/grt.tcl). met3 and
+# met4 take their full capacity here: with 0.10 and 0.08 the repaired
+# netlist of run place-10 overflowed by 84, in the band's centre and mostly on
+# met3, while met4 was 39% used; without them the route had no overflow.
 set_routing_layers -signal met1-met4 -clock met1-met4
 
 set_global_routing_layer_adjustment met1 0.50
 set_global_routing_layer_adjustment met2 0.30
-set_global_routing_layer_adjustment met3 0.10
-set_global_routing_layer_adjustment met4 0.08
+set_global_routing_layer_adjustment met3 0.0
+set_global_routing_layer_adjustment met4 0.0
 
 # =============================================================================
 # Global routing

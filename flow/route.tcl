@@ -63,23 +63,12 @@ puts "route: $violations violations after detailed routing"
 # =============================================================================
 # Antennas
 # =============================================================================
-# The detailed route left 194 nets over the antenna ratio on the trial route
-# (run route-02), about half of them at SRAM inputs. Each round puts diodes or
-# jumpers in the fill's place and routes their nets again.
-for {set round 0} {$round < 3} {incr round} {
-    check_antennas
-    set antenna_nets [ant::antenna_violation_count]
-    puts "route: $antenna_nets nets break an antenna rule before round $round"
-    if {$antenna_nets == 0} {
-        break
-    }
-    remove_fillers
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5
-    filler_placement $fill_cells
-    global_connect
-    detailed_route -output_drc $out/route_drc.rpt -droute_end_iter 8 -verbose 1
-    set violations [detailed_route_num_drvs]
-}
+# The routed database is kept ahead of the antenna rounds, so that a stage
+# that stops there can be taken up again without a new detailed route
+checkpoint route_drt
+source flow/antennas.tcl
+antenna_rounds 3 $fill_cells $out/route_drc.rpt
+set violations [detailed_route_num_drvs]
 
 # =============================================================================
 # Checks and reports
