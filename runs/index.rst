@@ -11,7 +11,8 @@ given in the following table. Timing is at ss_100C_1v60 for setup and
 ff_n40C_1v95 for hold, in the flow's constraints, with ideal clocks before
 the clock tree. The route-02 row gives the sign-off's own figures (setup in
 ``func`` at ss, hold at ss, its cell area without fill and decap), and the
-cts-05 global-route row those after setup repair. A dash marks a figure that
+first cts-05 global-route row those after setup repair in one session, the
+second those of the split stage's fresh route. A dash marks a figure that
 the stage does not produce.
 
 =============  ========  =========  =========  ==========  =========  ========  ======  ==============
@@ -34,6 +35,8 @@ route-02       abe9595   det. rte   -7.114     -2,822      -1.086     0         
 place-09       7694461   placement  -0.628     -33         +0.012     --        --      --
 cts-05         7694461   tree       -0.704     -68         +0.039     --        --      644,865
 cts-05         7694461   glob. rte  -1.825     -866        -0.871     6         --      --
+cts-05         6dee2d4   glob. rte  -2.337     -1,095      -0.632     0         --      --
+route-03       6dee2d4   det. rte   --         --          --         0         462     --
 place-10       ff207dd   placement  -0.103     -0.7        +0.012     --        --      --
 =============  ========  =========  =========  ==========  =========  ========  ======  ==============
 
@@ -65,6 +68,8 @@ The records are:
 * ``place-09.rst``: sizing after legalisation.
 * ``cts-05.rst``: the pad target at the 95th percentile, and repair at
   global route with the hold repair that broke it.
+* ``route-03.rst``: the split global route and a detailed route whose
+  markers all lie at the turned banks, stopped in the antenna rounds.
 * ``place-10.rst``: banks moved onto the met3 tracks, and a placement
   density of 0.55 that meets the placed setup target.
 * ``bench-02.rst``: the surviving mutants analysed, and the cancellation
