@@ -59,7 +59,11 @@ placed FIRM. The upright covariance banks face port 1 (read data) to the band
 and stand 30 um off the core edge, which leaves a write channel to their
 port 0 pins. The turned banks face port 0 data to the centre and its control
 pins to the band, so their port 1 ties face the two outer core edges, which
-they clear by 15 um. The positions are given in the following table.
+they clear by 15 um. Each bank is then moved by less than one met3 pitch
+(0.07 um upright, 0.11 um turned) so that its pin stubs that lie along met3,
+the met4 pins of a turned bank, stand on the met3 tracks. Off the tracks, a
+via on such a stub comes too close to the wire on the next track. The
+positions are given in the following table.
 
 =========  ==========  ==================  ==========================
 Bank       Row         Position            Orientation
@@ -87,7 +91,8 @@ than 14 um are removed because they would get no tap. Taps
 --------
 
 Pins sit on met3 on the west and east edges and on met2 on the south edge,
-at least 1.36 um apart. Their places are given in the following table.
+at least 1.36 um apart, each wholly inside the die. Their places are given
+in the following table.
 
 =========  ============================================  ===============================
 Edge       Ports                                         Region
@@ -168,18 +173,27 @@ The global-route stage (``flow/grt.tcl``) derates met1 by 0.50, met2 by
 0.30, met3 by 0.10 and met4 by 0.08. It repairs the netlist with global-route
 parasitics, since the placement estimate reads the long band-wide nets far
 too short: slew and capacitance first, to a transition limit of 1.0 ns,
-which is the production revision's own limit, then setup with buffering,
-then hold with a margin of 0.05 ns. Each repair is legalised and routed
-incrementally, and the repaired netlist is routed again in full, because the
-incremental routes leave overflow. Antenna repair follows, with a margin of
-30% for the wire that detailed routing adds.
+which is the production revision's own limit, then setup with buffering.
+Each repair is legalised and routed incrementally. Hold is left to the ECO
+stage, because hold repair here moved cells by 46,000 um in total and
+overflowed the route (run cts-05). The repaired netlist is routed again in
+full in a session of its own (``flow/grt_route.tcl``), because the
+incremental routes leave overflow. That route keeps the derating of met1 and
+met2 but gives met3 and met4 their full capacity, which cleared an overflow
+of 84 on the band's centre. Antenna repair follows, with a margin of 30% for
+the wire that detailed routing adds. The stage fails on any overflow left.
 
-The route stage (``flow/route.tcl``) places decap and fill, routes in
-detail, and writes the database and its extracted parasitics. The ECO stage
+The route stage (``flow/route.tcl``) places decap and fill, routes in detail
+(16 iterations at most), and writes the routed database before the antenna
+rounds. Each round (``flow/antennas.tcl``) puts diodes in the fill's place
+and routes their nets again. A round whose diodes the legaliser cannot place
+is taken back, and its nets are left for sign-off to report. The stage then
+writes the database and its extracted parasitics. The ECO stage
 (``flow/eco.tcl``) reads them, moves any pin that reaches outside the die
-back inside it, repairs slew, setup and hold with the extracted parasitics,
-and routes again only the nets of the cells that it added, resized or moved.
-Its database is the final one.
+back inside it, and repairs slew, setup and hold with the extracted
+parasitics. Cells that kept their master and place are locked while the new
+and resized ones are legalised, and only the nets of changed cells are
+routed again. Its database is the final one.
 
 5 Scan
 ======
