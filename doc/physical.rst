@@ -139,23 +139,28 @@ and 3.07 ns of skew at ss in run cts-01).
 
 Synthesis gives each enable one gate, so a gate's registers can be spread
 over half the band. Every gate is therefore cloned by the location of its
-sinks (``flow/clock_gates.tcl``) until each clone drives at most 16 registers
-within 60 um, or at most 12 gates within 150 um, directly and without
-buffers. A clone never drives both gates and registers. The clones keep the
-enable and the test enable of their original.
+sinks (``flow/clock_gates.tcl``) until each clone drives at most 64
+registers within 150 um, or at most 8 gates within 200 um. A clone never
+drives both gates and registers, and keeps the enable and the test enable of
+its original. Each clone that drives registers drives them through its own
+``clkbuf_8`` leaves, over boxes of at most 16 registers and 60 um, which idle
+with the gate. Few clones keep the part of the tree that toggles while the
+block is idle small.
 
-Every other clock net gets a clustered tree (``flow/clock_tree.tcl``). Sinks
-are grouped into boxes of at most 16 pins and 60 um, each behind a
-``clkbuf_8``, and ``clkbuf_16`` nodes above them each drive four of the level
-below, grouped by location. Where a net holds sinks of different gate depth
-(registers and SRAMs, gates of registers, gates of gates), each depth gets
-its own tree under a class buffer beside the net's driver. Latency is then
-balanced at ss in two steps: ``clkbuf_16`` stages ahead of the early class
-buffers, then chains of ``clkbuf_2`` ahead of every driver whose sinks are
-more than 0.3 ns earlier than the 95th percentile of all drivers' latencies.
-The few drivers above that percentile are left as they are, which keeps the
-skew within its 0.7 ns limit and took the pads from 4,098 to 900 (runs cts-04
-and cts-05).
+The root nets get a clustered tree (``flow/clock_tree.tcl``). Their sinks are
+split into sectors no wider than 300 um across the band. In each sector the
+deepest gate depth hangs straight off the trunk through ``clkbuf_16`` arms
+of at most 500 um, because its path already holds two gates. The shallower
+depths (registers and SRAMs, gates of registers) each get a tree of
+``clkbuf_8`` leaves and ``clkbuf_16`` nodes, each node driving at most six of
+the level below, under a class buffer that the sector's depths share. An
+SRAM's leaf is placed at its clock pin. Latency is then balanced at ss in two
+steps: ``clkbuf_16`` stages ahead of the early class buffers, aimed at the
+latest driver of the clock, then chains of ``clkbuf_2`` ahead of every
+driver whose sinks are more than 0.3 ns earlier than the 95th percentile of
+all drivers' latencies. The few drivers above that percentile are left as
+they are, which keeps the skew within its limit (runs cts-04 and cts-05 for
+the percentile, cts-07 for this tree).
 
 The gate delays set the floor of the insertion delay. At ss the trunk takes
 about 1.0 ns, the upper tree about 2.0 ns and each gate level about 0.5 ns,

@@ -2,13 +2,14 @@
 # clock_gates.tcl  Clock gate cloning by sink location
 # -----------------------------------------------------------------------------
 # Sourced by cts.tcl on the placed database. Synthesis gives each enable one
-# gate, whose registers can spread over half the band, so the tree below the
-# gate gets deep and every other branch must be padded to match. Each gate is
-# cloned until its sinks fit a box that it can drive without buffers (16
-# registers in 60 um, or 12 gates in 150 um), and every clone sits at the
-# centre of its own sinks with the original's enable and test enable. Leaf
-# gates are split first, so that a unit gate then sees their clones, and no
-# clone drives both gates and registers, so that its registers can be padded.
+# gate, whose registers can spread over half the band. Each gate is cloned
+# until its sinks fit a box of 64 registers in 150 um, which it drives
+# through its own clkbuf_8 leaves, or of 8 gates in 200 um, which it drives
+# directly. Every clone sits at the centre of its own sinks with the
+# original's enable and test enable. A gate drives no register directly,
+# because sdlclkp_4 gives over 120 ps of slew at tt into 16 registers, and
+# each clone adds a clock pin that toggles while the block is idle. Leaf
+# gates are split first, so that a unit gate then sees their clones.
 
 proc gate_sinks {gate} {
     set sinks {}
@@ -109,7 +110,7 @@ proc clone_gate {block gate span count} {
 # Leaf gates first, then the unit gates that drive them
 set gates_before 0
 set gates_after 0
-foreach level {leaf unit} span {60 150} count {16 12} {
+foreach level {leaf unit} span {150 200} count {64 8} {
     foreach inst [$block getInsts] {
         if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
             continue

@@ -1,12 +1,14 @@
 # -----------------------------------------------------------------------------
 # clock_tree.tcl  Clustered clock trees and latency balancing
 # -----------------------------------------------------------------------------
-# Sourced by cts.tcl once the gates are cloned and the trunk is in. A gate
-# drives its cloned box of sinks directly. Every other clock net gets the same
-# structure: sinks in boxes of at most 16 pins and 60 um, each box behind a
-# clkbuf_8 at its centre, then clkbuf_16 nodes that each drive at most four of
-# the level below, grouped by location. Where a net has sinks of different
-# gate depths, each depth gets such a tree under a class buffer of its own.
+# Sourced by cts.tcl once the gates are cloned and the trunk is in. The sinks
+# of a root net are split into sectors no wider than 300 um across the band.
+# In each sector every gate depth gets a tree of its own: leaf buffers over
+# boxes of sinks, then clkbuf_16 nodes that each drive at most six of the
+# level below, grouped by location. The deepest depth hangs straight off the
+# root through clkbuf_16 arms, because its path already holds two gates. The
+# shallower depths each get a class buffer, and share one buffer a sector.
+# A gate drives its clkbuf_8 leaves, or the gates of its box, without nodes.
 # Latencies are then balanced, first by stages ahead of the class buffers,
 # then by padding the early leaves.
 
@@ -15,13 +17,15 @@ set node_master [$db findMaster sky130_fd_sc_hd__clkbuf_16]
 set pad_master  [$db findMaster sky130_fd_sc_hd__clkbuf_2]
 set leaf_count  16
 set leaf_span   [ord::microns_to_dbu 60]
-set node_count  4
-set gate_span   [ord::microns_to_dbu 160]
+set node_count  6
+set gate_count  12
+set gate_span   [ord::microns_to_dbu 300]
+set sector_width [ord::microns_to_dbu 300]
+set arm_width   [ord::microns_to_dbu 500]
 
+# A pin's own position, so that an SRAM's clock is reached at its pin and
+# not at the centre of the macro
 proc item_xy {item} {
-    if {[string match *dbITerm* $item]} {
-        set item [$item getInst]
-    }
     set box [$item getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
@@ -45,6 +49,19 @@ proc split_items {items span count} {
     set half [expr {[llength $sorted] / 2}]
     return [concat [split_items [lrange $sorted 0 [expr {$half - 1}]] $span $count] \
                    [split_items [lrange $sorted $half end] $span $count]]
+}
+
+# Sectors split across the band only, because the banks' clock pins at the
+# core edges would otherwise make every part too tall
+proc split_sectors {items width} {
+    set keyed [lsort -integer -index 0 [lmap item $items {list [lindex [item_xy $item] 0] $item}]]
+    if {[lindex $keyed end 0] - [lindex $keyed 0 0] <= $width || [llength $items] < 2} {
+        return [list $items]
+    }
+    set sorted [lmap pair $keyed {lindex $pair 1}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_sectors [lrange $sorted 0 [expr {$half - 1}]] $width] \
+                   [split_sectors [lrange $sorted $half end] $width]]
 }
 
 proc centre_of_items {items} {
@@ -74,14 +91,17 @@ proc drive_group {block master name pins} {
     return [$buffer findITerm A]
 }
 
-# Gates drive their cloned sink boxes without buffers
-proc gate_driven {net} {
+proc is_gate {inst} {
+    return [string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]
+}
+
+proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
-            return [string match sky130_fd_sc_hd__sdlclkp_* [[[$iterm getInst] getMaster] getName]]
+            return [$iterm getInst]
         }
     }
-    return 0
+    return ""
 }
 
 # Gate levels below a clock pin: 0 for a register or SRAM, 1 for a gate that
@@ -89,7 +109,7 @@ proc gate_driven {net} {
 proc gate_depth {iterm} {
     global depth_of
     set inst [$iterm getInst]
-    if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+    if {![is_gate $inst]} {
         return 0
     }
     set name [$inst getName]
@@ -105,15 +125,29 @@ proc gate_depth {iterm} {
     return $depth_of($name)
 }
 
-# Leaf boxes and the levels of nodes above them; returns the top input pins
-proc build_levels {block sinks tag} {
-    global leaf_master node_master leaf_count leaf_span node_count
-    set nodes {}
+# Leaf boxes, clkbuf_16 over gates and clkbuf_8 over registers and SRAMs
+proc build_leaves {block sinks tag} {
+    global leaf_master node_master leaf_count leaf_span gate_count gate_span
+    set leaves {}
     set index 0
-    foreach group [split_items $sinks $leaf_span $leaf_count] {
-        lappend nodes [drive_group $block $leaf_master "clkleaf_${tag}_$index" $group]
+    if {[gate_depth [lindex $sinks 0]] > 0} {
+        set master $node_master
+        set groups [split_items $sinks $gate_span $gate_count]
+    } else {
+        set master $leaf_master
+        set groups [split_items $sinks $leaf_span $leaf_count]
+    }
+    foreach group $groups {
+        lappend leaves [drive_group $block $master "clkleaf_${tag}_$index" $group]
         incr index
     }
+    return $leaves
+}
+
+# Leaves and the levels of nodes above them; returns the top input pins
+proc build_levels {block sinks tag} {
+    global node_master node_count
+    set nodes [build_leaves $block $sinks $tag]
     set level 1
     while {[llength $nodes] > $node_count} {
         set above {}
@@ -128,48 +162,73 @@ proc build_levels {block sinks tag} {
     return $nodes
 }
 
-# Sinks of each gate depth get a subtree of their own under a class buffer
-# beside the net's driver, so that a whole depth is padded in one chain.
-# Returns the number of buffers added.
+# A gate that drives registers feeds its leaves directly, and one that drives
+# gates needs no buffer. A root net gets a class buffer for each gate depth
+# in each sector. Returns the number of buffers added.
 proc build_tree {block net tag} {
-    global node_master leaf_count leaf_span gate_span
+    global node_master node_count sector_width arm_width
     set sinks {}
-    set driver ""
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        } else {
+        if {![$iterm isOutputSignal]} {
             lappend sinks $iterm
         }
     }
     if {[llength $sinks] == 0} {
         return 0
     }
-    if {[gate_driven $net] && [llength [split_items $sinks $gate_span $leaf_count]] == 1} {
-        return 0
-    }
-    if {[llength [split_items $sinks $leaf_span $leaf_count]] == 1} {
-        return 0
-    }
-    set classes {}
-    foreach iterm $sinks {
-        dict lappend classes [gate_depth $iterm] $iterm
-    }
     set before [llength [$block getInsts]]
-    if {[dict size $classes] == 1} {
-        foreach pin [build_levels $block $sinks $tag] {
-            $pin connect $net
-        }
-    } else {
-        dict for {depth members} $classes {
-            set top [build_levels $block $members ${tag}_$depth]
-            set class [drive_group $block $node_master "clkclass_${tag}_$depth" $top]
-            if {$driver ne ""} {
-                set box [$driver getBBox]
-                [$class getInst] setLocation [$box xMin] [$box yMin]
+    set driver [net_driver $net]
+    if {$driver ne "" && [is_gate $driver]} {
+        if {[gate_depth [$driver findITerm CLK]] == 1} {
+            foreach pin [build_leaves $block $sinks $tag] {
+                $pin connect $net
             }
-            $class connect $net
         }
+        return [expr {[llength [$block getInsts]] - $before}]
+    }
+    set deepest 0
+    foreach iterm $sinks {
+        set deepest [expr {max($deepest, [gate_depth $iterm])}]
+    }
+    set roots {}
+    set sector 0
+    foreach part [split_sectors $sinks $sector_width] {
+        set classes {}
+        foreach iterm $part {
+            dict lappend classes [gate_depth $iterm] $iterm
+        }
+        set early {}
+        dict for {depth members} $classes {
+            set top [build_levels $block $members ${tag}_${sector}_$depth]
+            if {$depth == $deepest} {
+                lappend roots {*}$top
+            } else {
+                lappend early [drive_group $block $node_master "clkclass_${tag}_${sector}_$depth" $top]
+            }
+        }
+
+        # Shallower classes are padded to the deepest anyway, so in each
+        # sector they share one buffer, which keeps the root net light
+        if {[llength $early] > 1} {
+            lappend roots [drive_group $block $node_master "clkshared_${tag}_$sector" $early]
+        } else {
+            lappend roots {*}$early
+        }
+        incr sector
+    }
+
+    # Arms across the band, each feeding the sector roots within 500 um
+    if {[llength $roots] > $node_count} {
+        set arms {}
+        set index 0
+        foreach group [split_sectors $roots $arm_width] {
+            lappend arms [drive_group $block $node_master "clkarm_${tag}_$index" $group]
+            incr index
+        }
+        set roots $arms
+    }
+    foreach pin $roots {
+        $pin connect $net
     }
     return [expr {[llength [$block getInsts]] - $before}]
 }
@@ -179,7 +238,7 @@ proc build_tree {block net tag} {
 # =============================================================================
 set tree_nets {}
 foreach inst [$block getInsts] {
-    if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+    if {[is_gate $inst]} {
         lappend tree_nets [[$inst findITerm GCLK] getNet]
     }
 }
@@ -200,10 +259,10 @@ detailed_placement
 # Latency balancing
 # =============================================================================
 # Each register and SRAM clock pin is timed at ss, and every driver whose
-# sinks are more than 0.3 ns early gets a chain of clkbuf_2 (0.17 ns each),
-# aimed at least 0.1 ns short of the latest: ahead of a buffer, and behind a gate, so
-# that the chain idles with the gate. A driver of other gates is never
-# padded, since that would move the gates' trees too.
+# sinks are more than 0.3 ns early gets a chain of clkbuf_2 (0.17 ns each)
+# at its input, aimed at least 0.1 ns short of the target. Leaves behind a
+# gate are padded behind it, so the chain idles with the gate. A driver of
+# other gates is never padded, since that would move the gates' trees too.
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
@@ -303,7 +362,7 @@ proc class_of {inst} {
 }
 
 # Whole depths first: each class buffer is padded with clkbuf_16 stages
-# (about 0.3 ns each) to the latest class on the same net
+# (about 0.3 ns each) towards the latest driver of its clock, never past it
 set class_delay 0.3
 for {set round 0} {$round < 2} {incr round} {
     set class_late {}
@@ -316,19 +375,21 @@ for {set round 0} {$round < 2} {incr round} {
             }
         }
     }
-    set net_late {}
-    dict for {key late} $class_late {
-        set net [[[$block findInst $key] findITerm A] getNet]
-        set net_key [$net getName]
-        if {![dict exists $net_late $net_key] || [dict get $net_late $net_key] < $late} {
-            dict set net_late $net_key $late
+    set clock_late {}
+    dict for {name late} [driver_latencies $block] {
+        set clock [root_port [[driver_input [$block findInst $name]] getNet]]
+        if {![dict exists $clock_late $clock] || [dict get $clock_late $clock] < $late} {
+            dict set clock_late $clock $late
         }
+    }
+    dict for {key late} $class_late {
+        dict set class_clock $key [root_port [[[$block findInst $key] findITerm A] getNet]]
     }
     set added 0
     dict for {key late} $class_late {
         set class [$block findInst $key]
-        set class_target [dict get $net_late [[[$class findITerm A] getNet] getName]]
-        set count [expr {int(round(($class_target - $late) / $class_delay))}]
+        set class_target [dict get $clock_late [dict get $class_clock $key]]
+        set count [expr {int(($class_target - $late) / $class_delay)}]
         lassign [item_xy $class] x y
         for {set i 0} {$i < $count} {incr i} {
             insert_buffer -buffer_cell [$node_master getName] -load_pins [get_pins $key/A] \
@@ -381,21 +442,11 @@ for {set round 0} {$round < 3} {incr round} {
         set count [expr {max(1, int(($missing - 0.1) / $pad_delay))}]
         lassign [item_xy $inst] x y
         set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-        set gate [string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]
+        set input [driver_input $inst]
         for {set i 0} {$i < $count} {incr i} {
-            if {$gate} {
-                # Behind a gate the chain sits on the gate's output, where it
-                # stops with the gate, and its first buffer drives the sinks
-                set output_net [[$inst findITerm GCLK] getNet]
-                set cell [expr {[string match clkpad_* [$output_net getName]] ? [$pad_master getName] : "sky130_fd_sc_hd__clkbuf_4"}]
-                insert_buffer -buffer_cell $cell -net [$output_net getName] -location $location \
-                    -buffer_name clkpad_${round}_$pads -net_name clkpad_${round}_$pads
-            } else {
-                set input [driver_input $inst]
-                insert_buffer -buffer_cell [$pad_master getName] \
-                    -load_pins [get_pins $name/[[$input getMTerm] getName]] -location $location \
-                    -buffer_name clkpad_${round}_$pads -net_name clkpad_${round}_$pads
-            }
+            insert_buffer -buffer_cell [$pad_master getName] \
+                -load_pins [get_pins $name/[[$input getMTerm] getName]] -location $location \
+                -buffer_name clkpad_${round}_$pads -net_name clkpad_${round}_$pads
             incr pads
             incr added
         }

@@ -141,7 +141,7 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.hash $(FLOW_BUILD)/place.odb
 	$(call flow_image,cts)
 
 $(FLOW_BUILD)/grt.hash: flow-always
-	$(call flow_hash,flow/grt.tcl flow/grt_route.tcl flow/setup.tcl $(FLOW_SDC),$(FLOW_THREADS))
+	$(call flow_hash,flow/grt.tcl flow/grt_route.tcl flow/margins.tcl flow/setup.tcl $(FLOW_SDC),$(FLOW_THREADS))
 
 $(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/grt.hash $(FLOW_BUILD)/cts.odb
 	$(call flow_run,grt,$(FLOW_OPENROAD) flow/grt.tcl)

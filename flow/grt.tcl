@@ -38,6 +38,9 @@ set_global_routing_layer_adjustment met2 0.30
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.08
 
+# Die margins
+source flow/margins.tcl
+
 # =============================================================================
 # Global routing
 # =============================================================================

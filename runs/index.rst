@@ -70,6 +70,8 @@ The records are:
   global route with the hold repair that broke it.
 * ``route-03.rst``: the split global route and a detailed route whose
   markers all lie at the turned banks, stopped in the antenna rounds.
+* ``cts-07.rst``: the tree with fewer clones, sector arms and SRAM leaves
+  at their pins, against cts-06 on the place-11 placement.
 * ``place-10.rst``: banks moved onto the met3 tracks, and a placement
   density of 0.55 that meets the placed setup target.
 * ``bench-02.rst``: the surviving mutants analysed, and the cancellation
