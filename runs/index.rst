@@ -37,6 +37,12 @@ cts-05         7694461   tree       -0.704     -68         +0.039     --        
 cts-05         7694461   glob. rte  -1.825     -866        -0.871     6         --      --
 cts-05         6dee2d4   glob. rte  -2.337     -1,095      -0.632     0         --      --
 route-03       6dee2d4   det. rte   --         --          --         0         462     --
+place-11       66179be   placement  -0.071     -1.0        +0.012     --        --      --
+cts-06         66179be   tree       -0.288     -11         +0.047     --        --      645,418
+cts-06         66179be   glob. rte  -2.160     -711        -0.005     0         --      --
+cts-07         99cd41a   tree       -0.485     -40         +0.047     --        --      639,510
+cts-07         99cd41a   glob. rte  -2.480     -551        -0.039     0         --      --
+route-04       b65a1ab   det. rte   -1.437     -314        -0.031     0         490     --
 place-10       ff207dd   placement  -0.103     -0.7        +0.012     --        --      --
 =============  ========  =========  =========  ==========  =========  ========  ======  ==============
 
@@ -70,6 +76,9 @@ The records are:
   global route with the hold repair that broke it.
 * ``route-03.rst``: the split global route and a detailed route whose
   markers all lie at the turned banks, stopped in the antenna rounds.
+* ``route-04.rst``: the netlist of commit 66179be placed (place-11), treed
+  (cts-06) and routed; the turned banks keep their markers, and an antenna
+  round taken back.
 * ``cts-07.rst``: the tree with fewer clones, sector arms and SRAM leaves
   at their pins, against cts-06 on the place-11 placement.
 * ``place-10.rst``: banks moved onto the met3 tracks, and a placement

@@ -70,6 +70,8 @@ change of command; its database was kept.
 4 Not checked
 =============
 
-Whether the stubs on the tracks clear the turned banks' markers is known
-only after detailed routing (the run after place-10's tree). The east
-section after the tree is in the run of the tree.
+Whether the stubs on the tracks clear the turned banks' markers was known
+only after detailed routing. Run route-04, on the same floorplan with the
+netlist of commit 66179be, still left 380 markers at the turned banks, so the
+move did not clear them (see that record). The east section after the tree
+is 69.0% there (run cts-06).

@@ -10,28 +10,26 @@ variances, C/N0 and lock flags go to the navigation processor through an
 asynchronous FIFO. It is built in sky130 (sky130_fd_sc_hd cells and eight
 `sky130_sram_1kbyte_1rw1r_32x256_8` macros) for 81.84 MHz at ss_100C_1v60.
 
-![Routed layout of run route-02](runs/route-02.png)
+![Routed layout of run route-04](runs/route-04.png)
 
-The block is **not signed off**. A first routed layout exists (run
-route-02): the global route of run cts-04 at the derating of commit 94911f6,
-routed in detail with the route stage of commit abe9595 and stopped after
-iteration 8 with 1,119 router violations, then streamed to GDS and signed off
-in full in every mode and corner. Its tree nets were renamed apart from their
-buffers by a short script, as `flow/route.tcl` now does, before that run.
-The sign-off run (runs/signoff.csv) gives setup -7.11 ns and hold -1.09 ns
-at ss in `func`, with misses in routing, antennas, DRC, LVS shorts, clocks,
-electrical rules, crossings and the RTL comparison. Every miss stands in
-`signoff/pending` with its figure.
+The block is **not signed off**. The only layout signed off in full is that
+of run route-02 (runs/signoff.csv): setup -7.11 ns and hold -1.09 ns at ss
+in `func`, with misses in routing, antennas, DRC, LVS shorts, clocks and
+electrical rules. Every miss stands in `signoff/pending` with its figure.
 
-The flow files of this commit carry the fixes that followed (placement
-sizing after legalisation, latency pads at the 95th percentile, clocks on
-met1 to met4, repair at global route in its own session, antenna rounds after
-the detailed route, nets renamed before extraction, an ECO stage on the
-routed database, hand-off views). They have run through the clock tree (runs
-place-09 and cts-05) and through setup repair at global route; the split
-global route, the route, ECO, GDS and view stages of this commit have not
-run to their end. The production ECO has not started, and RTL freeze is not
-declared.
+Since then the RTL stores its constant register bits as constants, so that
+the netlist can be compared with the RTL register by register (commit
+66179be), the banks stand on the met3 tracks, placement runs at a density of
+0.55 (run place-10, placed setup -0.103 ns), the global route is repaired in
+one session and routed afresh in another, and the antenna rounds can be
+taken back. The netlist of commit 66179be was placed (run place-11, setup
+-0.071 ns), given the earlier tree (run cts-06) and routed globally without
+overflow (setup -2.16 ns after repair). Its detailed route (run route-04,
+pictured) stopped after 16 iterations with 490 markers, 380 of them at the
+four turned banks, and setup -1.44 ns at ss by the flow's own extraction. The tree of commit 99cd41a
+(run cts-07) has been taken only through global routing. The ECO stage has
+not run to its end, the production ECO has not started, and RTL freeze is
+not declared.
 
 ## Targets and results
 
@@ -48,18 +46,18 @@ with the run or commit that gave each.
 | gate-level runs on synthesized and final netlists | all pass | pass | sign-off run of route-02 |
 | final netlist equal to the synthesized one | proved | proved (scan held at 0) | sign-off run of route-02 |
 | scan shift through every chain | all chains, no SRAM write | 9 of 9, no word changed | run checks-01 (placed netlist) |
-| cells at synthesis | at most 1.5 x 72,000 | 73,541 | sign-off run of route-02 |
-| utilization at placement | 45% over usable area | 44.9% | run place-09 |
-| band section density after placement | at most 62% | 51.8 / 47.7 / 60.4% | run place-09 |
-| band section density after the tree | at most 62% | 56.0 / 53.3 / 67.7% | run cts-05 |
-| setup at placement, func, ss | WNS at least -0.61 ns | -0.628 ns | run place-09 |
-| hold at placement, ff | met | +0.012 ns | run place-09 |
+| cells at synthesis | at most 1.5 x 72,000 | 74,388 | synthesis of commit 66179be |
+| utilization at placement | 45% over usable area | 44.9% | run place-11 |
+| band section density after placement | at most 62% | 52.1 / 48.0 / 61.3% | run place-11 |
+| band section density after the tree | at most 62% | 56.4 / 53.3 / 69.0% (cts-06), 56.5 / 52.5 / 68.7% (cts-07) | runs cts-06, cts-07 |
+| setup at placement, func, ss | WNS at least -0.61 ns | -0.071 ns | run place-11 |
+| hold at placement, ff | met | +0.012 ns | run place-11 |
 | flops behind clock gates | at least 90% | 96.2% | `make gating-check` on the tree of run cts-04 |
-| clock insertion, clk_core, ss | 3.5 ns | 4.37 ns | `checks/clock_check.tcl`, run cts-05 |
-| clock skew, clk_core, ss / ff | 0.7 ns | 0.614 / 0.279 ns | `checks/clock_check.tcl`, run cts-05 |
-| hold buffers | under 8% of cell area | 0.40% (257 buffers, before routing) | run cts-05 |
-| setup at global route after repair, ss | met | -1.825 ns | run cts-05 |
-| detailed-route violations | none | 1,119 after iteration 8 | run route-02 |
+| clock insertion, clk_core, ss | 3.5 ns | 4.39 ns (cts-06), 4.24 ns (cts-07) | `checks/clock_check.tcl` |
+| clock skew, clk_core, ss / ff | 0.7 ns | 0.623 / 0.251 ns (cts-06), 0.456 / 0.209 ns (cts-07) | `checks/clock_check.tcl` |
+| hold buffers | under 8% of cell area | 0.25% (164 buffers, before routing) | run cts-06 |
+| setup at global route after repair, ss | met | -2.160 ns (cts-06), -2.480 ns (cts-07) | fresh route of the split stage |
+| detailed-route violations | none | 462 after iteration 16, all at the turned banks (route-03); 505 after iteration 13 (route-04, banks on the tracks) | runs route-03, route-04 |
 | setup / hold, func, ss, sign-off | met | -7.11 / -1.09 ns | sign-off run of route-02 |
 | static IR drop per rail | 3% | passes | sign-off run of route-02 |
 | idle power / full load | at most 15% | 25.8% (global-route estimate) | `checks/idle_power --estimate` on the global route of cts-04 |
