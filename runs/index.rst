@@ -9,11 +9,12 @@ Risley-CPF runs
 Each run that decided something has a record beside this file. The runs are
 given in the following table. Timing is at ss_100C_1v60 for setup and
 ff_n40C_1v95 for hold, in the flow's constraints, with ideal clocks before
-the clock tree. The route-02 row gives the sign-off's own figures (setup in
-``func`` at ss, hold at ss, its cell area without fill and decap), and the
-first cts-05 global-route row those after setup repair in one session, the
-second those of the split stage's fresh route. A dash marks a figure that
-the stage does not produce.
+the clock tree. The route-02 row and the route-04 sign-off row give the
+sign-off's own figures (setup in ``func`` at ss, hold at ss for route-02 and
+at ff for route-04, cell area without fill and decap). The first cts-05
+global-route row gives the figures after setup repair in one session, and
+the later global-route rows those of the split stage's fresh route. A dash
+marks a figure that the stage does not produce.
 
 =============  ========  =========  =========  ==========  =========  ========  ======  ==============
 Run            RTL       Stage      WNS (ns)   TNS (ns)    Hold (ns)  Overflow  DRC     Cell area um2
@@ -43,6 +44,7 @@ cts-06         66179be   glob. rte  -2.160     -711        -0.005     0         
 cts-07         99cd41a   tree       -0.485     -40         +0.047     --        --      639,510
 cts-07         99cd41a   glob. rte  -2.480     -551        -0.039     0         --      --
 route-04       b65a1ab   det. rte   -1.437     -314        -0.031     0         490     --
+route-04       b65a1ab   sign-off   -1.668     -432        -0.015     0         490     697,554
 place-10       ff207dd   placement  -0.103     -0.7        +0.012     --        --      --
 =============  ========  =========  =========  ==========  =========  ========  ======  ==============
 

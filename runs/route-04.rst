@@ -87,3 +87,35 @@ platform's extraction rules, were::
     hold_wns_ff_ns   -0.031
 
 The ECO stage was not run on this layout, for lack of time in the session.
+
+5 Sign-off
+==========
+
+The routed database (``route``) was streamed to GDS by ``flow/gds.py`` and
+signed off in full with ``--record`` (runs/signoff.csv), ending::
+
+    SIGNOFF OPEN risley_cpf (not signed off): 22 passed; open: routing, antenna,
+    drc, lvs, slack, clocks, electrical
+
+The main figures are given in the following table, with those of route-02.
+
+==================================  ==================  ==================
+Figure                              route-02            route-04
+==================================  ==================  ==================
+Setup WNS, func, ss                 -7.11 ns            -1.67 ns
+Setup endpoints missed, func, ss    2,093               660
+Hold WNS, func, ff                  -0.53 ns            -0.015 ns
+Pins over the slew limit, ss        6,454               75
+Clock-pin slew at tt                259 ps              188 ps
+rtl (registers)                     335 differ          pass
+crossings                           3 unlisted          pass
+LVS shorts                          35                  9
+Antenna nets                        194                 155
+Power                               105.6 mW            104.1 mW
+==================================  ==================  ==================
+
+New in route-04 are 613 nwell.2a markers, 12 each of nwell.1, hvtp.1 and
+hvtp.2, and an open of VDD (six pieces, the smallest at the port 1 tie cells
+of ``u_bank_config``). None of them was traced in this run. The worst setup
+path runs from lane 2's ``issue_b[11]`` to ``sum_term[9]``; the shift-mode
+misses are on ``rst_core_n`` into the reset synchronizers, as in route-02.

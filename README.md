@@ -12,24 +12,25 @@ asynchronous FIFO. It is built in sky130 (sky130_fd_sc_hd cells and eight
 
 ![Routed layout of run route-04](runs/route-04.png)
 
-The block is **not signed off**. The only layout signed off in full is that
-of run route-02 (runs/signoff.csv): setup -7.11 ns and hold -1.09 ns at ss
-in `func`, with misses in routing, antennas, DRC, LVS shorts, clocks and
-electrical rules. Every miss stands in `signoff/pending` with its figure.
+The block is **not signed off**. The latest layout (run route-04, pictured)
+was signed off in full in every mode and corner and recorded
+(runs/signoff.csv): 22 checks pass, among them gatesim, equiv, rtl,
+crossings, structure, placement, power, IR drop, parasitics, corners, sdc
+and mutants. Seven are open, each with its figure in `signoff/pending`:
+routing and DRC (the router stopped after 16 iterations with 490 markers, 380
+of them at the four turned banks, and new nwell spacing markers), LVS (9
+shorts and one VDD open), antennas (155 nets), slack (setup -1.67 ns and hold
+-0.015 ns in `func`), clock-pin slew (188 ps at tt) and electrical rules.
 
-Since then the RTL stores its constant register bits as constants, so that
-the netlist can be compared with the RTL register by register (commit
-66179be), the banks stand on the met3 tracks, placement runs at a density of
-0.55 (run place-10, placed setup -0.103 ns), the global route is repaired in
-one session and routed afresh in another, and the antenna rounds can be
-taken back. The netlist of commit 66179be was placed (run place-11, setup
--0.071 ns), given the earlier tree (run cts-06) and routed globally without
-overflow (setup -2.16 ns after repair). Its detailed route (run route-04,
-pictured) stopped after 16 iterations with 490 markers, 380 of them at the
-four turned banks, and setup -1.44 ns at ss by the flow's own extraction. The tree of commit 99cd41a
-(run cts-07) has been taken only through global routing. The ECO stage has
-not run to its end, the production ECO has not started, and RTL freeze is
-not declared.
+That layout is the netlist of commit 66179be, whose RTL stores its constant
+register bits as constants, placed on banks moved onto the met3 tracks at a
+density of 0.55 (run place-11, setup -0.071 ns), given the tree of cts-06,
+routed globally in a repair session and afresh in another (setup -2.16 ns,
+no overflow), and routed in detail by the flow of commit b65a1ab. The
+ECO stage has not run on it. The tree of commit 99cd41a (run cts-07), with
+fewer clones and clock-pin slews within limits at placement, has been taken
+only through global routing. The production ECO has not started, and RTL
+freeze is not declared.
 
 ## Targets and results
 
@@ -39,14 +40,14 @@ with the run or commit that gave each.
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | update interval | at most 32 core cycles | 32.00 | bench workload run, commit 074aaab |
-| testbench runs on RTL | all pass | 11 of 11 | sign-off run of route-02, commit 074aaab |
-| line / branch coverage | 90% / 90% | 99.76% / 99.27% | sign-off run of route-02 |
-| mutants caught (all / control) | 26 of 30 / 14 of 20 | 26 of 30 / 20 of 20 (25 of 30 by the main bench alone) | sign-off run of route-02, gating bench of commit 074aaab |
+| testbench runs on RTL | all pass | pass (15 of 15 items) | sign-off run of route-04 |
+| line / branch coverage | 90% / 90% | 99.76% / 99.27% | sign-off run of route-04 |
+| mutants caught (all / control) | 26 of 30 / 14 of 20 | 26 of 30 / 20 of 20 (the control at 90% by the main bench alone) | sign-off run of route-04 |
 | MAC lane equal to its previous form | proved | proved (SAT), 10 M random issues agree | `make -C tests/lane`, commit 8b5d6d4 |
-| gate-level runs on synthesized and final netlists | all pass | pass | sign-off run of route-02 |
-| final netlist equal to the synthesized one | proved | proved (scan held at 0) | sign-off run of route-02 |
+| gate-level runs on synthesized and final netlists | all pass | pass | sign-off run of route-04 |
+| final netlist equal to the synthesized one | proved | proved (scan held at 0) | sign-off run of route-04 |
 | scan shift through every chain | all chains, no SRAM write | 9 of 9, no word changed | run checks-01 (placed netlist) |
-| cells at synthesis | at most 1.5 x 72,000 | 74,388 | synthesis of commit 66179be |
+| cells at synthesis | at most 1.5 x 72,000 | 74,380 | sign-off run of route-04 |
 | utilization at placement | 45% over usable area | 44.9% | run place-11 |
 | band section density after placement | at most 62% | 52.1 / 48.0 / 61.3% | run place-11 |
 | band section density after the tree | at most 62% | 56.4 / 53.3 / 69.0% (cts-06), 56.5 / 52.5 / 68.7% (cts-07) | runs cts-06, cts-07 |
@@ -57,9 +58,11 @@ with the run or commit that gave each.
 | clock skew, clk_core, ss / ff | 0.7 ns | 0.623 / 0.251 ns (cts-06), 0.456 / 0.209 ns (cts-07) | `checks/clock_check.tcl` |
 | hold buffers | under 8% of cell area | 0.25% (164 buffers, before routing) | run cts-06 |
 | setup at global route after repair, ss | met | -2.160 ns (cts-06), -2.480 ns (cts-07) | fresh route of the split stage |
-| detailed-route violations | none | 462 after iteration 16, all at the turned banks (route-03); 505 after iteration 13 (route-04, banks on the tracks) | runs route-03, route-04 |
-| setup / hold, func, ss, sign-off | met | -7.11 / -1.09 ns | sign-off run of route-02 |
-| static IR drop per rail | 3% | passes | sign-off run of route-02 |
+| detailed-route violations | none | 490 after iteration 16, 380 at the turned banks | run route-04 |
+| final netlist equal to the RTL, register by register | proved | pass | sign-off run of route-04 |
+| setup, func, ss / hold, func, ff, sign-off | met | -1.67 / -0.015 ns (route-02: -7.11 ns, hold -1.09 ns at ss) | sign-off run of route-04 |
+| clock-pin slew at tt, sign-off | 150 ps | 188 ps (616 pins over) | sign-off run of route-04 |
+| static IR drop per rail | 3% | passes | sign-off run of route-04 |
 | idle power / full load | at most 15% | 25.8% (global-route estimate) | `checks/idle_power --estimate` on the global route of cts-04 |
 | production ECO (hold 60 ps, slew 1.0 ns) | signed off | not started | -- |
 
