@@ -6,6 +6,20 @@
 # of 874 on the first try of run route-03), which ends the session. Such a
 # round is taken back: its diodes are removed, the fill is put back, and the
 # nets stay over the ratio for sign-off to report.
+# Decap and fill cells of the given masters are removed by name, because
+# remove_fillers leaves the decap cells in place, and the rows stay full
+# (route-04: 50,187 of 81,426 left)
+proc remove_fill {fill_cells} {
+    set removed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] in $fill_cells} {
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+    }
+    puts "antennas: $removed decap and fill cells removed"
+}
+
 proc antenna_rounds {rounds fill_cells drc_report} {
     set block [ord::get_db_block]
     for {set round 0} {$round < $rounds} {incr round} {
@@ -20,7 +34,7 @@ proc antenna_rounds {rounds fill_cells drc_report} {
         foreach inst [$block getInsts] {
             dict set before [$inst getName] 1
         }
-        remove_fillers
+        remove_fill $fill_cells
         if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1} message]} {
             set removed 0
             foreach inst [$block getInsts] {

@@ -99,7 +99,11 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-remove_fillers
+set fill_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+                sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2
+                sky130_fd_sc_hd__fill_1}
+source flow/antennas.tcl
+remove_fill $fill_cells
 set state_before [cell_state $block]
 global_route -start_incremental
 
@@ -156,12 +160,8 @@ global_route -end_incremental -allow_congestion
 detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 8 -verbose 1
 
 # Rerouted nets can break antenna rules again
-set fill_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
-                sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2
-                sky130_fd_sc_hd__fill_1}
-source flow/antennas.tcl
 antenna_rounds 2 $fill_cells $out/eco_drc.rpt
-remove_fillers
+remove_fill $fill_cells
 check_antennas -report_file $out/eco_antenna.rpt
 filler_placement $fill_cells
 global_connect

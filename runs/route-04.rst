@@ -77,6 +77,14 @@ not place 133 of the 755 diodes, and the round was taken back as
     [INFO DPL-0034] Detailed placement failed on the following 133 instances:
     antennas: round 0 taken back (DPL-0036), 755 diodes removed
 
+The cause was found after the run: ``remove_fillers`` takes out only the
+plain fill, and left 50,187 of the 81,426 decap and fill cells of the
+routed database in place, so the diodes had no room. The ECO stage, tried on
+this layout at the end of the session, stopped the same way (63 of 65 new
+and resized cells unplaced, DPL-0036). Both stages now remove the decap and
+fill cells by master (``remove_fill`` in ``flow/antennas.tcl``); neither has
+run with it yet.
+
 The stage then wrote its database and parasitics. Its own figures, with the
 platform's extraction rules, were::
 
@@ -86,7 +94,6 @@ platform's extraction rules, were::
     setup_tns_ss_ns  -314.371
     hold_wns_ff_ns   -0.031
 
-The ECO stage was not run on this layout, for lack of time in the session.
 
 5 Sign-off
 ==========

@@ -27,7 +27,9 @@ register bits as constants, placed on banks moved onto the met3 tracks at a
 density of 0.55 (run place-11, setup -0.071 ns), given the tree of cts-06,
 routed globally in a repair session and afresh in another (setup -2.16 ns,
 no overflow), and routed in detail by the flow of commit b65a1ab. The
-ECO stage has not run on it. The tree of commit 99cd41a (run cts-07), with
+ECO stage, tried on it, stopped in legalisation because `remove_fillers`
+leaves the decap cells in place; the same cause had stopped the antenna
+round. Both stages now remove them by master, and have not run since. The tree of commit 99cd41a (run cts-07), with
 fewer clones and clock-pin slews within limits at placement, has been taken
 only through global routing. The production ECO has not started, and RTL
 freeze is not declared.
