@@ -108,7 +108,10 @@ set state_before [cell_state $block]
 global_route -start_incremental
 
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.0 -max_passes 50 -repair_tns 100 -max_buffer_percent 2
+# The platform's extraction read route-04 0.23 ns better than sign-off's
+# (-1.437 against -1.668 ns at ss), so setup is repaired with that margin
+# and some room
+repair_timing -setup -setup_margin 0.3 -max_passes 50 -repair_tns 100 -max_buffer_percent 2
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
 
 # Only new and resized cells move: every cell that kept its master and place

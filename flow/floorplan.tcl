@@ -237,6 +237,70 @@ proc align_to_tracks {inst} {
         [$inst getName] [microns $shift]]
 }
 
+# Turned banks: port 0 stubs on a met4 track near their outer end
+# Turned, a bank's met4 pins lie across the met4 tracks, and the router can
+# reach each only by a via from a met3 wire on its centre line. The macro's
+# met3 ring runs 0.62 to 0.76 um inside that edge, so the via's met3 pad
+# keeps its 0.3 um spacing only within 0.16 um of the edge. In run route-04
+# the one met4 track across each stub lay 0.80 um inside the edge, and the
+# router left 380 spacing markers at the four turned banks. Each turned bank
+# is moved in x, under one track pitch, so that a met4 track crosses the
+# stubs of its port 0 edge 0.12 um inside that edge. The stubs of the far
+# edge (port 1, tied or unread) are not aligned.
+set stub_track_inset 0.12
+proc align_stubs_to_met4 {inst} {
+    global block stub_track_inset
+    set grid [[$block findTrackGrid [[ord::get_db_tech] findLayer met4]] getGridX]
+    set origin [lindex $grid 0]
+    set pitch [expr {[lindex $grid 1] - $origin}]
+    set bbox [$inst getBBox]
+    set west 0
+    set east 0
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach mpin [$mterm getMPins] {
+            foreach geometry [$mpin getGeometry] {
+                if {[[$geometry getTechLayer] getName] ne "met4"} {
+                    continue
+                }
+                set box [$iterm getBBox]
+                if {[$box dx] <= [$box dy]} {
+                    continue
+                }
+                if {[$box xMin] == [$bbox xMin]} {
+                    incr west
+                } elseif {[$box xMax] == [$bbox xMax]} {
+                    incr east
+                }
+            }
+        }
+    }
+    if {$west == 0 && $east == 0} {
+        error "[$inst getName]: no met4 stubs across the met4 tracks at its west or east edge"
+    }
+    set inset [dbu $stub_track_inset]
+    if {$east > $west} {
+        set edge [$bbox xMax]
+        set track_x [expr {$edge - $inset}]
+        set side east
+        set count $east
+    } else {
+        set edge [$bbox xMin]
+        set track_x [expr {$edge + $inset}]
+        set side west
+        set count $west
+    }
+    set residue [expr {($track_x - $origin) % $pitch}]
+    set shift [expr {$residue > $pitch / 2 ? $pitch - $residue : -$residue}]
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + $shift}] $y
+    puts [format "floorplan: %s moved %.3f um in x, a met4 track %.2f um inside its %s edge (%d stubs)" \
+        [$inst getName] [microns $shift] $stub_track_inset $side $count]
+}
+
 foreach side {south north} {
     set column 0
     foreach {bank orient} [dict get $bank_plan $side] {
@@ -248,6 +312,9 @@ foreach side {south north} {
         set bbox [$inst getBBox]
         $inst setLocation [expr {[dbu $x0] - [$bbox xMin]}] [expr {[dbu $y0] - [$bbox yMin]}]
         align_to_tracks $inst
+        if {$orient in {R90 R270 MXR90 MYR90}} {
+            align_stubs_to_met4 $inst
+        }
         $inst setPlacementStatus FIRM
         lassign [$inst getLocation] lx ly
         puts [format "floorplan: %-7s %-6s at %8.2f %8.2f" $bank $orient [microns $lx] [microns $ly]]

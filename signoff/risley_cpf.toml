@@ -4,10 +4,14 @@
 include = "signoff/risley_cpf.limits.toml"
 design  = "design.json"
 
+# The flow's build folder; -D flow=FOLDER signs off a copy of another stage
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-odb   = "build/flow/final.odb"
-gds   = "build/flow/final.gds"
+synth = "$flow/synth.v"
+odb   = "$flow/final.odb"
+gds   = "$flow/final.gds"
 
 # =============================================================================
 # Modes
@@ -111,8 +115,3 @@ from   = ["rst_core_n", "rst_nav_n"]
 modes  = ["func", "idle"]
 reason = "asynchronous reset pins, each released through its own cpf_reset_sync"
 
-[[crossing]]
-scheme = "other"
-from   = ["rst_core_n", "rst_nav_n"]
-modes  = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, and the tester drives both resets as data on its own clock"
