@@ -67,7 +67,9 @@ puts "route: $violations violations after detailed routing"
 # that stops there can be taken up again without a new detailed route
 checkpoint route_drt
 source flow/antennas.tcl
-antenna_rounds 3 $fill_cells $out/route_drc.rpt
+# One round here and one in the ECO stage: each round reruns the router's
+# first passes over the whole block
+antenna_rounds 1 $fill_cells $out/route_drc.rpt
 set violations [detailed_route_num_drvs]
 
 # =============================================================================
