@@ -62,8 +62,14 @@ pins to the band, so their port 1 ties face the two outer core edges, which
 they clear by 15 um. Each bank is then moved by less than one met3 pitch
 (0.07 um upright, 0.11 um turned) so that its pin stubs that lie along met3,
 the met4 pins of a turned bank, stand on the met3 tracks. Off the tracks, a
-via on such a stub comes too close to the wire on the next track. The
-positions are given in the following table.
+via on such a stub comes too close to the wire on the next track. Each
+turned bank is also moved in x, by less than one met4 pitch (0.24 um), so
+that a met4 track crosses the stubs of its port 0 edge 0.12 um inside the
+macro's edge. The router reaches such a stub only by a via from a met3 wire
+on its centre line, and the macro's met3 ring, 0.62 to 0.76 um inside the
+edge, leaves room for that via's met3 pad only within about 0.16 um of the
+edge; with the track 0.80 um inside, route-04 kept 380 markers there, and
+route-05 kept 36. The positions are given in the following table.
 
 =========  ==========  ==================  ==========================
 Bank       Row         Position            Orientation

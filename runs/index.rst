@@ -46,6 +46,11 @@ cts-07         99cd41a   glob. rte  -2.480     -551        -0.039     0         
 route-04       b65a1ab   det. rte   -1.437     -314        -0.031     0         490     --
 route-04       b65a1ab   sign-off   -1.668     -432        -0.015     0         490     697,554
 place-10       ff207dd   placement  -0.103     -0.7        +0.012     --        --      --
+place-12       e042c7a   placement  -0.084     -0.7        +0.012     --        --      --
+cts-08         e042c7a   tree       -0.428     -60         +0.047     --        --      635,292
+cts-08         e042c7a   glob. rte  -2.186     -890        -0.002     0         --      --
+route-05       e042c7a   det. rte   -2.150     -443        +0.006     0         340     --
+route-05       e042c7a   sign-off   -2.375     -591        +0.002     0         146     686,045
 =============  ========  =========  =========  ==========  =========  ========  ======  ==============
 
 The records are:
@@ -83,6 +88,9 @@ The records are:
   round taken back.
 * ``cts-07.rst``: the tree with fewer clones, sector arms and SRAM leaves
   at their pins, against cts-06 on the place-11 placement.
+* ``route-05.rst``: the turned banks moved onto the met4 tracks, the tree
+  of cts-07 routed (runs place-12, cts-08), the route stage signed off, and
+  the ECO stage on it.
 * ``place-10.rst``: banks moved onto the met3 tracks, and a placement
   density of 0.55 that meets the placed setup target.
 * ``bench-02.rst``: the surviving mutants analysed, and the cancellation

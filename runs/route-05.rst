@@ -1,0 +1,196 @@
+.. ---------------------------------------------------------------------------
+.. route-05.rst  Turned banks on the met4 tracks, the cts-07 tree routed
+.. ---------------------------------------------------------------------------
+
+==================================================================
+Run route-05: turned banks on the met4 tracks, the new tree routed
+==================================================================
+
+1 Run
+=====
+
+The netlist of commit 66179be was taken from synthesis through the whole
+flow of commit e042c7a on a new machine, with eight threads up to global
+routing and twelve for the route and ECO stages. It is the first routed
+layout of the clock tree of commit 99cd41a (cts-07 tree), and of the
+turned banks' move in x of commit e042c7a. The runs are named place-12,
+cts-08 and route-05 below.
+
+The cause of the move is given in run route-04: turned, a bank's met4 pins
+lie across the met4 tracks, and the router can reach each one only by a via
+from a met3 wire on its centre line. The macro's met3 ring runs 0.62 to
+0.76 um inside that edge, so the via's met3 pad keeps its 0.3 um spacing
+only within about 0.16 um of the edge. In route-04 the one met4 track across
+each stub lay 0.80 um inside the edge. ``flow/floorplan.tcl`` now moves
+each turned bank in x by less than one track pitch, so that a met4 track
+crosses the stubs of its port 0 edge 0.12 um inside that edge::
+
+    floorplan: u_bank_state.u_macro moved 0.240 um in x, a met4 track 0.12 um inside its east edge (73 stubs)
+    floorplan: u_bank_est1.u_macro moved -0.240 um in x, a met4 track 0.12 um inside its west edge (73 stubs)
+
+2 Placement and tree
+====================
+
+The figures of the stages are given in the following table.
+
+=====================================  ==============================
+Figure                                 Value
+=====================================  ==============================
+Setup WNS / TNS after placement, ss    -0.084 / -0.7 ns (place-12)
+Hold WNS after placement, ff           +0.012 ns
+Utilization over usable area           44.9%
+West, centre, east after placement     51.3, 49.1, 58.9%
+Setup WNS / TNS after the tree, ss     -0.428 / -59.9 ns (cts-08)
+Hold buffers after the tree            174 (0.27% of cell area)
+Gate clones / tree buffers / pads      703 / 1,710 / 1,715
+clk_core insertion / skew at ss        4.275 / 0.525 ns
+clk_core insertion / skew at ff        1.639 / 0.212 ns
+West, centre, east after the tree      55.0, 53.3, 65.8%
+=====================================  ==============================
+
+The clock figures are those of ``checks/clock_check.tcl`` and the
+densities those of ``checks/floorplan_check.tcl`` on the stage databases.
+The east section is 3 points lower than with the tree of cts-06 (68.7 to
+69.0%) and still over its 62%; insertion is still over 3.5 ns.
+
+3 Global route
+==============
+
+The repair session (``flow/grt.tcl``) read -7.697 ns at ss on its first
+route (overflow 3), -4.238 ns after slew repair (overflow 89 after the
+incremental route) and -3.488 ns after setup repair (overflow 250). The
+fresh route of ``flow/grt_route.tcl`` then read::
+
+    setup_wns_ss_ns  -2.186
+    setup_tns_ss_ns  -890.326
+    hold_wns_ff_ns   -0.002
+    overflow         0
+    antenna_nets     16
+
+The guides of the fresh route were compared with each net's pin box: over
+all nets the guides are 1.13 times the half-perimeter, and of the 21,226
+nets with a half-perimeter over 30 um only 5 are routed over three times
+it (the worst 6.8 times, on a 120 um net of fanout 49). The detours of
+route-04's repair session (10 to 15 times) do not appear in this route, so
+the setup loss from the tree to the global route is not from detours; it
+was not analysed further in this run.
+
+4 Detailed route
+================
+
+The router's count by iteration was 71,201, 41,209, 38,828, 13,887, 4,472,
+2,317, 1,399, 811, 751, 607, 294, 212, 178, 157, 155, 155 and 155 after
+iteration 16 (route-04: 490). The 155 markers were:
+
+=====================================================  ======
+Markers                                                Count
+=====================================================  ======
+met1 shorts and spacing, met2, in the band             103
+  of which near x 1,550 to 1,650 um, y 800 to 850 um   98
+met1 spacing at the east die edge                      16
+met4 spacing at the turned banks                       36
+=====================================================  ======
+
+At the turned banks 36 markers remain (state 11, config 9, est0 9, est1 7),
+against 380 in route-04. The 16 at the east edge stand between the met1 pins
+of cells in the last sites and the margin obstructions of
+``flow/margins.tcl``, which reach the core's edge. The 98 in the band lie in
+one spot east of the centre, not analysed in this run.
+
+5 Antennas
+==========
+
+The antenna round, which now removes the decap and fill cells by master,
+placed its diodes::
+
+    antennas: 194 nets break a rule before round 0
+    antennas: 83722 decap and fill cells removed
+    [INFO GRT-0015] Inserted 912 diodes.
+    [INFO ANT-0002] Found 45 net violations.
+
+Its detailed route started from 10,255 markers and ended after 8 iterations
+at 340 (10,255, 2,930, 2,294, 930, 543, 504, 457, 394, 340), more than
+before the round. The stage's own figures, with the platform's extraction
+rules, were::
+
+    drc_violations   340
+    antenna_nets     45
+    setup_wns_ss_ns  -2.150
+    setup_tns_ss_ns  -443.430
+    hold_wns_ff_ns   0.006
+
+The stage took 4,986 s at twelve threads.
+
+6 ECO
+=====
+
+The first ECO run on this database repaired setup from -2.150 to -0.622 ns
+at ss with the platform's extraction (1,904 cells resized, 23 cloned, 810
+pin swaps, one buffer) and hold with 38 buffers, and then stopped at the
+placement check::
+
+    [WARNING DPL-0011] Padding check failed (28).
+    [ERROR DPL-0033] detailed placement checks failed.
+
+The 28 cells were tie cells of the banks and their neighbours, which the
+route stage's antenna round had legalised without the tie cells' padding;
+the ECO locks them. Commit 6430923 makes that check without the padding
+and leaves npc.2 beside them to sign-off's DRC.
+
+7 Sign-off of the route stage
+=============================
+
+The route stage's database (``route``) was streamed to GDS by
+``flow/gds.py`` and signed off in full with ``--record`` (runs/signoff.csv,
+three jobs, 31 minutes) while the ECO stage ran. It ended::
+
+    SIGNOFF FAIL risley_cpf (not signed off): 22 passed; failed: clocks; open: routing,
+    antenna, drc, lvs, slack, electrical
+
+The clocks check failed only because its pending row had nothing left to
+cover: all its items passed, and the row was removed. The main figures are
+given in the following table, with those of route-04.
+
+==================================  ==================  ==================
+Figure                              route-04            route-05
+==================================  ==================  ==================
+Setup WNS, func, ss                 -1.67 ns            -2.38 ns
+Setup endpoints missed, func, ss    660                 731
+Hold WNS, ff                        -0.015 ns           pass (+0.002 ns)
+Setup, shift                        -14.71 ns           pass
+Clock-pin slew at tt                188 ps (616 over)   128 ps (0 over)
+Port skew, clk_core, ss             --                  0.445 ns (0.5)
+Router markers in sign-off          490                 146
+  of which at the turned banks      380                 36
+Antenna nets                        155                 45
+DRC                                 nwell.2a 613,       m1.2 15, m2.2 5,
+                                    nwell.1, hvtp.1,    m1.7 1
+                                    hvtp.2 12 each,
+                                    m4.2 20, m1.2 11,
+                                    m2.2 11
+LVS                                 9 shorts, VDD open  15 shorts
+Pins over the slew limit, ss        75                  89
+Pins over capacitance, ss / tt      18                  11 / 1
+Power, workload, tt                 104.1 mW            97.5 mW
+Static IR drop, VDD                 passes              0.036%
+Line / branch coverage              99.76 / 99.27%      99.76 / 99.27%
+Mutants, all / control              26 of 30 / 20       26 of 30 / 20
+==================================  ==================  ==================
+
+The nwell and hvtp markers of route-04 and its VDD open at the tie cells of
+``u_bank_config`` do not appear here; in route-04 the antenna round was
+taken back after its legaliser had failed, which is the one step this run
+does not repeat. Shift mode passes since commit e042c7a holds both resets
+released in that mode. The DRC and LVS markers stand at the router's
+unfinished markers in the band.
+
+The project's idle-power check on this database with its extracted
+parasitics (``checks/idle_power build/flow/route.odb --spef
+build/flow/route.spef``) read::
+
+    idle     standard cells 7.901 mW (sequential 0.898, combinational 0.247, clock 6.758)
+    workload standard cells 41.985 mW (sequential 7.298, combinational 18.905, clock 15.782)
+    idle_power_ratio_pct   18.82
+    IDLE POWER FAIL: idle power is 18.82% of the workload's, above 15%
+
+against 25.8% estimated on the global route of cts-04.

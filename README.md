@@ -10,28 +10,26 @@ variances, C/N0 and lock flags go to the navigation processor through an
 asynchronous FIFO. It is built in sky130 (sky130_fd_sc_hd cells and eight
 `sky130_sram_1kbyte_1rw1r_32x256_8` macros) for 81.84 MHz at ss_100C_1v60.
 
-![Routed layout of run route-04](runs/route-04.png)
+![Routed layout of run route-05](runs/route-05.png)
 
-The block is **not signed off**. The latest layout (run route-04, pictured)
-was signed off in full in every mode and corner and recorded
+The block is **not signed off**. The latest routed layout (run route-05,
+pictured) was signed off in full in every mode and corner and recorded
 (runs/signoff.csv): 22 checks pass, among them gatesim, equiv, rtl,
-crossings, structure, placement, power, IR drop, parasitics, corners, sdc
-and mutants. Seven are open, each with its figure in `signoff/pending`:
-routing and DRC (the router stopped after 16 iterations with 490 markers, 380
-of them at the four turned banks, and new nwell spacing markers), LVS (9
-shorts and one VDD open), antennas (155 nets), slack (setup -1.67 ns and hold
--0.015 ns in `func`), clock-pin slew (188 ps at tt) and electrical rules.
+crossings, structure, placement, power, IR drop, parasitics, corners, sdc,
+coverage and mutants, and the clock checks (clock-pin slew 128 ps at tt,
+port skew within limits) pass for the first time. Six are open, each with
+its figure in `signoff/pending`: routing (146 markers, 36 of them at the
+turned banks, against 380 in route-04), DRC (21 metal spacing markers at
+the router's unfinished spots), LVS (15 shorts there), antennas (45 nets),
+slack (setup -2.38 ns in `func` and `idle`; hold and `shift` pass) and
+electrical rules (89 pins over the slew limit, 12 over capacitance).
 
-That layout is the netlist of commit 66179be, whose RTL stores its constant
-register bits as constants, placed on banks moved onto the met3 tracks at a
-density of 0.55 (run place-11, setup -0.071 ns), given the tree of cts-06,
-routed globally in a repair session and afresh in another (setup -2.16 ns,
-no overflow), and routed in detail by the flow of commit b65a1ab. The
-ECO stage, tried on it, stopped in legalisation because `remove_fillers`
-leaves the decap cells in place; the same cause had stopped the antenna
-round. Both stages now remove them by master, and have not run since. The tree of commit 99cd41a (run cts-07), with
-fewer clones and clock-pin slews within limits at placement, has been taken
-only through global routing. The production ECO has not started, and RTL
+That layout is the netlist of commit 66179be through the flow of commit
+e042c7a: the turned banks moved in x so that a met4 track crosses each
+port 0 pin stub near the macro's edge, the tree of commit 99cd41a, and the
+route and antenna round with the decap cells removed by master. It is the
+route stage's database, before the timing ECO; the ECO stage's result on it
+is given in runs/route-05.rst. The production ECO has not started, and RTL
 freeze is not declared.
 
 ## Targets and results
@@ -42,30 +40,30 @@ with the run or commit that gave each.
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | update interval | at most 32 core cycles | 32.00 | bench workload run, commit 074aaab |
-| testbench runs on RTL | all pass | pass (15 of 15 items) | sign-off run of route-04 |
-| line / branch coverage | 90% / 90% | 99.76% / 99.27% | sign-off run of route-04 |
-| mutants caught (all / control) | 26 of 30 / 14 of 20 | 26 of 30 / 20 of 20 (the control at 90% by the main bench alone) | sign-off run of route-04 |
+| testbench runs on RTL | all pass | pass (15 of 15 items) | sign-off run of route-05 |
+| line / branch coverage | 90% / 90% | 99.76% / 99.27% | sign-off run of route-05 |
+| mutants caught (all / control) | 26 of 30 / 14 of 20 | 26 of 30 / 20 of 20 (the control at 90% by the main bench alone) | sign-off run of route-05 |
 | MAC lane equal to its previous form | proved | proved (SAT), 10 M random issues agree | `make -C tests/lane`, commit 8b5d6d4 |
-| gate-level runs on synthesized and final netlists | all pass | pass | sign-off run of route-04 |
-| final netlist equal to the synthesized one | proved | proved (scan held at 0) | sign-off run of route-04 |
+| gate-level runs on synthesized and final netlists | all pass | pass | sign-off run of route-05 |
+| final netlist equal to the synthesized one | proved | proved (scan held at 0) | sign-off run of route-05 |
 | scan shift through every chain | all chains, no SRAM write | 9 of 9, no word changed | run checks-01 (placed netlist) |
-| cells at synthesis | at most 1.5 x 72,000 | 74,380 | sign-off run of route-04 |
-| utilization at placement | 45% over usable area | 44.9% | run place-11 |
-| band section density after placement | at most 62% | 52.1 / 48.0 / 61.3% | run place-11 |
-| band section density after the tree | at most 62% | 56.4 / 53.3 / 69.0% (cts-06), 56.5 / 52.5 / 68.7% (cts-07) | runs cts-06, cts-07 |
-| setup at placement, func, ss | WNS at least -0.61 ns | -0.071 ns | run place-11 |
-| hold at placement, ff | met | +0.012 ns | run place-11 |
+| cells at synthesis | at most 1.5 x 72,000 | 74,380 | sign-off run of route-05 |
+| utilization at placement | 45% over usable area | 44.9% | run place-12 |
+| band section density after placement | at most 62% | 51.3 / 49.1 / 58.9% | run place-12 |
+| band section density after the tree | at most 62% | 55.0 / 53.3 / 65.8% | run cts-08 |
+| setup at placement, func, ss | WNS at least -0.61 ns | -0.084 ns | run place-12 |
+| hold at placement, ff | met | +0.012 ns | run place-12 |
 | flops behind clock gates | at least 90% | 96.2% | `make gating-check` on the tree of run cts-04 |
-| clock insertion, clk_core, ss | 3.5 ns | 4.39 ns (cts-06), 4.24 ns (cts-07) | `checks/clock_check.tcl` |
-| clock skew, clk_core, ss / ff | 0.7 ns | 0.623 / 0.251 ns (cts-06), 0.456 / 0.209 ns (cts-07) | `checks/clock_check.tcl` |
-| hold buffers | under 8% of cell area | 0.25% (164 buffers, before routing) | run cts-06 |
-| setup at global route after repair, ss | met | -2.160 ns (cts-06), -2.480 ns (cts-07) | fresh route of the split stage |
-| detailed-route violations | none | 490 after iteration 16, 380 at the turned banks | run route-04 |
-| final netlist equal to the RTL, register by register | proved | pass | sign-off run of route-04 |
-| setup, func, ss / hold, func, ff, sign-off | met | -1.67 / -0.015 ns (route-02: -7.11 ns, hold -1.09 ns at ss) | sign-off run of route-04 |
-| clock-pin slew at tt, sign-off | 150 ps | 188 ps (616 pins over) | sign-off run of route-04 |
-| static IR drop per rail | 3% | passes | sign-off run of route-04 |
-| idle power / full load | at most 15% | 25.8% (global-route estimate) | `checks/idle_power --estimate` on the global route of cts-04 |
+| clock insertion, clk_core, ss | 3.5 ns | 4.275 ns | `checks/clock_check.tcl` on run cts-08 |
+| clock skew, clk_core, ss / ff | 0.7 ns | 0.525 / 0.212 ns | `checks/clock_check.tcl` on run cts-08 |
+| hold buffers | under 8% of cell area | 0.27% (174 buffers, before routing) | run cts-08 |
+| setup at global route after repair, ss | met | -2.186 ns | fresh route of the split stage, run cts-08 |
+| detailed-route violations | none | 155 after iteration 16 (36 at the turned banks), 340 after the antenna round | run route-05 |
+| final netlist equal to the RTL, register by register | proved | pass | sign-off run of route-05 |
+| setup, func, ss / hold, func, ff, sign-off | met | -2.38 ns / pass (route-04: -1.67 / -0.015 ns) | sign-off run of route-05, before the ECO |
+| clock-pin slew at tt, sign-off | 150 ps | 128 ps (0 pins over) | sign-off run of route-05 |
+| static IR drop per rail | 3% | 0.036% (VDD), 0.024% (VSS) | sign-off run of route-05 |
+| idle power / full load | at most 15% | 18.8% (7.90 of 41.99 mW, extracted parasitics) | `checks/idle_power` on the route stage of run route-05 |
 | production ECO (hold 60 ps, slew 1.0 ns) | signed off | not started | -- |
 
 ## Tools
