@@ -332,6 +332,8 @@ result "ports on met2 or met3" "[llength $wrong_layer] off" [expr {[llength $wro
 # =============================================================================
 # Routing layers
 # =============================================================================
+# Levels count li1 as the first routing layer, so met4 is level 5 here
+set top_level [[[ord::get_db_tech] findLayer met4] getRoutingLevel]
 set high_wires 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
@@ -341,7 +343,7 @@ foreach net [$block getNets] {
     $decoder begin [$net getWire]
     while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
         set layer [$decoder getLayer]
-        if {$layer ne "NULL" && [$layer getRoutingLevel] > 4} {
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
             incr high_wires
             break
         }

@@ -135,7 +135,35 @@ placement check::
 The 28 cells were tie cells of the banks and their neighbours, which the
 route stage's antenna round had legalised without the tie cells' padding;
 the ECO locks them. Commit 6430923 makes that check without the padding
-and leaves npc.2 beside them to sign-off's DRC.
+and leaves npc.2 beside them to sign-off's DRC, removes the margin
+obstructions before the ECO's route, and routes the nets at the route
+stage's last markers again.
+
+The second ECO run repaired alike and then legalised::
+
+    [INFO RSZ-0051] Resized 1904 instances: 1904 up, 0 up match, 0 down, 0 VT
+    [INFO RSZ-0032] Inserted 38 hold buffers.
+    total displacement      22194.1 u
+    max displacement          122.0 u
+    eco: 114 more nets at the route stage's markers to route again
+    eco: 1690 cells added, resized or moved; 4006 nets to route again
+
+Its detailed route did not converge: 28,952, 13,911, 11,522, 8,498, 7,591,
+6,870, 6,529 and 6,292 markers after the eighth iteration, most of them
+met1 and met2 shorts (3,148 and 1,773 after the seventh). The first route
+of the same layout stood at 811 after as many iterations. With an antenna
+round and its route still to come, the run was stopped in its ninth
+iteration, and no ECO database was written. The -0.622 ns of the repair is
+not a reliable figure either: the log warns ``EST-0027 no estimated
+parasitics. Using wire load models.``, so the resized and new cells' nets
+were timed with wire-load models while the others kept their extracted
+parasitics.
+
+Two changes follow for the next run, and neither is made yet. Setup is to
+be repaired on the fresh global route, before detailed routing, where a
+resized cell costs no detailed wire; route-05 handed 2.15 ns of setup to
+the ECO. The ECO itself is to time its changed nets by estimate, not by
+wire-load models, and to size in place so that fewer cells move.
 
 7 Sign-off of the route stage
 =============================
@@ -194,3 +222,34 @@ build/flow/route.spef``) read::
     IDLE POWER FAIL: idle power is 18.82% of the workload's, above 15%
 
 against 25.8% estimated on the global route of cts-04.
+
+8 Own checks and hand-off views on the route stage
+==================================================
+
+The project's own checks were run on the route stage's database
+(``build/flow/route.odb``), with these results:
+
+=========================================  ==============================
+Check                                      Result
+=========================================  ==============================
+Clock insertion, clk_core, ss              4.308 ns, FAIL (3.5 ns)
+Clock skew, clk_core, ss / ff              0.518 / 0.217 ns, pass
+Flops behind clock gates                   96.1%, pass
+Hold buffers                               174, 0.26% of cell area, pass
+Scan shift, nine chains                    pass, 7,007 flops, no SRAM
+                                           write
+West, centre, east after routing           58.8, 58.4, 69.1%; east FAIL
+Idle power / full load                     18.8%, FAIL (15%)
+=========================================  ==============================
+
+The clock figures of ``checks/clock_check.tcl`` are estimated from
+placement, not read from the extraction. The floorplan check's count of
+signal nets above met4 read 5,074 on this database, because it compared
+routing levels with 4 while li1 is the first level and met4 the fifth; the
+check now takes met4's own level, reads 0 here, and reads 1 (FAIL) on a
+copy with one net's wire moved onto met5.
+
+The hand-off views were built from the same database and its SPEF
+(``make views VIEWS_DB=build/flow/route.odb VIEWS_SPEF=build/flow/route.spef``),
+one OpenROAD session for the abstract and netlists and one for each corner's
+timing model; ``checks/views_check`` passed all seven views (212 port bits).

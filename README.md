@@ -46,17 +46,18 @@ with the run or commit that gave each.
 | MAC lane equal to its previous form | proved | proved (SAT), 10 M random issues agree | `make -C tests/lane`, commit 8b5d6d4 |
 | gate-level runs on synthesized and final netlists | all pass | pass | sign-off run of route-05 |
 | final netlist equal to the synthesized one | proved | proved (scan held at 0) | sign-off run of route-05 |
-| scan shift through every chain | all chains, no SRAM write | 9 of 9, no word changed | run checks-01 (placed netlist) |
+| scan shift through every chain | all chains, no SRAM write | 9 of 9, no word changed | `checks/scan_shift` on the route stage of run route-05 |
 | cells at synthesis | at most 1.5 x 72,000 | 74,380 | sign-off run of route-05 |
 | utilization at placement | 45% over usable area | 44.9% | run place-12 |
 | band section density after placement | at most 62% | 51.3 / 49.1 / 58.9% | run place-12 |
 | band section density after the tree | at most 62% | 55.0 / 53.3 / 65.8% | run cts-08 |
+| band section density after routing | at most 62% | 58.8 / 58.4 / 69.1% | `checks/floorplan_check.tcl` on the route stage of run route-05 |
 | setup at placement, func, ss | WNS at least -0.61 ns | -0.084 ns | run place-12 |
 | hold at placement, ff | met | +0.012 ns | run place-12 |
-| flops behind clock gates | at least 90% | 96.2% | `make gating-check` on the tree of run cts-04 |
+| flops behind clock gates | at least 90% | 96.1% | `checks/clock_gating` on the route stage of run route-05 |
 | clock insertion, clk_core, ss | 3.5 ns | 4.275 ns | `checks/clock_check.tcl` on run cts-08 |
 | clock skew, clk_core, ss / ff | 0.7 ns | 0.525 / 0.212 ns | `checks/clock_check.tcl` on run cts-08 |
-| hold buffers | under 8% of cell area | 0.27% (174 buffers, before routing) | run cts-08 |
+| hold buffers | under 8% of cell area | 0.26% (174 buffers) | `checks/hold_buffers.tcl` on the route stage of run route-05 |
 | setup at global route after repair, ss | met | -2.186 ns | fresh route of the split stage, run cts-08 |
 | detailed-route violations | none | 155 after iteration 16 (36 at the turned banks), 340 after the antenna round | run route-05 |
 | final netlist equal to the RTL, register by register | proved | pass | sign-off run of route-05 |
@@ -93,8 +94,11 @@ on the final database (clock insertion and skew, clock gating, scan shift,
 hold buffers, idle power, band sections after the tree and after routing),
 and then `signoff run signoff/risley_cpf.toml` with `--record`. `make` also
 builds the hand-off views (abstract LEF, a Liberty model for each corner,
-netlists and SDC) and checks them with `checks/views_check`; those rules
-have run only on the tree of run cts-04, with estimated parasitics.
+netlists and SDC) and checks them with `checks/views_check`; they were
+last built on the route stage of run route-05 with its extracted
+parasitics, and all seven views passed. `make signoff` itself has not been
+run end to end: run route-05 was built from an empty build folder with
+`make final`, whose ECO stage did not converge (runs/route-05.rst).
 
 ## Layout of the repository
 
