@@ -61,12 +61,12 @@ specification, and the test or run that covers it.
      - The west of the band was overfilled, with no room for the production ECO.
      - serious
      - Estimator moved east beside ``est0`` and ``est1``; each section at or below 62%.
-     - floorplan check, section densities after placement (51.8, 47.7 and 60.4% on run place-09); after the clock tree the east section is 67.7% (run cts-05), an open item
+     - floorplan check, section densities after placement (51.3, 49.1 and 58.9% on run place-12); after the clock tree the east section is 65.8% (run cts-08) and after routing 69.1% (run route-05), an open item
    * - DR-9
      - The turned banks' port 1 tie pins faced the core edge with no route to them.
      - serious
      - Turned banks stand 15 um off their outer core edges, ties routed in that strip.
-     - detailed route and LVS: run route-02 routed the tie pins, and its LVS check reported 35 shorts, not yet traced to their nets; about half of route-02's router markers lie at the turned banks' met4 pins; moving the banks onto the met3 tracks did not clear them (380 of 490 markers of run route-04 are there)
+     - detailed route and LVS: run route-02 routed the tie pins, and its LVS check reported 35 shorts, not yet traced to their nets; about half of route-02's router markers lie at the turned banks' met4 pins; moving the banks onto the met3 tracks did not clear them (380 of 490 markers of run route-04 are there); moving the turned banks in x onto the met4 tracks left 36 of 146 (run route-05), whose LVS check reported 15 shorts, all in the band, and no open at the ties
 
 2 Second review
 ===============
