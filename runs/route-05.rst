@@ -95,7 +95,12 @@ At the turned banks 36 markers remain (state 11, config 9, est0 9, est1 7),
 against 380 in route-04. The 16 at the east edge stand between the met1 pins
 of cells in the last sites and the margin obstructions of
 ``flow/margins.tcl``, which reach the core's edge. The 98 in the band lie in
-one spot east of the centre, not analysed in this run.
+one spot east of the centre. The 50 x 50 um square at x 1,580 to 1,630 um,
+y 800 to 850 um holds 292 cells of 2,002 um2 (80% of its area, against 69%
+for the east section): 76 ``nand2_1``, 32 ``xor2_1``, 22 ``nand3_1`` and
+other small cells with many pins, and 9 gate clones with 27 clock buffers.
+Density there is the likely cause; a local density limit or cell padding
+for that area is the change to try, and it was not made in this run.
 
 5 Antennas
 ==========
@@ -253,3 +258,30 @@ The hand-off views were built from the same database and its SPEF
 (``make views VIEWS_DB=build/flow/route.odb VIEWS_SPEF=build/flow/route.spef``),
 one OpenROAD session for the abstract and netlists and one for each corner's
 timing model; ``checks/views_check`` passed all seven views (212 port bits).
+
+9 Trial: sizing at the global route
+===================================
+
+To judge the first of those changes before another detailed route, the
+global-route database of this run (``grt``) was routed afresh in a scratch
+session, sized for setup without buffering on its parasitics
+(``repair_timing -setup -setup_margin 0.3 -skip_buffering``), legalised,
+and routed again, first incrementally and then afresh. The figures at ss
+were:
+
+==============================================  ===========  ===========
+Step                                            WNS (ns)     TNS (ns)
+==============================================  ===========  ===========
+Fresh route of the stage's netlist              -2.274       -896
+After sizing, same parasitics, estimated        -1.466       -447
+Incremental route after legalisation            -18.281      -1,855
+Fresh route after legalisation                  -6.772       -825
+==============================================  ===========  ===========
+
+The incremental route overflowed (1,742) as in the repair session of the
+stage (250 there), and even the fresh route of the sized, legalised netlist
+is worse at its worst path than before sizing, with some congestion left.
+Sizing gains the TNS it promises only while the cells stay in place;
+legalising the larger cells moves others, and the nets that moved grow.
+Repair at global route therefore needs room around the cells it sizes, or
+sizing limited to what fits in place; this trial did not try either.
