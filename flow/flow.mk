@@ -3,6 +3,9 @@
 # -----------------------------------------------------------------------------
 # Stages are redone when the content of their inputs changes, not their
 # dates: each stage keeps a hash of its inputs, rewritten only when it moves.
+# A stage names the stage before it ahead of its hash, so that the hash is
+# taken just before the stage runs: taken at the start of a long make, it
+# missed a script edited while earlier stages ran (run route-05).
 
 FLOW_DESIGN    ?= design.json
 FLOW_BUILD     ?= build/flow
@@ -114,21 +117,21 @@ $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.hash
 $(FLOW_BUILD)/floorplan.hash: flow-always
 	$(call flow_hash,flow/floorplan.tcl flow/setup.tcl $(FLOW_SDC),$(FLOW_THREADS))
 
-$(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/floorplan.hash $(FLOW_BUILD)/synth.v $(FLOW_VIEWS)/$(FLOW_SRAM).lef
+$(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/synth.v $(FLOW_VIEWS)/$(FLOW_SRAM).lef $(FLOW_BUILD)/floorplan.hash
 	$(call flow_run,floorplan,$(FLOW_OPENROAD) flow/floorplan.tcl)
 	$(call flow_image,floorplan)
 
 $(FLOW_BUILD)/pdn.hash: flow-always
 	$(call flow_hash,flow/pdn.tcl flow/setup.tcl,$(FLOW_THREADS))
 
-$(FLOW_BUILD)/pdn.odb: $(FLOW_BUILD)/pdn.hash $(FLOW_BUILD)/floorplan.odb
+$(FLOW_BUILD)/pdn.odb: $(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/pdn.hash
 	$(call flow_run,pdn,$(FLOW_OPENROAD) flow/pdn.tcl)
 	$(call flow_image,pdn)
 
 $(FLOW_BUILD)/place.hash: flow-always
 	$(call flow_hash,flow/place.tcl flow/setup.tcl $(FLOW_SDC),$(FLOW_THREADS))
 
-$(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place.hash $(FLOW_BUILD)/pdn.odb
+$(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/pdn.odb $(FLOW_BUILD)/place.hash
 	$(call flow_run,place,$(FLOW_OPENROAD) flow/place.tcl)
 	$(call flow_image,place)
 	$(call flow_units,place)
@@ -136,14 +139,14 @@ $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place.hash $(FLOW_BUILD)/pdn.odb
 $(FLOW_BUILD)/cts.hash: flow-always
 	$(call flow_hash,flow/cts.tcl flow/clock_gates.tcl flow/clock_tree.tcl flow/setup.tcl $(FLOW_SDC),$(FLOW_THREADS))
 
-$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.hash $(FLOW_BUILD)/place.odb
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/cts.hash
 	$(call flow_run,cts,$(FLOW_OPENROAD) flow/cts.tcl)
 	$(call flow_image,cts)
 
 $(FLOW_BUILD)/grt.hash: flow-always
 	$(call flow_hash,flow/grt.tcl flow/grt_route.tcl flow/margins.tcl flow/setup.tcl $(FLOW_SDC),$(FLOW_THREADS))
 
-$(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/grt.hash $(FLOW_BUILD)/cts.odb
+$(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/grt.hash
 	$(call flow_run,grt,$(FLOW_OPENROAD) flow/grt.tcl)
 	$(call flow_run,grt_route,$(FLOW_OPENROAD) flow/grt_route.tcl)
 	$(call flow_image,grt)
@@ -151,14 +154,14 @@ $(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/grt.hash $(FLOW_BUILD)/cts.odb
 $(FLOW_BUILD)/route.hash: flow-always
 	$(call flow_hash,flow/route.tcl flow/antennas.tcl flow/setup.tcl $(FLOW_SDC),$(ROUTE_THREADS))
 
-$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.hash $(FLOW_BUILD)/grt.odb
+$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/grt.odb $(FLOW_BUILD)/route.hash
 	$(call flow_run,route,env FLOW_THREADS=$(ROUTE_THREADS) $(FLOW_OPENROAD) flow/route.tcl)
 	$(call flow_image,route)
 
 $(FLOW_BUILD)/eco.hash: flow-always
 	$(call flow_hash,flow/eco.tcl flow/antennas.tcl flow/setup.tcl $(FLOW_SDC),$(ROUTE_THREADS))
 
-$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.hash $(FLOW_BUILD)/route.odb
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/eco.hash
 	$(call flow_run,eco,env FLOW_THREADS=$(ROUTE_THREADS) $(FLOW_OPENROAD) flow/eco.tcl)
 	$(call flow_image,eco)
 
