@@ -11,7 +11,8 @@ Run route-05: turned banks on the met4 tracks, the new tree routed
 
 The netlist of commit 66179be was taken from synthesis through the whole
 flow of commit e042c7a on a new machine, with eight threads up to global
-routing and twelve for the route and ECO stages. It is the first routed
+routing and twelve for the route and ECO stages. The route stage ran with
+one antenna round, the route script of commit 6430923 (three before). It is the first routed
 layout of the clock tree of commit 99cd41a (cts-07 tree), and of the
 turned banks' move in x of commit e042c7a. The runs are named place-12,
 cts-08 and route-05 below.

@@ -16,8 +16,10 @@ The block is **not signed off**. The latest routed layout (run route-05,
 pictured) was signed off in full in every mode and corner and recorded
 (runs/signoff.csv): 22 checks pass, among them gatesim, equiv, rtl,
 crossings, structure, placement, power, IR drop, parasitics, corners, sdc,
-coverage and mutants, and the clock checks (clock-pin slew 128 ps at tt,
-port skew within limits) pass for the first time. Six are open, each with
+coverage and mutants. Every item of the clock checks passed for the first
+time (clock-pin slew 128 ps at tt, port skew within limits); the run's
+verdict still read FAIL, because the pending row for clocks had nothing
+left to cover, and the row is now removed. Six are open, each with
 its figure in `signoff/pending`: routing (146 markers, 36 of them at the
 turned banks, against 380 in route-04), DRC (21 metal spacing markers at
 the router's unfinished spots), LVS (15 shorts there), antennas (45 nets),
@@ -25,11 +27,11 @@ slack (setup -2.38 ns in `func` and `idle`; hold and `shift` pass) and
 electrical rules (89 pins over the slew limit, 12 over capacitance).
 
 That layout is the netlist of commit 66179be through the flow of commit
-e042c7a: the turned banks moved in x so that a met4 track crosses each
+e042c7a, with the route stage's single antenna round of commit 6430923: the turned banks moved in x so that a met4 track crosses each
 port 0 pin stub near the macro's edge, the tree of commit 99cd41a, and the
 route and antenna round with the decap cells removed by master. It is the
-route stage's database, before the timing ECO; the ECO stage's result on it
-is given in runs/route-05.rst. The production ECO has not started, and RTL
+route stage's database, before the timing ECO; the ECO stage did not
+converge on it and wrote no database (runs/route-05.rst). The production ECO has not started, and RTL
 freeze is not declared.
 
 ## Targets and results
