@@ -87,9 +87,9 @@ compiled in (`checks/bench_assert`), the four-state reset check
 (`checks/xcheck`), the flow through placement with the floorplan check, and
 `signoff run --early` on the placed database. It ends with one line
 `ci: N passed, M failed`. CI (`.ci/run`) calls it. A rehearsal from an empty
-checkout and an empty HOME on commit c011c45 took 33 minutes with eight
-threads and ended `ci: 6 passed, 0 failed` (placed setup -0.071 ns, the
-figure of run place-11).
+checkout and an empty HOME on commit 497961a took 30 minutes with eight
+threads and ended `ci: 6 passed, 0 failed` (placed setup -0.084 ns, the
+figure of run place-12).
 
 `make signoff` builds the whole flow to GDS, runs the project's own checks
 on the final database (clock insertion and skew, clock gating, scan shift,
