@@ -9,6 +9,10 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set reach [ord::microns_to_dbu 30]
+# The blocked ring starts 1 um outside the core: reaching the core's edge, it
+# stood 0.085 um from the met1 pins of cells in the last sites, and the
+# detailed router marked 16 spacing faults against it (run route-05)
+set setback [ord::microns_to_dbu 1]
 
 # Pin positions by side
 set positions {left {} right {} bottom {} top {}}
@@ -56,10 +60,10 @@ foreach side {left right bottom top} {
     foreach span $spans {
         lassign $span a b
         switch $side {
-            left   { set box [list [$die xMin] $a [$core xMin] $b] }
-            right  { set box [list [$core xMax] $a [$die xMax] $b] }
-            bottom { set box [list $a [$die yMin] $b [$core yMin]] }
-            top    { set box [list $a [$core yMax] $b [$die yMax]] }
+            left   { set box [list [$die xMin] $a [expr {[$core xMin] - $setback}] $b] }
+            right  { set box [list [expr {[$core xMax] + $setback}] $a [$die xMax] $b] }
+            bottom { set box [list $a [$die yMin] $b [expr {[$core yMin] - $setback}]] }
+            top    { set box [list $a [expr {[$core yMax] + $setback}] $b [$die yMax]] }
         }
         foreach layer {met1 met2 met3 met4} {
             odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$box
