@@ -282,7 +282,13 @@ Fresh route after legalisation                  -6.772       -825
 The incremental route overflowed (1,742) as in the repair session of the
 stage (250 there), and even the fresh route of the sized, legalised netlist
 is worse at its worst path than before sizing, with some congestion left.
-Sizing gains the TNS it promises only while the cells stay in place;
-legalising the larger cells moves others, and the nets that moved grow.
+Read with the ``func`` constraints, the fresh route after legalisation
+has the same worst path, lane 2's ``issue_op_flags[3]`` to
+``sum_term[10]``, where one ``nand2_1`` now drives a single load over
+0.19 pF (2.39 ns at ss): legalisation (allowed 600 um here) moved one end of
+that net far away. Without the sizing, the same fresh route reads -2.274 ns
+in ``func``. Sizing gains the TNS it promises only while the cells stay in
+place; legalising the larger cells moves others, and the nets that moved
+grow.
 Repair at global route therefore needs room around the cells it sizes, or
 sizing limited to what fits in place; this trial did not try either.
