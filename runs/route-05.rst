@@ -285,10 +285,11 @@ is worse at its worst path than before sizing, with some congestion left.
 Read with the ``func`` constraints, the fresh route after legalisation
 has the same worst path, lane 2's ``issue_op_flags[3]`` to
 ``sum_term[10]``, where one ``nand2_1`` now drives a single load over
-0.19 pF (2.39 ns at ss): legalisation (allowed 600 um here) moved one end of
-that net far away. Without the sizing, the same fresh route reads -2.274 ns
-in ``func``. Sizing gains the TNS it promises only while the cells stay in
-place; legalising the larger cells moves others, and the nets that moved
-grow.
-Repair at global route therefore needs room around the cells it sizes, or
-sizing limited to what fits in place; this trial did not try either.
+0.19 pF (2.39 ns at ss). Legalisation moved no cell more than 69.1 um
+(35,074 um in all), the same with the legaliser's default reach as with
+600 um, so that load is not a moved end alone; the fresh route still
+reported congestion, and a detour of that net is the likely cause, not
+traced in this run. Without the sizing, the same fresh route reads
+-2.274 ns in ``func``. Sizing at the global route therefore gains its TNS
+(-896 to -824 ns) but not yet its WNS; the cause of that worst net is to
+be found before sizing at the global route enters the flow.
