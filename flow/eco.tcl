@@ -7,6 +7,7 @@ read_db $out/route.odb
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 source $platform/setRC.tcl
+source flow/wire_rc.tcl
 set_routing_layers -signal met1-met4 -clock met1-met4
 
 # =============================================================================

@@ -129,7 +129,7 @@ $(FLOW_BUILD)/pdn.odb: $(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/pdn.hash
 	$(call flow_image,pdn)
 
 $(FLOW_BUILD)/place.hash: flow-always
-	$(call flow_hash,flow/place.tcl flow/setup.tcl $(FLOW_SDC),$(FLOW_THREADS))
+	$(call flow_hash,flow/place.tcl flow/setup.tcl flow/wire_rc.tcl $(FLOW_SDC),$(FLOW_THREADS))
 
 $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/pdn.odb $(FLOW_BUILD)/place.hash
 	$(call flow_run,place,$(FLOW_OPENROAD) flow/place.tcl)
@@ -137,7 +137,7 @@ $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/pdn.odb $(FLOW_BUILD)/place.hash
 	$(call flow_units,place)
 
 $(FLOW_BUILD)/cts.hash: flow-always
-	$(call flow_hash,flow/cts.tcl flow/clock_gates.tcl flow/clock_tree.tcl flow/setup.tcl $(FLOW_SDC),$(FLOW_THREADS))
+	$(call flow_hash,flow/cts.tcl flow/clock_gates.tcl flow/clock_tree.tcl flow/setup.tcl flow/wire_rc.tcl $(FLOW_SDC),$(FLOW_THREADS))
 
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/cts.hash
 	$(call flow_run,cts,$(FLOW_OPENROAD) flow/cts.tcl)
@@ -159,7 +159,7 @@ $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/grt.odb $(FLOW_BUILD)/route.hash
 	$(call flow_image,route)
 
 $(FLOW_BUILD)/eco.hash: flow-always
-	$(call flow_hash,flow/eco.tcl flow/antennas.tcl flow/setup.tcl $(FLOW_SDC),$(ROUTE_THREADS))
+	$(call flow_hash,flow/eco.tcl flow/antennas.tcl flow/setup.tcl flow/wire_rc.tcl $(FLOW_SDC),$(ROUTE_THREADS))
 
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/eco.hash
 	$(call flow_run,eco,env FLOW_THREADS=$(ROUTE_THREADS) $(FLOW_OPENROAD) flow/eco.tcl)
