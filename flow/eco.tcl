@@ -125,12 +125,23 @@ remove_fill $fill_cells
 set state_before [cell_state $block]
 global_route -start_incremental
 
+# Repair is timed with the fitted wire model (flow/wire_rc.tcl), not the
+# extracted parasitics. With a SPEF read, every net that a repair touches
+# loses its parasitics and is timed by wire-load models, that is without
+# wire (EST-0027): route-05's repair read -0.622 ns that way after 1,904
+# resized cells, nets that no extraction had seen. On route-05's netlist the
+# fitted model read each of 3,215 endpoints 0.10 ns worse than the
+# extraction on average (standard deviation 0.23 ns) and found 651 of its
+# 656 setup misses; it read hold at ff 0.06 ns better (+0.058 against
+# -0.008 ns), so hold takes that margin and some room.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc constraints/flow.sdc
+report_slack "estimated"
 repair_design -slew_margin 10 -cap_margin 10
-# The platform's extraction read route-04 0.23 ns better than sign-off's
-# (-1.437 against -1.668 ns at ss), so setup is repaired with that margin
-# and some room
-repair_timing -setup -setup_margin 0.3 -max_passes 50 -repair_tns 100 -max_buffer_percent 2
-repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
+repair_timing -setup -setup_margin 0.05 -max_passes 50 -repair_tns 100 -max_buffer_percent 2
+repair_timing -hold -hold_margin 0.10 -max_buffer_percent 2
+report_slack "repaired"
 
 # Only new and resized cells move: every cell that kept its master and place
 # is locked while the new ones are legalised, and placed again after
@@ -201,7 +212,9 @@ global_route -end_incremental -allow_congestion
 # =============================================================================
 # Routing, antennas and fill
 # =============================================================================
-detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 8 -verbose 1
+# Eight iterations left route-05's ECO at 6,292 markers (28,952 after the
+# first), so it takes the route stage's sixteen
+detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 16 -verbose 1
 
 # Rerouted nets can break antenna rules again
 antenna_rounds 1 $fill_cells $out/eco_drc.rpt
