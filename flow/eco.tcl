@@ -7,7 +7,6 @@ read_db $out/route.odb
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 source $platform/setRC.tcl
-source flow/wire_rc.tcl
 set_routing_layers -signal met1-met4 -clock met1-met4
 
 # =============================================================================
@@ -125,22 +124,26 @@ remove_fill $fill_cells
 set state_before [cell_state $block]
 global_route -start_incremental
 
-# Repair is timed with the fitted wire model (flow/wire_rc.tcl), not the
-# extracted parasitics. With a SPEF read, every net that a repair touches
-# loses its parasitics and is timed by wire-load models, that is without
-# wire (EST-0027): route-05's repair read -0.622 ns that way after 1,904
-# resized cells, nets that no extraction had seen. On route-05's netlist the
-# fitted model read each of 3,215 endpoints 0.10 ns worse than the
-# extraction on average (standard deviation 0.23 ns) and found 651 of its
-# 656 setup misses; it read hold at ff 0.06 ns better (+0.058 against
-# -0.008 ns), so hold takes that margin and some room.
-estimate_parasitics -placement
-set ::clock_tree_built 1
-read_sdc constraints/flow.sdc
-report_slack "estimated"
+# Setup is repaired by sizing against the extraction, in rounds. Every net
+# that a repair touches loses its parasitics and is timed by wire-load
+# models, that is with almost no wire (EST-0027): route-05's repair, with
+# buffering, read -0.622 ns that way after resizing 1,904 cells. A resized
+# cell keeps its wires, so the extraction is read again after each round,
+# and the next round sees each resized path with its wire. Under the fitted
+# wire model (flow/wire_rc.tcl) the repair stopped on global-route errors
+# (GRT-0703, RSZ-0074), since the routed database has no global route.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -max_passes 50 -repair_tns 100 -max_buffer_percent 2
-repair_timing -hold -hold_margin 0.10 -max_buffer_percent 2
+for {set round 1} {$round <= 4} {incr round} {
+    read_parasitics $out/route.spef
+    report_slack "sizing round $round"
+    repair_timing -setup -setup_margin 0.05 -max_passes 50 -repair_tns 100 -skip_buffering -skip_gate_cloning
+}
+read_parasitics $out/route.spef
+report_slack "sized"
+
+# Hold buffers' own nets are timed without wire, which reads them faster
+# than they are and errs on the safe side for hold
+repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
 report_slack "repaired"
 
 # Only new and resized cells move: every cell that kept its master and place

@@ -159,7 +159,7 @@ $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/grt.odb $(FLOW_BUILD)/route.hash
 	$(call flow_image,route)
 
 $(FLOW_BUILD)/eco.hash: flow-always
-	$(call flow_hash,flow/eco.tcl flow/antennas.tcl flow/setup.tcl flow/wire_rc.tcl $(FLOW_SDC),$(ROUTE_THREADS))
+	$(call flow_hash,flow/eco.tcl flow/antennas.tcl flow/setup.tcl $(FLOW_SDC),$(ROUTE_THREADS))
 
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/eco.hash
 	$(call flow_run,eco,env FLOW_THREADS=$(ROUTE_THREADS) $(FLOW_OPENROAD) flow/eco.tcl)

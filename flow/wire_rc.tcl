@@ -8,8 +8,8 @@
 # nets the extracted wire capacitance was 1.28 times the estimate, and 1.34
 # times on nets above 20 fF. With 0.224 fF/um (1.3 times) the estimate read
 # -2.131 ns (TNS -593 ns); the resistance moved it by under 5 ps between
-# 0.4 and 0.893 ohm/um, so the platform's value is kept. Placement, the
-# tree's repair and the ECO's new nets are timed with this model. The clock
+# 0.4 and 0.893 ohm/um, so the platform's value is kept. Placement and the
+# tree's repair are timed with this model. The clock
 # model is the platform's: the tree's insertion delay at ss read 4.275 ns
 # on it and 4.308 ns extracted (route-05).
 set_wire_rc -signal -resistance 8.929e-4 -capacitance 2.24e-4
