@@ -308,8 +308,37 @@ optimize_mirroring
 
 # Legalisation cost the repaired paths about 0.1 ns (-0.631 to -0.727 ns in
 # place-08), so they are sized again on the legal placement, and the cells
-# that grew are legalised once more
+# that grew are legalised once more.
+# Buffers that drive a single load are taken off the violating paths first.
+# The placer's own repair leaves them behind on nets that later became
+# critical: route-05's worst path passed 14 buffers (3.7 ns), 6 of them
+# with one load. On run place-13 the 322 such buffers were removed, and
+# sizing then took setup from -1.81 to -1.12 ns (TNS -414 to -246 ns).
+proc single_load_buffers {} {
+    set names {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0.0] {
+        foreach pin [[$path_end path] pins] {
+            set inst [$pin instance]
+            set cell [$inst liberty_cell]
+            if {$cell eq "NULL" || ![$cell is_buffer]} {
+                continue
+            }
+            set output [get_pins -of_objects $inst -filter "direction == output"]
+            set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+            if {[llength $loads] == 1} {
+                dict set names [get_full_name $inst] 1
+            }
+        }
+    }
+    return [dict keys $names]
+}
 estimate_parasitics -placement
+set single [single_load_buffers]
+puts "place: [llength $single] buffers with a single load on violating paths"
+if {[llength $single] > 0} {
+    remove_buffers {*}$single
+    estimate_parasitics -placement
+}
 repair_timing -setup -setup_margin 0.0 -max_passes 100 -skip_buffering
 global_connect
 detailed_placement
