@@ -51,6 +51,9 @@ cts-08         e042c7a   tree       -0.428     -60         +0.047     --        
 cts-08         e042c7a   glob. rte  -2.186     -890        -0.002     0         --      --
 route-05       e042c7a   det. rte   -2.150     -443        +0.006     0         340     --
 route-05       e042c7a   sign-off   -2.375     -591        +0.002     0         146     686,045
+place-13       86819d4   placement  -1.813     -415        +0.013     --        --      --
+cts-09         86819d4   tree       -1.690     -550        +0.049     --        --      656,732
+cts-09         86819d4   glob. rte  -2.426     -737        -0.066     0         --      --
 =============  ========  =========  =========  ==========  =========  ========  ======  ==============
 
 The records are:
@@ -91,6 +94,9 @@ The records are:
 * ``route-05.rst``: the turned banks moved onto the met4 tracks, the tree
   of cts-07 routed (runs place-12, cts-08), the route stage signed off, and
   the ECO stage on it.
+* ``place-13.rst``: a signal wire model fitted to route-05's extraction
+  (runs place-13 and cts-09, stopped after global routing), and the
+  removal of single-load buffers from the violating paths.
 * ``place-10.rst``: banks moved onto the met3 tracks, and a placement
   density of 0.55 that meets the placed setup target.
 * ``bench-02.rst``: the surviving mutants analysed, and the cancellation

@@ -1,0 +1,108 @@
+.. ---------------------------------------------------------------------------
+.. place-13.rst  Fitted wire model and single-load buffers
+.. ---------------------------------------------------------------------------
+
+================================================================
+Run place-13: a wire model fitted to the extraction, and buffers
+================================================================
+
+1 Cause
+=======
+
+Every earlier run met setup at placement within a few tenths of a
+nanosecond and missed it by about 2 ns once routed (place-12 -0.084 ns,
+route-05 -2.150 ns with its extraction). The routed netlist of route-05 was
+timed both ways in one session, so that only the parasitics differ. The
+platform's wire model (every signal wire as met1, 0.172 fF/um) read
+-1.199 ns where the extraction read -2.150 ns. Over 4,280 sampled nets the
+extracted wire capacitance was 1.28 times the estimate, and 1.34 times on
+nets above 20 fF. Fitted on that netlist, the model gives the following
+figures.
+
+==========================  ============  ============
+Signal wire model           WNS (ns)      TNS (ns)
+==========================  ============  ============
+Extraction (reference)      -2.150        -443
+0.893 ohm/um, 0.172 fF/um   -1.199        -128
+0.893 ohm/um, 0.224 fF/um   -2.131        -593
+0.400 ohm/um, 0.224 fF/um   -2.130        -596
+0.893 ohm/um, 0.260 fF/um   -3.423        -1,179
+==========================  ============  ============
+
+Resistance moves the figure by a few picoseconds, so only the capacitance
+was changed (``flow/wire_rc.tcl``, commit 384f321). At 0.224 fF/um each of
+3,215 endpoints read 0.10 ns worse than the extraction on average, with a
+standard deviation of 0.23 ns, and 651 of the extraction's 656 setup
+misses were found.
+
+2 Run
+=====
+
+The netlist of commit 66179be was placed and treed by the flow of commit
+86819d4 (runs place-13 and cts-09) and routed globally, with eight
+threads. The figures are given in the following table against those of
+route-05, whose stages used the platform's model (times in ns).
+
+======================================  ==============  ==============
+Figure                                  route-05 run    place-13 run
+======================================  ==============  ==============
+Setup WNS / TNS after placement         -0.084 / -0.7   -1.813 / -415
+Setup WNS / TNS after the tree          -0.428 / -60    -1.690 / -550
+First global route                      -7.697          -7.638
+Fresh global route after repair         -2.186 / -890   -2.426 / -737
+Hold WNS at ff, fresh global route      -0.002          -0.066
+Overflow / antenna nets                 0 / 16          0 / 21
+======================================  ==============  ==============
+
+The fitted model moved the figures ahead of global routing close to the
+routed ones, but it did not improve the routed result: the placement's
+repair stopped at -1.81 ns (``RSZ-0062``) after resizing 1,627 cells. The
+run was stopped after global routing, because setup there was not nearly
+met.
+
+The lanes' endpoints read 0.54 to 0.72 ns worse with global-route
+parasitics than with the fitted model on the same tree netlist (143
+endpoints a lane). A few scheduler and clock gate enable nets read 5 to
+8 ns worse: the first global route gave one nand2_1 a single load 0.52 pF
+away (``u_scheduler.sp_din0[7]_reg/D``), which the stage's slew repair
+then buffers.
+
+3 Single-load buffers
+=====================
+
+Route-05's worst path passed 14 buffers that took 3.7 ns of its 13.2 ns,
+and six of them drove a single load::
+
+     1    0.01    0.19    0.35    8.02 ^ place16449/X (sky130_fd_sc_hd__buf_1)
+     1    0.01    0.12    0.24    9.96 v rebuffer25701/X (sky130_fd_sc_hd__buf_1)
+     1    0.01    0.09    0.31   10.27 v place14555/X (sky130_fd_sc_hd__buf_2)
+     1    0.02    0.18    0.28   13.47 v place12338/X (sky130_fd_sc_hd__buf_1)
+
+Such a buffer was inserted while its net was not critical, mostly by the
+placer's own timing-driven repair (``place*``). On the place-13 database,
+the 322 buffers with a single load on the worst paths of all violating
+endpoints were removed, and sizing without buffering followed.
+
+===============================  ============  ============
+Step                             WNS (ns)      TNS (ns)
+===============================  ============  ============
+place-13 database                -1.813        -415
+322 buffers removed              -2.153        -428
+Sized without buffering          -1.118        -246
+===============================  ============  ============
+
+The step was added to ``flow/place.tcl`` ahead of its last sizing (commit
+b004ac1). It was measured on the legal placement and without the
+legalisation that follows in the stage; run place-14 gives the stage's own
+figure.
+
+4 Clock derating
+================
+
+The lanes' paths from the issue registers to the stage registers lose
+0.5 to 0.6 ns to the clocks. The clock arrivals themselves are balanced
+(lane registers 4.00 to 4.29 ns, issue registers 4.01 to 4.27 ns at ss on
+cts-09). The loss is the 5% derating on the two clock paths below their
+last common point, which is the trunk's tap at 1.1 ns, since the issue
+registers' gates and the lanes' gates hang on different arms. Sharing the
+arm or leaf would credit 0.1 to 0.15 ns more. This was not tried.
