@@ -293,3 +293,48 @@ traced in this run. Without the sizing, the same fresh route reads
 -2.274 ns in ``func``. Sizing at the global route therefore gains its TNS
 (-896 to -824 ns) but not yet its WNS; the cause of that worst net is to
 be found before sizing at the global route enters the flow.
+
+10 ECO by sizing rounds
+=======================
+
+The ECO stage of commit 86819d4 was run on this run's route stage in a
+scratch folder with six threads. Its first form (commit 636059d) timed the
+repair with the fitted wire model of run place-13 instead of the
+extraction. It stopped in the first setup pass::
+
+    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+Without the incremental global route the same repair crashed in the
+global router's callback (``grt::GRouteDbCbk::instItermsDirty``), and
+after a plain ``global_route`` in the session, which took 3 s on the
+routed database, it stopped with ``RSZ-0074`` (no global route to a pin).
+The routed database has no global route to time new nets by, so the
+stage went back to the extraction. Since every net that a repair touches
+is then timed by the wire-load model, which gives it almost no wire
+(``EST-0027``), the setup repair is made by sizing alone in four rounds,
+and the extraction is read again before each, so that each round sees the
+resized paths with their wires. The figures at ss were:
+
+======================================  ===========  ===========  =========  ========
+Step                                    WNS (ns)     TNS (ns)     Resized    Swapped
+======================================  ===========  ===========  =========  ========
+Extraction of the route stage           -2.150       -443         --         --
+After round 1, extraction read again    -0.912       -117         3,136      1,231
+After round 2, extraction read again    -0.852       -76          1,147      882
+After round 3, extraction read again    -0.954       -78          343        593
+After round 4, extraction read again    -0.853       -70          305        511
+======================================  ===========  ===========  =========  ========
+
+Hold repair then added 38 buffers (hold at ff +0.030 ns). The last two
+rounds gained nothing, since each pass still judges its own changes
+without wire. These figures leave out the legalisation that followed:
+4,196 cells were added, resized or moved, by 36,061 um in all and at most
+149.9 um, and the half-perimeter wire length grew by 2% (3,284,711 to
+3,336,356 um). 9,233 nets lost their wires. The router's count by
+iteration was 41,947, 19,644, 16,279, 11,235, 9,477, 8,751 and 8,629
+(4,214 met1 and 2,251 met2 shorts), at 11 to 12 minutes an iteration, so
+the stage was stopped in its eighth iteration and wrote no database.
+
+Sizing against the extraction thus reads 1.3 ns of gain on this layout,
+but the change is far too large for a routed database. The sizing has to
+be made before detailed routing.
