@@ -54,6 +54,9 @@ route-05       e042c7a   sign-off   -2.375     -591        +0.002     0         
 place-13       86819d4   placement  -1.813     -415        +0.013     --        --      --
 cts-09         86819d4   tree       -1.690     -550        +0.049     --        --      656,732
 cts-09         86819d4   glob. rte  -2.426     -737        -0.066     0         --      --
+place-14       b004ac1   placement  -1.486     -371        +0.013     --        --      --
+cts-10         b004ac1   tree       -1.803     -462        +0.049     --        --      655,653
+cts-10         b004ac1   glob. rte  -2.272     -762        -0.027     0         --      --
 =============  ========  =========  =========  ==========  =========  ========  ======  ==============
 
 The records are:
@@ -95,8 +98,9 @@ The records are:
   of cts-07 routed (runs place-12, cts-08), the route stage signed off, and
   the ECO stage on it.
 * ``place-13.rst``: a signal wire model fitted to route-05's extraction
-  (runs place-13 and cts-09, stopped after global routing), and the
-  removal of single-load buffers from the violating paths.
+  (runs place-13 and cts-09, stopped after global routing), the removal of
+  single-load buffers from the violating paths (runs place-14 and cts-10),
+  and the lanes' first stage found too long for the clock.
 * ``place-10.rst``: banks moved onto the met3 tracks, and a placement
   density of 0.55 that meets the placed setup target.
 * ``bench-02.rst``: the surviving mutants analysed, and the cancellation

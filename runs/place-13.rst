@@ -106,3 +106,46 @@ cts-09). The loss is the 5% derating on the two clock paths below their
 last common point, which is the trunk's tap at 1.1 ns, since the issue
 registers' gates and the lanes' gates hang on different arms. Sharing the
 arm or leaf would credit 0.1 to 0.15 ns more. This was not tried.
+
+5 Run place-14
+==============
+
+The same netlist was placed, treed and routed globally by the flow of
+commit b004ac1, which removes the single-load buffers in the placement
+stage (runs place-14 and cts-10, eight threads). The stage removed 368
+such buffers. The figures are given in the following table against
+place-13.
+
+======================================  ==============  ==============
+Figure                                  place-13 run    place-14 run
+======================================  ==============  ==============
+Setup WNS / TNS after placement         -1.813 / -415   -1.486 / -371
+Setup WNS / TNS after the tree          -1.690 / -550   -1.803 / -462
+First global route                      -7.638          -6.921
+After slew repair                       -3.751          -2.921
+After setup repair                      -2.810          -2.186
+Fresh global route after repair         -2.426 / -737   -2.272 / -762
+Hold WNS at ff, fresh global route      -0.066          -0.027
+Overflow / antenna nets                 0 / 21          0 / 17
+======================================  ==============  ==============
+
+The placement gained 0.33 ns, less than the 0.69 ns of the trial, because
+the stage legalises after the sizing. The tree's repair lost it again, and
+the fresh global route is 0.15 ns better than place-13's and 0.09 ns worse
+than route-05's. The run was stopped as its detailed route began, since
+setup at global route was not nearly met.
+
+6 Outcome
+=========
+
+With wires modelled as they are extracted, the lanes' first stage misses
+12.219 ns by about 1.5 ns after placement, and neither the placer's repair,
+the tree's repair nor the global route's repair recovers it. On the
+synthesized netlist without wires and with ideal clocks, the worst lane
+path (``issue_op_flags[3]`` to ``sum_distance[2]``) arrives at 9.49 ns
+through about 50 cells, with 2.09 ns of slack against a plain flop's setup.
+Scan flops (0.24 ns more setup), buffering of the operand and select nets,
+wires and the clocks' derating take that slack and about 2 ns more. Closing
+the base revision at 81.84 MHz therefore needs a shorter lane stage, not
+more repair. The change is in the RTL and the engine's schedule, and it was
+not made in this run.
