@@ -180,6 +180,12 @@ Signals and clocks route on met1 to met4. Clocks take the same layers as
 signals, because the band's met3 tracks are full and a clock held to met3
 and met4 was taken round the die's edge by the global router.
 
+Ahead of global routing, signal wires are timed at 0.893 ohm/um and
+0.224 fF/um (``flow/wire_rc.tcl``). The capacitance is 1.3 times the
+platform's met1 value, fitted on the routed netlist of run route-05, where
+it read setup within 0.02 ns of the extraction and the platform's value
+0.95 ns too good. Clock wires keep the platform's met3 model.
+
 The global-route stage (``flow/grt.tcl``) derates met1 by 0.50, met2 by
 0.30, met3 by 0.10 and met4 by 0.08. It repairs the netlist with global-route
 parasitics, since the placement estimate reads the long band-wide nets far
@@ -202,9 +208,13 @@ is taken back, and its nets are left for sign-off to report. The stage then
 writes the database and its extracted parasitics. The ECO stage
 (``flow/eco.tcl``) reads them, moves any pin that reaches outside the die
 back inside it, and repairs slew, setup and hold with the extracted
-parasitics. Cells that kept their master and place are locked while the new
-and resized ones are legalised, and only the nets of changed cells are
-routed again. Its database is the final one.
+parasitics. Setup is repaired by sizing alone, in four rounds, with the
+extraction read again before each, because a net that a repair touches is
+otherwise timed without its wire. Cells that kept their master and place
+are locked while the new and resized ones are legalised, and only the nets
+of changed cells are routed again. Its database is the final one. On
+route-05 the stage resized too many cells to route (runs/route-05.rst), so
+it serves only a layout that misses setup by a few tenths of a nanosecond.
 
 5 Scan
 ======

@@ -149,3 +149,26 @@ wires and the clocks' derating take that slack and about 2 ns more. Closing
 the base revision at 81.84 MHz therefore needs a shorter lane stage, not
 more repair. The change is in the RTL and the engine's schedule, and it was
 not made in this run.
+
+The engine's schedule (``rtl/cpf_kalman.sv``, ``rtl/cpf_scheduler.sv``)
+was read for a lane of three cycles, without simulation or synthesis. The
+lane slot stays eight cycles, so the update interval stays at 32 cycles,
+but almost every use of a lane result has no cycle to spare: the gain for
+the KSUB op, the slot loads, ``k_q``, ``fm_gain`` and the write-back, which
+takes ``lane_r`` straight to the bank pins. A plain extra register makes
+the M pass's column ops collide with a following T pass, and the 14-cycle
+covariance loop of the specification would grow to 16. The loop stays at
+14 if 1/S reaches the lanes' issue registers one cycle earlier (an early
+output of ``cpf_reciprocal``) and the lane loads its gain register from the
+product select at the end of its second stage, so that every column op
+takes its gain from the lane. The lane then has to be cut into three
+stages of about two thirds of a present one each. This changes the
+micro-architecture, so it needs a design review first, and the lane's
+equality with its present form has to be proved again by the method of
+``tests/lane``. With the lane kept at two cycles, Booth recoding of the
+early operand and the exponent work can move into the decode cycle for
+every op but KSUB, which shortens the first stage only.
+
+The tree after cts-10 leaves the east section at 67.9% (cts-08: 65.8%)
+against 62%; after placement the sections are 50.2, 50.7 and 61.6%
+(``checks/floorplan_check.tcl`` on place-14), and utilization 45.0%.

@@ -30,9 +30,19 @@ That layout is the netlist of commit 66179be through the flow of commit
 e042c7a, with the route stage's single antenna round of commit 6430923: the turned banks moved in x so that a met4 track crosses each
 port 0 pin stub near the macro's edge, the tree of commit 99cd41a, and the
 route and antenna round with the decap cells removed by master. It is the
-route stage's database, before the timing ECO; the ECO stage did not
-converge on it and wrote no database (runs/route-05.rst). The production ECO has not started, and RTL
-freeze is not declared.
+route stage's database, before the timing ECO. The ECO stage, in the form
+of commit 86819d4 (sizing in rounds against the extraction), read setup at
+-0.85 ns on it, but it moved 4,196 cells and its route did not converge
+(8,629 router markers after seven iterations), so it wrote no database
+(runs/route-05.rst).
+
+The setup miss lies in the MAC lanes' first stage. Timed with a signal wire
+model fitted to route-05's extraction (`flow/wire_rc.tcl`), the placed
+design reads -1.49 ns and the fresh global route -2.27 ns (run place-14),
+where the platform's model had read -0.08 ns at placement. Repair at
+placement, after the tree and at global route does not recover it, so the
+base revision needs a shorter lane stage in the RTL (runs/place-13.rst).
+The production ECO has not started, and RTL freeze is not declared.
 
 ## Targets and results
 
@@ -50,17 +60,17 @@ with the run or commit that gave each.
 | final netlist equal to the synthesized one | proved | proved (scan held at 0) | sign-off run of route-05 |
 | scan shift through every chain | all chains, no SRAM write | 9 of 9, no word changed | `checks/scan_shift` on the route stage of run route-05 |
 | cells at synthesis | at most 1.5 x 72,000 | 74,380 | sign-off run of route-05 |
-| utilization at placement | 45% over usable area | 44.9% | run place-12 |
-| band section density after placement | at most 62% | 51.3 / 49.1 / 58.9% | run place-12 |
+| utilization at placement | 45% over usable area | 45.0% | run place-14 |
+| band section density after placement | at most 62% | 50.2 / 50.7 / 61.6% | run place-14 |
 | band section density after the tree | at most 62% | 55.0 / 53.3 / 65.8% | run cts-08 |
 | band section density after routing | at most 62% | 58.8 / 58.4 / 69.1% | `checks/floorplan_check.tcl` on the route stage of run route-05 |
-| setup at placement, func, ss | WNS at least -0.61 ns | -0.084 ns | run place-12 |
-| hold at placement, ff | met | +0.012 ns | run place-12 |
+| setup at placement, func, ss | WNS at least -0.61 ns | -1.486 ns with the fitted wire model (place-12: -0.084 ns with the platform's model) | run place-14 |
+| hold at placement, ff | met | +0.013 ns | run place-14 |
 | flops behind clock gates | at least 90% | 96.1% | `checks/clock_gating` on the route stage of run route-05 |
 | clock insertion, clk_core, ss | 3.5 ns | 4.275 ns | `checks/clock_check.tcl` on run cts-08 |
 | clock skew, clk_core, ss / ff | 0.7 ns | 0.525 / 0.212 ns | `checks/clock_check.tcl` on run cts-08 |
 | hold buffers | under 8% of cell area | 0.26% (174 buffers) | `checks/hold_buffers.tcl` on the route stage of run route-05 |
-| setup at global route after repair, ss | met | -2.186 ns | fresh route of the split stage, run cts-08 |
+| setup at global route after repair, ss | met | -2.272 ns (cts-08: -2.186 ns) | fresh route of the split stage, run cts-10 |
 | detailed-route violations | none | 155 after iteration 16 (36 at the turned banks), 340 after the antenna round | run route-05 |
 | final netlist equal to the RTL, register by register | proved | pass | sign-off run of route-05 |
 | setup, func, ss / hold, func, ff, sign-off | met | -2.38 ns / pass (route-04: -1.67 / -0.015 ns) | sign-off run of route-05, before the ECO |
