@@ -81,13 +81,8 @@ check_supplies $block
 # 68%, where the routed layout kept its shorts (route-02), so the target is
 # 0.55, and the placer inflates the cells where its own congestion estimate
 # runs high.
-# The timing-driven iterations run a repair of their own, whose buffers
-# were kept and later lay on the violating paths with a single load each.
-# They are reverted (keep at an overflow of 0), and the stage's own repair
-# below buffers the final placement: setup -1.486 to -1.125 ns (run
-# place-14 against trial place-15, with the fitted wire model).
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-global_placement -timing_driven -routability_driven -density 0.55 -keep_resize_below_overflow 0
+global_placement -timing_driven -routability_driven -density 0.55
 
 # =============================================================================
 # Scan chains
