@@ -57,6 +57,8 @@ cts-09         86819d4   glob. rte  -2.426     -737        -0.066     0         
 place-14       b004ac1   placement  -1.486     -371        +0.013     --        --      --
 cts-10         b004ac1   tree       -1.803     -462        +0.049     --        --      655,653
 cts-10         b004ac1   glob. rte  -2.272     -762        -0.027     0         --      --
+place-15       7ba2c7c   placement  -1.125     -243        +0.013     --        --      --
+cts-11         7ba2c7c   tree       -1.657     -434        +0.033     --        --      668,128
 =============  ========  =========  =========  ==========  =========  ========  ======  ==============
 
 The records are:
@@ -100,7 +102,8 @@ The records are:
 * ``place-13.rst``: a signal wire model fitted to route-05's extraction
   (runs place-13 and cts-09, stopped after global routing), the removal of
   single-load buffers from the violating paths (runs place-14 and cts-10),
-  and the lanes' first stage found too long for the clock.
+  the placer's own buffers reverted (trial place-15, overflowed), and the
+  lanes' first stage found too long for the clock.
 * ``place-10.rst``: banks moved onto the met3 tracks, and a placement
   density of 0.55 that meets the placed setup target.
 * ``bench-02.rst``: the surviving mutants analysed, and the cancellation

@@ -135,7 +135,31 @@ the fresh global route is 0.15 ns better than place-13's and 0.09 ns worse
 than route-05's. The run was stopped as its detailed route began, since
 setup at global route was not nearly met.
 
-6 Outcome
+6 Trial place-15: the placer's own buffers reverted
+===================================================
+
+Most single-load buffers come from the repair that the timing-driven
+placer runs inside its iterations, whose buffers it keeps. In trial
+place-15 (six threads, scratch folder) the placer was told to revert them
+(``-keep_resize_below_overflow 0``), so that only the stage's repair
+buffers the final placement. The figures are given in the following table.
+
+======================================  ==============  ==============
+Figure                                  place-14 run    trial place-15
+======================================  ==============  ==============
+Setup WNS / TNS after placement         -1.486 / -371   -1.125 / -243
+Legalised half-perimeter wire length    2,796,185 um    3,134,440 um
+Placer's final weighted congestion      1.137           1.201
+Setup WNS / TNS after the tree          -1.803 / -462   -1.657 / -434
+First global route, overflow            5               7,847
+======================================  ==============  ==============
+
+The placer's routability stage did not reach its target and reverted to its
+least congested iteration, with 12% more wire, and the first global route
+overflowed by 7,847. The trial was stopped there and the setting, committed
+as 7ba2c7c, was taken back (commit 7f4f723).
+
+7 Outcome
 =========
 
 With wires modelled as they are extracted, the lanes' first stage misses

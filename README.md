@@ -97,9 +97,9 @@ compiled in (`checks/bench_assert`), the four-state reset check
 (`checks/xcheck`), the flow through placement with the floorplan check, and
 `signoff run --early` on the placed database. It ends with one line
 `ci: N passed, M failed`. CI (`.ci/run`) calls it. A rehearsal from an empty
-checkout and an empty HOME on commit 497961a took 30 minutes with eight
-threads and ended `ci: 6 passed, 0 failed` (placed setup -0.084 ns, the
-figure of run place-12).
+checkout and an empty HOME on commit 589929b took 37 minutes with eight
+threads and ended `ci: 6 passed, 0 failed` (placed setup -1.486 ns with the
+fitted wire model, the figure of run place-14).
 
 `make signoff` builds the whole flow to GDS, runs the project's own checks
 on the final database (clock insertion and skew, clock gating, scan shift,
