@@ -174,6 +174,23 @@ the base revision at 81.84 MHz therefore needs a shorter lane stage, not
 more repair. The change is in the RTL and the engine's schedule, and it was
 not made in this run.
 
+Both lane stages miss. On the repaired global-route netlist of run
+place-14 the worst endpoint of each stage reads as follows (ns at ss,
+stage 1 at the ``sum_*`` registers, stage 2 at ``out_r``).
+
+=====  ===================  ===================  ===================  ===================
+Lane   Stage 1, fitted      Stage 2, fitted      Stage 1, glob. rte   Stage 2, glob. rte
+=====  ===================  ===================  ===================  ===================
+0      -1.86                -0.33                -2.13                -1.40
+1      -1.26                -0.67                -1.80                -1.21
+2      -1.71                -0.43                -1.94                -1.91
+3      -1.28                -0.89                -1.67                -1.55
+=====  ===================  ===================  ===================  ===================
+
+With global-route parasitics the two stages together miss by 3.1 to 3.9 ns
+of their 2 x 10.8 ns, so a single register relieves only the stage it
+splits, and the lane has to be cut into three stages of about equal depth.
+
 The engine's schedule (``rtl/cpf_kalman.sv``, ``rtl/cpf_scheduler.sv``)
 was read for a lane of three cycles, without simulation or synthesis. The
 lane slot stays eight cycles, so the update interval stays at 32 cycles,
