@@ -187,8 +187,8 @@ Lane   Stage 1, fitted      Stage 2, fitted      Stage 1, glob. rte   Stage 2, g
 3      -1.28                -0.89                -1.67                -1.55
 =====  ===================  ===================  ===================  ===================
 
-With global-route parasitics the two stages together miss by 3.1 to 3.9 ns
-of their 2 x 10.8 ns, so a single register relieves only the stage it
+With global-route parasitics the two stages together miss by 3.0 to 3.9 ns,
+so a single register relieves only the stage it
 splits, and the lane has to be cut into three stages of about equal depth.
 
 The engine's schedule (``rtl/cpf_kalman.sv``, ``rtl/cpf_scheduler.sv``)
