@@ -188,8 +188,8 @@ Lane   Stage 1, fitted      Stage 2, fitted      Stage 1, glob. rte   Stage 2, g
 =====  ===================  ===================  ===================  ===================
 
 With global-route parasitics the two stages together miss by 3.0 to 3.9 ns,
-so a single register relieves only the stage it
-splits, and the lane has to be cut into three stages of about equal depth.
+so a single register relieves only the stage it splits, and the lane has
+to be cut into three stages of about equal depth.
 
 The engine's schedule (``rtl/cpf_kalman.sv``, ``rtl/cpf_scheduler.sv``)
 was read for a lane of three cycles, without simulation or synthesis. The
