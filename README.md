@@ -36,12 +36,14 @@ of commit 86819d4 (sizing in rounds against the extraction), read setup at
 (8,629 router markers after seven iterations), so it wrote no database
 (runs/route-05.rst).
 
-The setup miss lies in the MAC lanes' first stage. Timed with a signal wire
-model fitted to route-05's extraction (`flow/wire_rc.tcl`), the placed
-design reads -1.49 ns and the fresh global route -2.27 ns (run place-14),
-where the platform's model had read -0.08 ns at placement. Repair at
-placement, after the tree and at global route does not recover it, so the
-base revision needs a shorter lane stage in the RTL (runs/place-13.rst).
+The setup miss lies in the MAC lanes. Timed with a signal wire model
+fitted to route-05's extraction (`flow/wire_rc.tcl`), the placed design
+reads -1.49 ns and the fresh global route -2.27 ns (run place-14), where
+the platform's model had read -0.08 ns at placement. At global route both
+lane stages miss, by 1.7 to 2.1 ns and 1.2 to 1.9 ns. Repair at placement,
+after the tree and at global route does not recover it, so the base
+revision needs the lane cut into three stages, with the engine's pass
+schedule changed to match (runs/place-13.rst).
 The production ECO has not started, and RTL freeze is not declared.
 
 ## Targets and results
