@@ -45,7 +45,7 @@ specification, and the test or run that covers it.
    * - DR-5
      - The time update collided with the measurement passes on the lanes.
      - serious
-     - State-vector arithmetic beside the lanes; every pass uses the lanes only at slot offsets 6 to 13, T reading at offsets 3 to 6.
+     - State-vector arithmetic beside the lanes; every pass uses the lanes only at slot offsets 5 to 12, T reading at offsets 2 to 5 (offsets 6 to 13 and 3 to 6 with the two-stage lane).
      - RTL assertions (loop of 14 cycles, one issue per lane) in ``checks/bench_assert``, workload run
    * - DR-6
      - Three-word records could not be covered by an 8-entry FIFO at 32 cycles per update.
@@ -102,3 +102,24 @@ was worked through the plan as written.
      - serious
      - S is floored at R(i) and every diagonal entry at ``pmin`` at every write-back. Off-diagonal entries are not bounded by their diagonals: with S >= R(i) > 0 a gain stays finite, and the bound would need both diagonals at every write-back.
      - bench run limits (correlated covariance), model unit tests
+
+3 Implementation review
+=======================
+
+The physical runs raised the case in the following table, which changes the
+plan's micro-architecture.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I-1
+     - Both stages of the two-stage MAC lane miss setup at the slow corner after global routing, stage 1 by 1.67 to 2.13 ns and stage 2 by 1.21 to 1.91 ns (run place-14), and repair at placement, tree and global route does not recover them. A plain third stage delays the gains and stretches the covariance loop to 15 or 16 cycles.
+     - serious
+     - Lane of three stages (half products, product sum and carry-save rows, final adders and normalization). A multiply loads the gain register from the product select at the end of stage 2, and 1/S reaches the lanes from the reciprocal's last stage a cycle earlier, so the gain issues at offset 7, every column op takes K(j) from the gain register at offsets 9 to 12, T reads at offsets 2 to 5, and the loop stays at 14 cycles.
+     - lane checks against the two-stage lane in ``tests/lane``, RTL assertions (loop of 14 cycles, one issue per lane, normalized multiply operands) in ``checks/bench_assert``, every bench run, timing of the placement run that follows
+

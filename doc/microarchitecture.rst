@@ -118,7 +118,7 @@ M       0 (first sub-slot)     est1: word i, R(i)
 M1      0 to 2 (first)         config: words 0, 1, 2
 M1      1 to 4 (first)         state: words 0 to 3 (x)
 M, T    12 to 15               cov port 0: write-back of each row, in read order
-T       3 to 6                 cov port 1: columns 3, 2, 0, 1 of the rows and of rows 2, 3
+T       2 to 5                 cov port 1: columns 3, 2, 0, 1 of the rows and of rows 2, 3
 T       4 to 7 (first)         state: words 0 to 3 (x), byte mask ``0111``
 ======  =====================  =============================================================
 
@@ -126,7 +126,7 @@ Consecutive slots are at least 8 cycles apart, so the engine's accesses of
 two passes never meet on a port. Port 1 reads and port 0 writes of one bank
 in one cycle belong to different channels or to a read that precedes the
 write of the same address by at least one cycle. A T pass reads at offset
-3, four cycles after the last write-back request of the same channel's M3,
+2, three cycles after the last write-back request of the same channel's M3,
 which is registered at offset 15 of the slot that started 16 cycles
 earlier.
 
@@ -150,8 +150,10 @@ cov0-3     initialization sweep, engine (no other user)
 ----------
 
 The timing of an M pass is given in the following table. The read data of a
-request in cycle n is at the pins in cycle n + 2, the reciprocal answers 4
-cycles after its request and a lane 2 cycles after its issue.
+request in cycle n is at the pins in cycle n + 2. The reciprocal's last stage
+holds its result 3 cycles after the request, a cycle ahead of the output
+register. A lane loads its gain register 2 cycles after the issue of a
+multiply and its result register 3 cycles after every issue.
 
 ======  ==============================================================================
 Offset  Step
@@ -161,11 +163,12 @@ Offset  Step
 2-5     row entries into the lane buffers (initial values on a start channel's M1)
 3       S = fadd3(P(i,i), R(i)) normalized, raised to R(i); reciprocal request in the
         engine's reserved cycle
-6       z(i) and x(i) registered
-7       1/S into the issue register of every lane (zero for M3 of a start channel);
-        r(i) = z(i) - x(i), saturated, registered
-8       lane MUL: K(j) = fmul(P(j,i), 1/S); innovation and variance to the output
-10-13   lane MSUB per column, diagonal raised to pmin; K(j) from the lane's gain register
+6       1/S from the reciprocal's last stage into the issue register of every lane
+        (zero for M3 of a start channel); z(i) and x(i) registered
+7       lane MUL: K(j) = fmul(P(j,i), 1/S); r(i) = z(i) - x(i), saturated, registered
+8       K(j) into the lane's gain register; innovation and variance to the output
+9-12    lane KSUB per column with K(j) from the gain register, diagonal raised to pmin
+10      K(j) at the lane output, K(1) to K(3) registered for the state update
 10-13   x(j) + K(j) r issued one row per cycle; x(j) written at offset 14 + j
 12-15   lane results written back
 ======  ==============================================================================
@@ -173,21 +176,24 @@ Offset  Step
 The product K(j) r is formed in five stages: the operands are registered,
 two 18 x 12 half products are formed, they are added, the sum is scaled by
 2^(e - 48) and saturated, and the result is added to x(j) with saturation.
-K(0) is taken from lane 0's output in the cycle it appears, the other gains
-from their registers. S is formed as a sum of two positive floats, because
-P(i,i) is a clamped diagonal or an initial value and R(i) never falls below
-its floor. A P(i,i) that is zero or negative gives S = R(i), which is what
-the floor on S gives in that case.
+K(0) is taken from lane 0's output in the cycle it appears and K(1) to K(3)
+from registers loaded in that cycle. These registers serve only the state
+update, because the column ops take K(j) from the lane itself. S is formed
+as a sum of two positive floats, because P(i,i) is a clamped diagonal or an
+initial value and R(i) never falls below its floor. A P(i,i) that is zero
+or negative gives S = R(i), which is what the floor on S gives in that case.
 
 P(i,i) comes from the bank pins at the far edges of the band, so offset 2
 only picks the source, aligns the smaller operand and adds. The one-place
 normalization and the choice of R(i) follow at offset 3, where S drives the
 reciprocal's input without a register between them.
 
-Because x(i) and z(i) are settled by offset 6, taking them a cycle early
-leaves the subtraction and its saturation alone in offset 7. The second
-sub-slot of LANES = 2 and 3 takes 1/S from a register per lane that holds
-it for eight cycles.
+1/S is taken before the reciprocal's output register, so that the gains
+issue at offset 7 and reach the gain registers in time for column 0 at
+offset 9. Because x(i) and z(i) are settled by offset 6, taking them a cycle
+early leaves the subtraction and its saturation alone in offset 7. The
+second sub-slot of LANES = 2 and 3 takes 1/S from a register per lane,
+loaded at offset 6 of the first sub-slot, which holds it for eight cycles.
 
 6.2 T pass
 ----------
@@ -198,19 +204,23 @@ The timing of a T pass is given in the following table.
 Offset  Step
 ======  ==============================================================================
 1-3     x(0), x(1), x(2) from the old x, one per cycle, each summed a cycle later
-5-8     columns 3, 2, 0, 1 at the pins, loaded into the issue registers
-6-9     lane ADD3: G = P + 2^-s P(a,k) for columns 3, 2, 0, 1
-8-11    G entries into lane buffer slots 0 to 3
-10-13   lane ADD3 along the row: G(j,k) + 2^-s G(j,a(k)) + Q(j,j), raised to pmin
+4-7     columns 3, 2, 0, 1 at the pins, loaded into the issue registers
+5-8     lane ADD3: G = P + 2^-s P(a,k) for columns 3, 2, 0, 1
+8-11    G entries at the lane outputs, columns 3 and 2 also into buffer slots 0, 1
+9-12    lane ADD3 along the row: G(j,k) + 2^-s G(j,a(k)) + Q(j,j), raised to pmin
 12-15   lane results written back
 ======  ==============================================================================
 
-Each lane has five buffer registers. A T pass uses slots 0 to 3 in column
-order, and an M pass uses slots 4, 0, 2, 3 for its four columns, so an M
-pass that starts 8 cycles after a T pass overwrites each slot only after
-the T pass has read it for the last time. Row i is taken from lane i's
-buffer for LANES from 4 to 6 and from a separate four-entry buffer for 2
-and 3.
+Each G entry goes from the lane output into the issue register in the cycle
+it appears, so the row op of a column issues one cycle after its G entry
+(column 3 at offset 9). The coupled entries G(j,3) and G(j,2) are read from
+slots 0 and 1.
+
+Each lane has five buffer registers. A T pass uses slots 0 and 1, and an M
+pass uses slots 4, 0, 2, 3 for its four columns, so an M pass that starts 8
+cycles after a T pass overwrites slot 0 only after the T pass has read it
+for the last time. Row i is taken from lane i's buffer for LANES from 4 to 6
+and from a separate four-entry buffer for 2 and 3.
 
 6.3 Lane issue
 --------------
@@ -226,92 +236,145 @@ register. The RTL asserts that the registered view matches the passes.
 
 The sources of the lane operands are given in the following table. Every
 operand is loaded into the issue register in the cycle before the issue,
-except K(j) for column 0, which the lane produces only in the issue cycle.
+except K(j) of the column ops, which stays in the lane.
 
 ==========================  ======================  ===========================================
 Issue                       Taken in the lane       Loaded a cycle early
 ==========================  ======================  ===========================================
-T, G = F P (offsets 6-9)                            a, b from the pins, shift
-T, along the row (10-13)                            a, b from the buffer slots, Q(j,j), shift
-M, gain (8)                                         P(j,i) from slot 4, 1/S from the reciprocal
-M, column 0 (10)            K(j), gain register     P(i,0), P(j,0)
-M, columns 1-3 (11-13)                              K(j), P(i,k), P(j,k)
+T, G = F P (offsets 5-8)                            a, b from the pins, shift
+T, along the row (9-12)                             a from the lane output, b from slot 0 or 1,
+                                                    Q(j,j), shift
+M, gain (7)                                         P(j,i) from slot 4, 1/S from the
+                                                    reciprocal's last stage
+M, columns 0-3 (9-12)       K(j), gain register     P(i,k) broadcast, P(j,k) from the slots
 ==========================  ======================  ===========================================
 
 The T pass reads its columns a cycle ahead of the lane issue, so the bank
 read data crosses the band into the issue registers in a cycle of its own.
-Column 0 of an M pass is issued with op 3, a multiply-subtract whose a is
-the lane's gain register. That register holds the result of the lane's last
-multiply and feeds only stage 1, so it is placed there, while the result
-register also drives the bank write data.
+Every column of an M pass is issued with op 3 (KSUB), a multiply-subtract
+whose a is the lane's gain register, and the issue register's a is zero.
+That register holds the product of the lane's last multiply and feeds only
+stage 1, so it is placed there, while the result register also drives the
+bank write data.
 
 The op, its one-hot copy and the floor are duplicated per lane and kept
-through synthesis, so that each lane is driven by its own flops. The buffer slots are read in the
-cycle before the issue, which only widens the margin that the slot order
-gives between a read and the next pass's overwrite. The issue registers add
-no cycle to the loop, because they are loaded in the cycle before the issue
-and the lane answers 2 cycles after it.
+through synthesis, so that each lane is driven by its own flops. The buffer
+slots are read in the cycle before the issue, which only widens the margin
+that the slot order gives between a read and the next pass's overwrite. The
+issue registers add no cycle to the loop, because they are loaded in the
+cycle before the issue and the lane answers 3 cycles after it.
 
 6.4 Lane datapath
 -----------------
 
 Each lane (``cpf_mac_lane``) runs fmul, the multiply-subtract of the M pass
-and fadd3 in two stages and registers the result at the end of the second.
-The op arrives twice, as its 2-bit code and as a one-hot copy that the issue
-register decodes, and the copy drives the wide selects of stage 1.
+and fadd3 in three stages and registers the result (``out_r``) at the end of
+the third. Both stages of the earlier two-stage lane missed setup at global
+routing by 1.2 to 2.1 ns (run place-14, recorded in ``runs/place-13.rst``),
+so the lane was cut into three stages and the M pass moved its gains and
+column ops a cycle earlier to keep the 14-cycle loop. The op arrives twice,
+as its 2-bit code and as a one-hot copy that the issue register decodes, and
+the copy drives the wide selects.
 
-Stage 1 forms the 18 x 18 product. In parallel it prepares every operand of
-the stage register for each of the three normalization steps that the
-product can need (an exponent change of -1, 0 or +1), so the three leading
-product bits only pick one prepared set through a one-hot AND-OR select. The
-product term is registered already shifted by bit 0 of its alignment
-distance and inverted for a subtraction.
+Stage 1 forms the product as two half products, a x b[17:9] with b[17:9]
+signed and a x b[8:0] with b[8:0] unsigned. Bits 8:0 of the low half never
+reach bit 17 of the product, so only bits 26:9 are kept. Beside the
+multipliers, stage 1 does all the exponent and alignment work. For each of
+the three normalization steps that the product can need (an exponent change
+of -1, 0 or +1) it works out the product exponent, the largest exponent, the
+alignment distance and whether the product is far. It aligns the operands of
+fadd3, aligns c of a product to the exponent of step -1 and forms the shift
+that brings the floor to the scale of the sum.
 
-The stage register holds the fields in the following table.
+The stage 1 register holds the fields in the following table. A field of
+3 entries holds one value for each normalization step.
 
-================  =====  =========================================================
-Register          Bits   Content
-================  =====  =========================================================
-``sum_u``         20     a, aligned to the largest exponent (fadd3 only)
-``sum_term``      20     product or b, shifted by bit 0 of its distance, inverted
-                         for a subtraction
-``sum_w``         20     c, aligned
-``sum_bound``     26     floor at the scale of the sum, as ceil(floor) - 1
-``sum_exp``       7      exponent of the sum, less 2
-``sum_far``       1      product at least two places below the largest exponent
-``sum_distance``  4      bits 4:1 of the product's alignment distance
-``sum_negate``    1      subtraction, carry-in of the sums
-``sum_gain``      1      result is also loaded into the gain register
-``sum_clamp``     1      result is raised to the floor
-``sum_floor``     24     floor
-``sum_tag``       8      tag
-================  =====  =========================================================
+====================  ======  ============================================================
+Register              Bits    Content
+====================  ======  ============================================================
+``prod_high``         27      a x b[17:9]
+``prod_low``          18      bits 26:9 of a x b[8:0]
+``prod_live``         3 x 1   product nonzero with an exponent of 0 or more
+``prod_saturated``    3 x 1   product exponent above 63
+``prod_exp``          3 x 6   product exponent, limited to 63
+``prod_fine``         3 x 2   largest exponent, less the largest exponent of step -1
+``prod_sum_exp``      3 x 7   exponent of the sum, less 2
+``prod_far``          3 x 1   product at least two places below the largest exponent
+``prod_shift``        3 x 5   alignment distance of the product, limited to 31
+``prod_u``            20      a, aligned to the largest exponent (fadd3 only)
+``prod_term``         20      b scaled by 2^-s, aligned (fadd3 only)
+``prod_c``            20      c, aligned
+``prod_floor_shift``  5       shift of the floor to the scale of the sum
+``prod_exp_add3``     7       exponent of a fadd3 sum, less 2
+``prod_add3``         1       op is fadd3
+``prod_negate``       1       subtraction, carry-in of the sums
+``prod_gain``         1       multiply, result also loaded into the gain register
+``prod_clamp``        1       result is raised to the floor
+``prod_floor``        24      floor
+``prod_tag``          8       tag
+====================  ======  ============================================================
 
-Stage 2 has a near and a far path. A near sum, which is every fadd3 and
+Stage 2 adds the two halves. The three leading bits of the product pick one
+normalization step through a one-hot AND-OR select, which also picks the
+product term already shifted by bit 0 of its alignment distance and inverted
+for a subtraction, and c and the floor bound with their last shift of 0 to 2
+places. A far product, at least two places below the largest exponent, is
+shifted by the rest of its distance. The near sum, which is every fadd3 and
 every product within one place of the largest exponent, is reduced by one
-carry-save level to two rows and added by a Kogge-Stone adder. Beside the
-adder, a leading-sign anticipator marks where the sum can first depart from
-its sign, and a 20-bit count of the marks gives a shift that is exact or one
-short. The sum is shifted by that count, largest step first, and its top two
-bits then decide one more single-place shift. Zero, underflow and saturation
-are worked out from the count for both outcomes of that last shift, so the
-correction only drives the final select. A far sum shifts the product term
-by the rest of its distance, adds it to c and needs at most a three-way
-normalization. The clamp adds the inverted bound to the three terms in
-carry-save form and takes the sign of the total.
+carry-save level to two rows. The floor test adds the inverted bound, which
+is ceil(floor) - 1, to the three terms and is reduced to two rows as well.
 
-The lane is proved equal, cycle for cycle, to the reference lane kept with
-its tests in ``tests/lane``, and compared with it in a random co-simulation
-of 10 million issues.
+A multiply loads the gain register (``gain_r``) at the end of stage 2 from
+the selected product. Its c is zero and both operands are normalized, so the
+normalized product is the result. The gain register is thus valid 2 cycles
+after the multiply's issue, a cycle ahead of ``out_r``. The RTL asserts
+that the operands of every multiply are normalized or zero
+(``multiply_normalized``).
+
+The stage 2 register and the gain register hold the fields in the following
+table.
+
+====================  ======  ============================================================
+Register              Bits    Content
+====================  ======  ============================================================
+``rows_near_sum``     22      sum row of the near sum
+``rows_near_carry``   22      carry row of the near sum, with the carry-in
+``rows_far_w``        20      c of a far sum, with the carry-in in bit 0
+``rows_far_term``     20      product term shifted by its whole distance
+``rows_bound_sum``    27      sum row of the sum less the bound
+``rows_bound_carry``  27      carry row of the sum less the bound
+``rows_exp``          7       exponent of the sum, less 2
+``rows_far``          1       far sum
+``rows_clamp``        1       result is raised to the floor
+``rows_floor``        24      floor
+``rows_tag``          8       tag
+``gain_r``            24      normalized product of the lane's last multiply
+====================  ======  ============================================================
+
+Stage 3 runs the three final adders (near sum, far sum and floor test), each
+a Kogge-Stone adder. Beside the near adder, a leading-sign anticipator marks
+from the two rows where the sum can first depart from its sign, and a 20-bit
+count of the marks gives a shift that is exact or one short. The sum is
+shifted by that count, largest step first, and its top two bits then decide
+one more single-place shift. Zero, underflow and saturation are worked out
+from the count for both outcomes of that last shift, so the correction only
+drives the final select. A far sum needs at most a three-way normalization.
+The sign of the floor test raises the result to the floor when the clamp is
+set.
+
+The lane is checked against the reference two-stage lane kept with its tests
+in ``tests/lane``. Its result appears one cycle after that of the reference
+lane, and its gain register is loaded in the same cycle. The checks and what
+they cover are described with the tests.
 
 6.5 Loop
 --------
 
 The loop of a pass is counted from the clock edge at which the macro
 samples its first read to the edge at which the last write-back request is
-registered. It is 14 cycles for an M pass and 11 for a T pass, and the RTL
+registered. It is 14 cycles for an M pass and 12 for a T pass, and the RTL
 asserts that it never exceeds 14 cycles for LANES = 4. The lanes are used at
-offsets 6 to 13 only, so two passes 8 cycles apart never issue to one lane
+offsets 5 to 12 only, so two passes 8 cycles apart never issue to one lane
 in the same cycle, which the RTL also asserts.
 
 6.6 Reciprocal issue cycles

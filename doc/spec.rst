@@ -332,9 +332,11 @@ writes it back on port 0. A pass reads all four rows. In M passes row i is
 broadcast to every lane. In T the column being formed is broadcast, each lane
 forms one entry per cycle as the entry plus up to two shifted entries, first
 along columns (G = F P) and then along its own row (times F'). All state
-vector arithmetic is done in ``cpf_kalman`` beside the lanes. A lane has two
-pipeline stages: the 18 x 18 product, then the three-operand add with
-normalization.
+vector arithmetic is done in ``cpf_kalman`` beside the lanes. A lane has three
+pipeline stages: the 18 x 18 product as two half products, then their sum
+with the selection of the product's normalization and the carry-save rows of
+the three-operand add, then the final adders and normalization. A multiply
+loads the lane's gain register at the end of the second stage.
 
 The loop of a pass is counted from the clock edge at which the macro samples
 its first read to the edge at which its last write-back request is
@@ -356,22 +358,22 @@ within the pass's 8-cycle slot, the first read request at offset 0).
    * - S normalized and floored, reciprocal request in the engine's reserved cycle
      - 3
      - 2
-   * - 1/S into each lane's issue register
+   * - 1/S from the reciprocal's last stage into each lane's issue register
+     - 6
+     - 5
+   * - K(j) = P(j,i) x 1/S issued to the lanes
      - 7
      - 6
-   * - K(j) = P(j,i) x 1/S issued to the lanes
-     - 8
-     - 7
-   * - products K(j) P(i,k), one column per cycle, subtraction in the second lane stage
-     - 10 to 13
+   * - products K(j) P(i,k) with K(j) from the gain register, one column per cycle
      - 9 to 12
+     - 8 to 11
    * - last write-back request registered
      - 15
      - 14
 
-A T pass reads columns 3, 2, 0, 1 at offsets 3 to 6, issues its eight lane
-operations at offsets 6 to 13 and closes in 11 cycles. Every pass therefore
-uses the lanes only at offsets 6 to 13. Two channels are interleaved, so
+A T pass reads columns 3, 2, 0, 1 at offsets 2 to 5, issues its eight lane
+operations at offsets 5 to 12 and closes in 12 cycles. Every pass therefore
+uses the lanes only at offsets 5 to 12. Two channels are interleaved, so
 consecutive passes of one channel are at least 16 cycles apart, which covers
 the 14-cycle loop with two cycles to spare, and consecutive slots never share
 a lane cycle. The RTL asserts, for every pass, that its last write-back

@@ -39,9 +39,9 @@ module cpf_kalman
   output logic               recip_req_valid,
   output cpf_float_t         recip_req_x,
   output logic [7:0]         recip_req_tag,
-  input  logic               recip_rsp_valid,
-  input  cpf_float_t         recip_rsp_y,
-  input  logic [7:0]         recip_rsp_tag,
+  input  logic               recip_early_valid,
+  input  cpf_float_t         recip_early_y,
+  input  logic [7:0]         recip_early_tag,
 
   // write-back data
   output logic [3:0][23:0]   cov_wdata,
@@ -374,7 +374,6 @@ module cpf_kalman
   // the registered passes alone and never waits for the start decision.
   // The view is registered a cycle ahead, which keeps the scheduler's pass
   // registers out of the issue decode.
-  logic       hand_over;
   logic       next_prev_live;
   logic [2:0] next_prev_off;
   logic [1:0] next_prev_kind;
@@ -383,16 +382,18 @@ module cpf_kalman
   logic       next_prev_t;
   logic [1:0] next_prev_n;
   logic       next_cur_t;
-  logic       next_cur_head;
+  logic       next_cur_m;
   cpf_float_t next_y;
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       next_prev_live <= 1'b0;
       next_cur_t     <= 1'b0;
+      next_cur_m     <= 1'b0;
     end else begin
       next_prev_live <= (cur_live && cur_off >= 3'd6) || (prev_live && prev_off <= 3'd5);
-      next_cur_t     <= cur_t && (cur_off == 3'd4 || cur_off == 3'd5);
+      next_cur_t     <= cur_t && cur_off >= 3'd3 && cur_off <= 3'd5;
+      next_cur_m     <= cur_m && cur_off == 3'd5;
     end
   end
 
@@ -410,11 +411,9 @@ module cpf_kalman
     end
   end
 
-  assign hand_over      = cur_live && cur_off == 3'd7;
   assign next_prev_t    = next_prev_live && next_prev_kind == 2'd3;
-  assign next_prev_n    = 2'(next_prev_off - 3'd2);
-  assign next_cur_head  = hand_over && cur_sub == 1'b0;
-  assign next_y         = (cur_first && cur_kind == 2'd2) ? CPF_ZERO : recip_rsp_y;
+  assign next_prev_n    = 2'(next_prev_off - 3'd1);
+  assign next_y         = (cur_first && cur_kind == 2'd2) ? CPF_ZERO : recip_early_y;
 
   // Row i of the next cycle for the MSUB broadcast
   cpf_float_t [3:0] broadcast_next;
@@ -436,6 +435,7 @@ module cpf_kalman
     logic [3:0] next_prev_row;
     logic       next_prev_row_ok;
     logic       next_cur_op;
+    logic       next_cur_gain;
     logic       next_prev_op;
     logic       next_valid;
     logic [1:0] next_op;
@@ -448,14 +448,16 @@ module cpf_kalman
     assign next_prev_row    = 4'(l) + (next_prev_sub ? 4'(LANES) : 4'd0);
     assign next_prev_row_ok = next_prev_row < 4'd4;
     assign next_cur_op      = next_cur_t && cur_row_ok;
+    assign next_cur_gain    = next_cur_m && cur_row_ok;
     assign next_prev_op     = next_prev_live && next_prev_row_ok
-                              && (next_prev_kind == 2'd3 ? next_prev_off <= 3'd5
-                                  : (next_prev_off == 3'd0 || (next_prev_off >= 3'd2 && next_prev_off <= 3'd5)));
-    assign next_valid       = next_cur_op || next_prev_op;
+                              && (next_prev_kind == 2'd3 ? next_prev_off <= 3'd4
+                                  : (next_prev_off >= 3'd1 && next_prev_off <= 3'd4));
+    assign next_valid       = next_cur_op || next_cur_gain || next_prev_op;
 
     // Every operand is loaded into the issue registers a cycle ahead. The
-    // T pass reads a cycle early so that its bank data is at the pins then,
-    // and MSUB column 0 takes K(j) from the lane's own gain register.
+    // T pass reads a cycle early so that its bank data is at the pins then.
+    // The gain issues at offset 7 with 1/S from the reciprocal's last stage,
+    // so that it is in the lane's gain register for every column op.
     always_comb begin
       next_op    = OP_ADD3;
       next_a     = CPF_ZERO;
@@ -465,22 +467,28 @@ module cpf_kalman
       next_clamp = 1'b0;
 
       if (next_cur_op) begin
-        // G = F P, first two columns
+        // G = F P, first three columns
         next_a = cov_word[cur_row[1:0]][23:0];
         if (cur_row < 4'd3) begin
           next_b     = cov_word[coupled_row(cur_row[1:0])][23:0];
           next_shift = shift_of(couple[cur_ab], int'(cur_row));
         end
-      end else if (next_prev_t && next_prev_off <= 3'd1) begin
-        // G = F P, last two columns
+      end else if (next_cur_gain) begin
+        // gain K(j) = P(j,i) / S
+        next_op = OP_MUL;
+        next_a  = slot[l][m_slot(0)];
+        next_b  = (RPL == 1 || cur_sub == 1'b0) ? next_y : y_q[l];
+      end else if (next_prev_t && next_prev_off == 3'd0) begin
+        // G = F P, last column
         next_a = cov_word[next_prev_row[1:0]][23:0];
         if (next_prev_row < 4'd3) begin
           next_b     = cov_word[coupled_row(next_prev_row[1:0])][23:0];
           next_shift = shift_of(couple[next_prev_ab], int'(next_prev_row));
         end
       end else if (next_prev_t) begin
-        // (F P) F' + Q along the own row, columns 3, 2, 0, 1
-        next_a     = slot[l][next_prev_n];
+        // (F P) F' + Q along the own row, columns 3, 2, 0, 1, each entry of
+        // G taken from the lane output in the cycle it appears
+        next_a     = lane_r[l];
         next_clamp = 4'(t_column(next_prev_n)) == next_prev_row;
         if (next_clamp) begin
           next_c = noise_of(q[next_prev_ab], int'(next_prev_row));
@@ -502,21 +510,9 @@ module cpf_kalman
             next_shift = 4'd15;
           end
         endcase
-      end else if (next_prev_off == 3'd0) begin
-        // gain K(j) = P(j,i) / S, with 1/S straight from the reciprocal
-        next_op = OP_MUL;
-        next_a  = slot[l][m_slot(0)];
-        next_b  = (RPL == 1 || next_cur_head) ? next_y : y_q[l];
       end else begin
-        // P(j,k) - K(j) P(i,k); K(j) leaves the lane in the issue cycle of
-        // column 0 and is still in flight to k_q for column 1
-        next_op = OP_MSUB;
-        if (next_prev_n == 2'd0)
-          next_op = OP_KSUB;
-        else if (next_prev_n == 2'd1)
-          next_a = lane_r[l];
-        else
-          next_a = k_q[l];
+        // P(j,k) - K(j) P(i,k), with K(j) from the lane's gain register
+        next_op    = OP_KSUB;
         next_b     = broadcast_next[next_prev_n];
         next_c     = slot[l][m_slot(int'(next_prev_n))];
         next_clamp = 4'(m_column(next_prev_kind, next_prev_n)) == next_prev_row;
@@ -601,7 +597,7 @@ module cpf_kalman
         else
           slot[l][m_slot(int'(cur_n))] <= cov_word[cur_row[1:0]][23:0];
       end
-      if (prev_t && prev_row_ok && prev_off <= 3'd3) begin
+      if (prev_t && prev_row_ok && prev_off <= 3'd1) begin
         slot[l][prev_off[1:0]] <= lane_r[l];
       end
     end
@@ -609,7 +605,7 @@ module cpf_kalman
     // 1/S held for the second sub-slot, which takes its gains 8 cycles later
     if (RPL > 1) begin : gen_held_y
       always_ff @(posedge gclk) begin
-        if (cur_m && cur_sub == 1'b0 && cur_off == 3'd7) begin
+        if (cur_m && cur_sub == 1'b0 && cur_off == 3'd6) begin
           y_q[l] <= next_y;
         end
       end
@@ -623,7 +619,7 @@ module cpf_kalman
 
     // No lane is issued twice in one cycle
     assert property (@(posedge clk) disable iff (!rst_n || !assert_armed)
-      !(next_cur_op && next_prev_op));
+      !((next_cur_op || next_cur_gain) && next_prev_op));
   end
 
   // Covariance write data of each bank
@@ -815,15 +811,16 @@ module cpf_kalman
 
   // The issue decode saw the passes of the following cycle
   assert property (@(posedge clk) disable iff (!rst_n || !assert_armed)
-    $past(rst_n) |-> prev_live == $past(next_prev_live) && (cur_t && cur_off >= 3'd6) == $past(next_cur_t));
+    $past(rst_n) |-> prev_live == $past(next_prev_live) && (cur_t && cur_off >= 3'd5) == $past(next_cur_t)
+                     && (cur_m && cur_off == 3'd7) == $past(next_cur_m));
 
   assert property (@(posedge clk) disable iff (!rst_n || !assert_armed)
     $past(rst_n) && prev_live |-> prev_off == $past(next_prev_off) && prev_kind == $past(next_prev_kind)
                                   && prev_ab == $past(next_prev_ab) && prev_sub == $past(next_prev_sub));
 
-  // The reciprocal answers in the slot that asked
+  // The reciprocal's last stage holds the slot's own request
   assert property (@(posedge clk) disable iff (!rst_n || !assert_armed)
-    !(cur_m && cur_sub == 1'b0 && cur_off == 3'd7) || (recip_rsp_valid && recip_rsp_tag[7:6] == 2'b00));
+    !(cur_m && cur_sub == 1'b0 && cur_off == 3'd6) || (recip_early_valid && recip_early_tag[7:6] == 2'b00));
 
   // The reserved cycle is granted
   assert property (@(posedge clk) disable iff (!rst_n || !assert_armed)

@@ -28,32 +28,39 @@ module cpf_mac_lane
 );
 
   // Operands must be normalized floats, as every float of the design is.
-  // Stage 1 aligns everything except a product with the smaller exponent,
-  // which is shifted in stage 2. Such a far sum needs at most a three-way
-  // normalization. A near sum is normalized by a count that is anticipated
-  // from its carry-save rows beside the final adder. The clamp compares the
-  // exact sum with the floor at the sum's scale, which decides as the rounded
-  // result would, beside the normalization.
+  // Stage 1 forms two half products and aligns everything except a product
+  // with the smaller exponent, which is shifted in stage 2. Stage 2 adds
+  // the halves, selects the product's normalization step and reduces each
+  // sum to two carry-save rows. A far sum needs at most a three-way
+  // normalization. A near sum is normalized by a count that stage 3
+  // anticipates from its rows beside the final adder. The clamp compares
+  // the exact sum with the floor at the sum's scale, which decides as the
+  // rounded result would. A multiply's normalized product is ready at the
+  // end of stage 2 and loads the gain register then, a cycle ahead of the
+  // lane result.
 
   // ---------------------------------------------------------------------------
   // Valid pipeline and lane clock gate
   // ---------------------------------------------------------------------------
 
+  logic valid_product;
   logic valid_sum;
   logic gclk;
 
   always_ff @(posedge clk)
     if (!rst_n) begin
-      valid_sum <= 1'b0;
-      out_valid <= 1'b0;
+      valid_product <= 1'b0;
+      valid_sum     <= 1'b0;
+      out_valid     <= 1'b0;
     end else begin
-      valid_sum <= in_valid;
-      out_valid <= valid_sum;
+      valid_product <= in_valid;
+      valid_sum     <= valid_product;
+      out_valid     <= valid_sum;
     end
 
   cpf_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (in_valid | valid_sum),
+    .enable      (in_valid | valid_product | valid_sum),
     .test_enable (scan_en),
     .gclk        (gclk)
   );
@@ -75,7 +82,6 @@ module cpf_mac_lane
   logic signed [17:0] mant_a;
   logic signed [17:0] mant_b;
   logic signed [17:0] mant_c;
-  logic signed [17:0] mant_floor;
   logic [5:0]         exp_a;
   logic [5:0]         exp_b;
   logic [5:0]         exp_c;
@@ -95,7 +101,6 @@ module cpf_mac_lane
   assign mant_a     = operand_a[17:0];
   assign mant_b     = in_b[17:0];
   assign mant_c     = in_c[17:0];
-  assign mant_floor = in_floor[17:0];
   assign exp_a      = operand_a[23:18];
   assign exp_b      = in_b[23:18];
   assign exp_c      = in_c[23:18];
@@ -108,12 +113,15 @@ module cpf_mac_lane
   // Product
   // ---------------------------------------------------------------------------
 
-  logic signed [35:0] product;
-  logic signed [18:0] product_top;
+  // a b = a b_high 2^9 + a b_low, with b_low taken as unsigned. Bits 8:0
+  // of the low half do not reach bit 17 of the product, so only bits 26:9
+  // are kept.
+  logic signed [26:0] product_high;
+  logic signed [26:0] product_low;
   logic               product_live;
 
-  assign product      = mant_a * mant_b;
-  assign product_top  = product[35:17];
+  assign product_high = mant_a * signed'(mant_b[17:9]);
+  assign product_low  = mant_a * signed'({1'b0, mant_b[8:0]});
   assign product_live = live_a && live_b && !op_add3;
 
   // ---------------------------------------------------------------------------
@@ -186,7 +194,6 @@ module cpf_mac_lane
   logic signed [19:0] aligned_c;
   logic signed [7:0]  floor_distance;
   logic [4:0]         floor_shift;
-  logic signed [25:0] floor_bound;
 
   assign emax_early = op_add3 ? emax_add3 : case_emax[0];
   assign aligned_a  = signed'({mant_a, 2'b00}) >>> (emax_add3 - exp_a);
@@ -195,117 +202,152 @@ module cpf_mac_lane
   assign shifted_c  = signed'({mant_c, 2'b00}) >>> (emax_early - exp_c);
   assign aligned_c  = live_c ? shifted_c : '0;
 
-  // The floor at the sum's scale, as ceil(floor) - 1. A left shift saturates
-  // at zero, which leaves the bound beyond every reachable sum.
+  // The floor's distance from the sum's scale. A left shift saturates at
+  // zero, which leaves the bound beyond every reachable sum.
   assign floor_distance = signed'(8'(emax_early)) - signed'(8'(exp_floor)) + 8'sd5;
   assign floor_shift    = floor_distance < 0 ? 5'd0 : floor_distance > 31 ? 5'd31 : floor_distance[4:0];
-  assign floor_bound    = signed'({19'(mant_floor) - 19'd1, 7'h7F}) >>> floor_shift;
-
   // ---------------------------------------------------------------------------
-  // Product normalization and late selection
+  // Stage 1 register
   // ---------------------------------------------------------------------------
 
-  // Every operand of the stage register is prepared for each of the three
-  // steps ahead of the product, so the product's leading bits only drive a
-  // one-hot AND-OR select. The product term also takes its near shift of
-  // 0 or 1 bit and its inversion here, off the stage 2 path.
+  // Everything that does not wait for the product is prepared for each of
+  // the three normalization steps of the product.
+  logic signed [26:0] prod_high;
+  logic signed [17:0] prod_low;
+  logic               prod_live      [3];
+  logic               prod_saturated [3];
+  logic [5:0]         prod_exp       [3];
+  logic [1:0]         prod_fine      [3];
+  logic signed [6:0]  prod_sum_exp   [3];
+  logic               prod_far       [3];
+  logic [4:0]         prod_shift     [3];
+  logic signed [19:0] prod_u;
+  logic signed [19:0] prod_term;
+  logic signed [19:0] prod_c;
+  logic [4:0]         prod_floor_shift;
+  logic signed [6:0]  prod_exp_add3;
+  logic               prod_add3;
+  logic               prod_negate;
+  logic               prod_gain;
+  logic               prod_clamp;
+  cpf_float_t         prod_floor;
+  logic [TAG_W-1:0]   prod_tag;
+
+  always_ff @(posedge gclk)
+    if (in_valid) begin
+      prod_high <= product_high;
+      prod_low  <= product_low[26:9];
+      for (int i = 0; i < 3; i++) begin
+        prod_live[i]      <= case_live[i];
+        prod_saturated[i] <= case_saturated[i];
+        prod_exp[i]       <= case_exp[i];
+        prod_fine[i]      <= case_fine[i];
+        prod_sum_exp[i]   <= signed'(7'(case_emax[i])) - 7'sd2;
+        prod_far[i]       <= case_live[i] && case_distance[i] >= 6'd2;
+        prod_shift[i]     <= case_distance[i] > 6'd31 ? 5'd31 : case_distance[i][4:0];
+      end
+      prod_u        <= op_add3 ? aligned_a : '0;
+      prod_term     <= !op_add3 ? '0 : op_msub ? ~aligned_b : aligned_b;
+      prod_c        <= aligned_c;
+      prod_floor_shift <= floor_shift;
+      prod_exp_add3 <= op_add3 ? signed'(7'(emax_add3)) - 7'sd2 : '0;
+      prod_add3     <= op_add3;
+      prod_negate   <= op_msub;
+      prod_gain     <= op_mul;
+      prod_clamp    <= in_clamp;
+      prod_floor    <= in_floor;
+      prod_tag      <= in_tag;
+    end
+
+  // ===========================================================================
+  // Stage 2
+  // ===========================================================================
+
+  // ---------------------------------------------------------------------------
+  // Product normalization and selection
+  // ---------------------------------------------------------------------------
+
+  // The product's leading bits drive a one-hot AND-OR select. The product
+  // term also takes its near shift of 0 or 1 bit and its inversion here.
+  logic signed [26:0] product_upper;
+  logic signed [18:0] prod_top;
   logic [2:0]         step_select;
   logic [2:0]         mul_select;
   logic signed [17:0] case_mant  [3];
   logic signed [19:0] case_v     [3];
   logic signed [19:0] case_near  [3];
   logic signed [19:0] case_term  [3];
+  logic signed [25:0] floor_bound;
   logic signed [19:0] case_w     [3];
   logic signed [25:0] case_bound [3];
-  logic signed [6:0]  case_sum   [3];
-  logic               case_far   [3];
-  logic [4:0]         case_shift [3];
-  logic signed [19:0] operand_u;
-  logic signed [19:0] operand_term;
-  logic signed [19:0] operand_w;
-  logic signed [25:0] bound;
-  logic signed [6:0]  exp_sum;
-  logic               far;
-  logic [4:0]         distance;
-
-  assign step_select[2] = product_top[18] != product_top[17];
-  assign step_select[1] = product_top[18] == product_top[17] && product_top[17] != product_top[16];
-  assign step_select[0] = product_top[18] == product_top[17] && product_top[17] == product_top[16];
-  assign mul_select     = op_add3 ? 3'b000 : step_select;
-
-  always_comb
-    for (int i = 0; i < 3; i++) begin
-      case (i)
-        2:       case_mant[i] = product_top[18:1];
-        1:       case_mant[i] = product_top[17:0];
-        default: case_mant[i] = {product_top[16:0], 1'b0};
-      endcase
-      if (case_saturated[i])
-        case_mant[i] = product_top[18] ? CPF_MINF[17:0] : CPF_MAXF[17:0];
-
-      case_v[i]     = case_live[i] ? {case_mant[i], 2'b00} : '0;
-      case_w[i]     = aligned_c >>> case_fine[i];
-      case_bound[i] = floor_bound >>> case_fine[i];
-      case_sum[i]   = signed'(7'(case_emax[i])) - 7'sd2;
-      case_far[i]   = case_live[i] && case_distance[i] >= 6'd2;
-      case_shift[i] = case_distance[i] > 6'd31 ? 5'd31 : case_distance[i][4:0];
-      case_near[i]  = case_shift[i][0] ? case_v[i] >>> 1 : case_v[i];
-      case_term[i]  = op_msub ? ~case_near[i] : case_near[i];
-    end
-
-  always_comb begin
-    operand_u    = op_add3 ? aligned_a : '0;
-    operand_term = '0;
-    operand_w    = op_add3 ? aligned_c : '0;
-    bound        = op_add3 ? floor_bound : '0;
-    exp_sum      = op_add3 ? signed'(7'(emax_add3)) - 7'sd2 : '0;
-    far          = 1'b0;
-    distance     = '0;
-    if (op_add3)
-      operand_term = op_msub ? ~aligned_b : aligned_b;
-
-    for (int i = 0; i < 3; i++) begin
-      operand_term = operand_term | ({20{mul_select[i]}} & case_term[i]);
-      operand_w    = operand_w | ({20{mul_select[i]}} & case_w[i]);
-      bound        = bound | ({26{mul_select[i]}} & case_bound[i]);
-      exp_sum      = exp_sum | ({7{mul_select[i]}} & case_sum[i]);
-      far          = far | (mul_select[i] & case_far[i]);
-      distance     = distance | ({5{mul_select[i]}} & case_shift[i]);
-    end
-  end
-
   logic signed [19:0] sum_u;
   logic signed [19:0] sum_term;
   logic signed [19:0] sum_w;
   logic signed [25:0] sum_bound;
-  logic signed [6:0]  sum_exp;
-  logic               sum_far;
-  logic [4:1]         sum_distance;
-  logic               sum_negate;
-  logic               sum_gain;
-  logic               sum_clamp;
-  cpf_float_t         sum_floor;
-  logic [TAG_W-1:0]   sum_tag;
+  logic signed [6:0]  exp_sum;
+  logic               far;
+  logic [4:0]         distance;
+  logic               gain_live;
+  logic [5:0]         gain_exp;
+  logic [17:0]        gain_mant;
 
-  always_ff @(posedge gclk)
-    if (in_valid) begin
-      sum_u        <= operand_u;
-      sum_term     <= operand_term;
-      sum_w        <= operand_w;
-      sum_bound    <= bound;
-      sum_exp      <= exp_sum;
-      sum_far      <= far;
-      sum_distance <= distance[4:1];
-      sum_negate   <= op_msub;
-      sum_gain     <= op_mul;
-      sum_clamp    <= in_clamp;
-      sum_floor    <= in_floor;
-      sum_tag      <= in_tag;
+  assign product_upper  = prod_high + 27'(prod_low);
+  assign prod_top       = product_upper[26:8];
+  assign step_select[2] = prod_top[18] != prod_top[17];
+  assign step_select[1] = prod_top[18] == prod_top[17] && prod_top[17] != prod_top[16];
+  assign step_select[0] = prod_top[18] == prod_top[17] && prod_top[17] == prod_top[16];
+  assign mul_select     = prod_add3 ? 3'b000 : step_select;
+
+  // The floor at the sum's scale, as ceil(floor) - 1
+  assign floor_bound = signed'({19'(signed'(prod_floor[17:0])) - 19'd1, 7'h7F}) >>> prod_floor_shift;
+
+  always_comb
+    for (int i = 0; i < 3; i++) begin
+      case (i)
+        2:       case_mant[i] = prod_top[18:1];
+        1:       case_mant[i] = prod_top[17:0];
+        default: case_mant[i] = {prod_top[16:0], 1'b0};
+      endcase
+      if (prod_saturated[i])
+        case_mant[i] = prod_top[18] ? CPF_MINF[17:0] : CPF_MAXF[17:0];
+
+      case_v[i]     = prod_live[i] ? {case_mant[i], 2'b00} : '0;
+      case_w[i]     = prod_c >>> prod_fine[i];
+      case_bound[i] = floor_bound >>> prod_fine[i];
+      case_near[i]  = prod_shift[i][0] ? case_v[i] >>> 1 : case_v[i];
+      case_term[i]  = prod_negate ? ~case_near[i] : case_near[i];
     end
 
-  // ===========================================================================
-  // Stage 2
-  // ===========================================================================
+  always_comb begin
+    sum_u     = prod_u;
+    sum_term  = prod_term;
+    sum_w     = prod_add3 ? prod_c : '0;
+    sum_bound = prod_add3 ? floor_bound : '0;
+    exp_sum   = prod_exp_add3;
+    far       = 1'b0;
+    distance  = '0;
+    gain_live = 1'b0;
+    gain_exp  = '0;
+    gain_mant = '0;
+
+    for (int i = 0; i < 3; i++) begin
+      sum_term  = sum_term | ({20{mul_select[i]}} & case_term[i]);
+      sum_w     = sum_w | ({20{mul_select[i]}} & case_w[i]);
+      sum_bound = sum_bound | ({26{mul_select[i]}} & case_bound[i]);
+      exp_sum   = exp_sum | ({7{mul_select[i]}} & prod_sum_exp[i]);
+      far       = far | (mul_select[i] & prod_far[i]);
+      distance  = distance | ({5{mul_select[i]}} & prod_shift[i]);
+      gain_live = gain_live | (step_select[i] & prod_live[i]);
+      gain_exp  = gain_exp | ({6{step_select[i]}} & prod_exp[i]);
+      gain_mant = gain_mant | ({18{step_select[i]}} & case_mant[i]);
+    end
+  end
+
+  // A multiply's result is its normalized product, because c is zero and
+  // both operands are normalized, so the gain skips the adder and stage 3.
+  always_ff @(posedge gclk)
+    if (valid_product && prod_gain)
+      gain_r <= gain_live ? {gain_exp, gain_mant} : CPF_ZERO;
 
   // ---------------------------------------------------------------------------
   // Product shift
@@ -317,51 +359,89 @@ module cpf_mac_lane
   logic signed [19:0] far_term;
   logic signed [19:0] chosen_term;
 
-  assign far_term    = sum_term >>> {sum_distance[4:1], 1'b0};
-  assign chosen_term = sum_far ? far_term : sum_term;
+  assign far_term    = sum_term >>> {distance[4:1], 1'b0};
+  assign chosen_term = far ? far_term : sum_term;
 
   // ---------------------------------------------------------------------------
-  // Sums
+  // Carry-save rows
   // ---------------------------------------------------------------------------
 
   // Subtraction is an inverted operand plus a carry-in, which takes the free
   // bit 0 of the first carry row. The two near rows are sign extensions of
   // 20 and 21 bits, so their sum never overflows 22 bits, which the
-  // anticipation below relies on.
+  // anticipation in stage 3 relies on. A far sum has c unshifted, whose two
+  // low bits are zero, so its carry-in takes bit 0 of c.
   logic signed [21:0] near_row_sum;
   logic signed [21:0] near_row_carry;
-  logic signed [21:0] near_sum;
-  logic signed [21:0] far_sum;
   logic signed [26:0] bound_partial;
   logic signed [26:0] bound_carry;
   logic signed [26:0] bound_row_sum;
   logic signed [26:0] bound_row_carry;
-  logic [47:0]        bound_test;
-  logic               below_floor;
 
   always_comb begin
     near_row_sum   = 22'(sum_u) ^ 22'(sum_term) ^ 22'(sum_w);
     near_row_carry = (((22'(sum_u) & 22'(sum_term)) | (22'(sum_u) & 22'(sum_w)) |
-                       (22'(sum_term) & 22'(sum_w))) << 1) | 22'(sum_negate);
-    near_sum       = 22'(f_add48(48'(near_row_sum), 48'(near_row_carry)));
+                       (22'(sum_term) & 22'(sum_w))) << 1) | 22'(prod_negate);
   end
 
-  // A far sum has c unshifted, whose two low bits are zero, so the
-  // carry-in takes bit 0.
-  assign far_sum = 22'(f_add48(48'(sum_w) | 48'(sum_negate), 48'(far_term)));
-
-  // Sign of the sum less the bound, which is ceil(floor) - 1
+  // Sum less the bound, which is ceil(floor) - 1
   always_comb begin
     bound_partial   = 27'(sum_u) ^ 27'(chosen_term) ^ 27'(sum_w);
     bound_carry     = (((27'(sum_u) & 27'(chosen_term)) | (27'(sum_u) & 27'(sum_w)) |
-                        (27'(chosen_term) & 27'(sum_w))) << 1) | 27'(sum_negate);
+                        (27'(chosen_term) & 27'(sum_w))) << 1) | 27'(prod_negate);
     bound_row_sum   = bound_partial ^ bound_carry ^ ~27'(sum_bound);
     bound_row_carry = ((bound_partial & bound_carry) | (bound_partial & ~27'(sum_bound)) |
                        (bound_carry & ~27'(sum_bound))) << 1;
-    bound_test      = f_add48(48'(bound_row_sum), 48'(bound_row_carry));
   end
 
-  assign below_floor = sum_clamp && bound_test[26];
+  // ---------------------------------------------------------------------------
+  // Stage 2 register
+  // ---------------------------------------------------------------------------
+
+  logic signed [21:0] rows_near_sum;
+  logic signed [21:0] rows_near_carry;
+  logic signed [19:0] rows_far_w;
+  logic signed [19:0] rows_far_term;
+  logic signed [26:0] rows_bound_sum;
+  logic signed [26:0] rows_bound_carry;
+  logic signed [6:0]  rows_exp;
+  logic               rows_far;
+  logic               rows_clamp;
+  cpf_float_t         rows_floor;
+  logic [TAG_W-1:0]   rows_tag;
+
+  always_ff @(posedge gclk)
+    if (valid_product) begin
+      rows_near_sum    <= near_row_sum;
+      rows_near_carry  <= near_row_carry;
+      rows_far_w       <= sum_w | 20'(prod_negate);
+      rows_far_term    <= far_term;
+      rows_bound_sum   <= bound_row_sum;
+      rows_bound_carry <= bound_row_carry;
+      rows_exp         <= exp_sum;
+      rows_far         <= far;
+      rows_clamp       <= prod_clamp;
+      rows_floor       <= prod_floor;
+      rows_tag         <= prod_tag;
+    end
+
+  // ===========================================================================
+  // Stage 3
+  // ===========================================================================
+
+  // ---------------------------------------------------------------------------
+  // Sums
+  // ---------------------------------------------------------------------------
+
+  logic signed [21:0] near_sum;
+  logic signed [21:0] far_sum;
+  logic [47:0]        bound_test;
+  logic               below_floor;
+
+  assign near_sum    = 22'(f_add48(48'(rows_near_sum), 48'(rows_near_carry)));
+  assign far_sum     = 22'(f_add48(48'(rows_far_w), 48'(rows_far_term)));
+  assign bound_test  = f_add48(48'(rows_bound_sum), 48'(rows_bound_carry));
+  assign below_floor = rows_clamp && bound_test[26];
 
   // ---------------------------------------------------------------------------
   // Leading-sign anticipation
@@ -378,9 +458,9 @@ module cpf_mac_lane
   logic [19:0] lead_vector;
   logic [4:0]  near_guess;
 
-  assign row_transfer = near_row_sum ^ near_row_carry;
-  assign row_generate = near_row_sum & near_row_carry;
-  assign row_kill     = ~(near_row_sum | near_row_carry);
+  assign row_transfer = rows_near_sum ^ rows_near_carry;
+  assign row_generate = rows_near_sum & rows_near_carry;
+  assign row_kill     = ~(rows_near_sum | rows_near_carry);
 
   always_comb
     for (int j = 1; j < 22; j++) begin
@@ -420,7 +500,6 @@ module cpf_mac_lane
   cpf_float_t         far_limit;
   cpf_float_t         result_unfixed;
   cpf_float_t         result_fixed;
-  cpf_float_t         result;
   cpf_float_t         out_unfixed;
   cpf_float_t         out_fixed;
 
@@ -433,7 +512,7 @@ module cpf_mac_lane
   assign near_fix     = near_shifted[21] == near_shifted[20];
 
   // Zero and range tests for both outcomes of the correction
-  assign near_exp           = signed'(8'(sum_exp)) + 8'sd4 - signed'(8'(near_guess));
+  assign near_exp           = signed'(8'(rows_exp)) + 8'sd4 - signed'(8'(near_guess));
   assign near_zero          = near_sum == '0;
   assign near_low_unfixed   = near_exp < 8'sd0;
   assign near_low_fixed     = near_exp < 8'sd1;
@@ -444,16 +523,17 @@ module cpf_mac_lane
   assign near_limit         = near_sum[21] ? CPF_MINF : CPF_MAXF;
 
   // A far sum lies between 2^17 and 2^20 in magnitude.
-  assign far_count     = far_sum[19] != far_sum[21] ? 2'd1 : far_sum[18] != far_sum[21] ? 2'd2 : 2'd3;
+  assign far_count     = far_sum[19] != far_sum[21] ? 2'd1 :
+                         far_sum[18] != far_sum[21] ? 2'd2 : 2'd3;
   assign far_justified = far_sum <<< far_count;
-  assign far_exp       = signed'(8'(sum_exp)) + 8'sd4 - signed'(8'(far_count));
+  assign far_exp       = signed'(8'(rows_exp)) + 8'sd4 - signed'(8'(far_count));
   assign far_zero      = far_sum == '0 || far_exp < 8'sd0;
   assign far_high      = far_exp > 8'sd63;
   assign far_limit     = far_sum[21] ? CPF_MINF : CPF_MAXF;
 
   // The late one-bit correction of the near sum drives the last select.
   always_comb begin
-    if (sum_far) begin
+    if (rows_far) begin
       result_unfixed = far_zero ? CPF_ZERO : far_high ? far_limit : {far_exp[5:0], far_justified[21:4]};
       result_fixed   = result_unfixed;
     end else begin
@@ -464,18 +544,29 @@ module cpf_mac_lane
     end
   end
 
-  assign result      = near_fix ? result_fixed : result_unfixed;
-  assign out_unfixed = below_floor ? sum_floor : result_unfixed;
-  assign out_fixed   = below_floor ? sum_floor : result_fixed;
+  assign out_unfixed = below_floor ? rows_floor : result_unfixed;
+  assign out_fixed   = below_floor ? rows_floor : result_fixed;
 
   always_ff @(posedge gclk)
     if (valid_sum) begin
       out_r   <= near_fix ? out_fixed : out_unfixed;
-      out_tag <= sum_tag;
+      out_tag <= rows_tag;
     end
 
-  always_ff @(posedge gclk)
-    if (valid_sum && sum_gain)
-      gain_r <= result;
+  // ---------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------
+
+  // Checks start after the first reset, so a random start state is not judged
+  logic assert_armed = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      assert_armed <= 1'b1;
+
+  // The gain register takes the selected product, which equals the full
+  // result only for normalized or zero operands.
+  multiply_normalized : assert property (@(posedge clk) disable iff (!rst_n || !assert_armed)
+    !(in_valid && op_mul) || ((mant_a[17] != mant_a[16] || mant_a == '0) && (mant_b[17] != mant_b[16] || mant_b == '0)));
 
 endmodule

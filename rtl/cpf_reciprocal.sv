@@ -17,7 +17,12 @@ module cpf_reciprocal
 
   output logic             out_valid,
   output cpf_float_t       out_y,
-  output logic [TAG_W-1:0] out_tag
+  output logic [TAG_W-1:0] out_tag,
+
+  // result a cycle ahead of out_y
+  output logic             early_valid,
+  output cpf_float_t       early_y,
+  output logic [TAG_W-1:0] early_tag
 );
 
   // floor(65536 / (129 + 2i) + 1/2)
@@ -212,9 +217,16 @@ module cpf_reciprocal
   // Stage 4: normalize
   // ---------------------------------------------------------------------------
 
+  // The Kalman engine takes the result before the output register, so that
+  // its gains issue a cycle earlier and the covariance loop stays within 14
+  // cycles with a three-stage lane.
+  assign early_valid = valid_newton;
+  assign early_y     = newton_maxf ? CPF_MAXF : f_norm(48'(newton_q), 12'(newton_exp));
+  assign early_tag   = newton_tag;
+
   always_ff @(posedge gclk)
     if (valid_newton) begin
-      out_y   <= newton_maxf ? CPF_MAXF : f_norm(48'(newton_q), 12'(newton_exp));
+      out_y   <= early_y;
       out_tag <= newton_tag;
     end
 

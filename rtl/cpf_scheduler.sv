@@ -543,9 +543,9 @@ module cpf_scheduler #(
         end
       end else begin
         // T: columns 3, 2, 0, 1, a cycle ahead of the lane issue
-        if (cur_off_n >= 3'd3 && cur_off_n <= 3'd6) begin
+        if (cur_off_n >= 3'd2 && cur_off_n <= 3'd5) begin
           kal_read1     = read_banks(cur_kind_n, cur_sub_n);
-          kal_read1_col = t_column(2'(cur_off_n - 3'd3));
+          kal_read1_col = t_column(2'(cur_off_n - 3'd2));
         end
         if (cur_sub_n == 1'b0 && cur_off_n >= 3'd4) begin
           kal_state_write = 1'b1;
@@ -1268,7 +1268,7 @@ module cpf_scheduler #(
   end
 
   assign first_read = cur_live && cov_csb1 != 4'hF
-                      && (cur_kind == 2'd3 ? cur_off == 3'd3 : cur_off == 3'd0);
+                      && (cur_kind == 2'd3 ? cur_off == 3'd2 : cur_off == 3'd0);
 
   always_ff @(posedge clk) begin
     if (first_read) begin

@@ -131,6 +131,9 @@ module risley_cpf
   logic              recip_out_valid;
   cpf_float_t        recip_out_y;
   logic [7:0]        recip_out_tag;
+  logic              recip_early_valid;
+  cpf_float_t        recip_early_y;
+  logic [7:0]        recip_early_tag;
 
   // passes
   logic              cur_live;
@@ -408,15 +411,18 @@ module risley_cpf
   end
 
   cpf_reciprocal #(.TAG_W(8)) u_reciprocal (
-    .clk       (clk_core),
-    .rst_n     (core_rst_n),
-    .scan_en   (scan_en),
-    .in_valid  (recip_in_valid),
-    .in_x      (recip_in_x),
-    .in_tag    (recip_in_tag),
-    .out_valid (recip_out_valid),
-    .out_y     (recip_out_y),
-    .out_tag   (recip_out_tag)
+    .clk         (clk_core),
+    .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
+    .in_valid    (recip_in_valid),
+    .in_x        (recip_in_x),
+    .in_tag      (recip_in_tag),
+    .out_valid   (recip_out_valid),
+    .out_y       (recip_out_y),
+    .out_tag     (recip_out_tag),
+    .early_valid (recip_early_valid),
+    .early_y     (recip_early_y),
+    .early_tag   (recip_early_tag)
   );
 
   // ---------------------------------------------------------------------------
@@ -424,40 +430,40 @@ module risley_cpf
   // ---------------------------------------------------------------------------
 
   cpf_kalman #(.LANES(LANES)) u_kalman (
-    .clk             (clk_core),
-    .rst_n           (core_rst_n),
-    .scan_en         (scan_en),
-    .cur_live        (cur_live),
-    .cur_off         (cur_off),
-    .cur_kind        (cur_kind),
-    .cur_ab          (cur_ab),
-    .cur_sub         (cur_sub),
-    .cur_first       (cur_first),
-    .prev_live       (prev_live),
-    .prev_off        (prev_off),
-    .prev_kind       (prev_kind),
-    .prev_ab         (prev_ab),
-    .prev_sub        (prev_sub),
-    .engine_busy     (engine_busy),
-    .fe_z            (fe_z),
-    .cov_rdata       (cov_rdata),
-    .state_rdata     (sp_rdata0[0]),
-    .config_rdata    (sp_rdata0[1]),
-    .est1_rdata      (sp_rdata0[3]),
-    .recip_grant     (grant_kalman),
-    .recip_req_valid (kal_recip_valid),
-    .recip_req_x     (kal_recip_x),
-    .recip_req_tag   (kal_recip_tag),
-    .recip_rsp_valid (recip_out_valid),
-    .recip_rsp_y     (recip_out_y),
-    .recip_rsp_tag   (recip_out_tag),
-    .cov_wdata       (kal_cov),
-    .x_wdata         (kal_x),
-    .result_valid    (result_valid),
-    .result_ab       (result_ab),
-    .result_kind     (result_kind),
-    .result_res      (result_res),
-    .result_var      (result_var)
+    .clk               (clk_core),
+    .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
+    .cur_live          (cur_live),
+    .cur_off           (cur_off),
+    .cur_kind          (cur_kind),
+    .cur_ab            (cur_ab),
+    .cur_sub           (cur_sub),
+    .cur_first         (cur_first),
+    .prev_live         (prev_live),
+    .prev_off          (prev_off),
+    .prev_kind         (prev_kind),
+    .prev_ab           (prev_ab),
+    .prev_sub          (prev_sub),
+    .engine_busy       (engine_busy),
+    .fe_z              (fe_z),
+    .cov_rdata         (cov_rdata),
+    .state_rdata       (sp_rdata0[0]),
+    .config_rdata      (sp_rdata0[1]),
+    .est1_rdata        (sp_rdata0[3]),
+    .recip_grant       (grant_kalman),
+    .recip_req_valid   (kal_recip_valid),
+    .recip_req_x       (kal_recip_x),
+    .recip_req_tag     (kal_recip_tag),
+    .recip_early_valid (recip_early_valid),
+    .recip_early_y     (recip_early_y),
+    .recip_early_tag   (recip_early_tag),
+    .cov_wdata         (kal_cov),
+    .x_wdata           (kal_x),
+    .result_valid      (result_valid),
+    .result_ab         (result_ab),
+    .result_kind       (result_kind),
+    .result_res        (result_res),
+    .result_var        (result_var)
   );
 
   // ---------------------------------------------------------------------------
