@@ -143,11 +143,18 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/cts.hash
 	$(call flow_run,cts,$(FLOW_OPENROAD) flow/cts.tcl)
 	$(call flow_image,cts)
 
-$(FLOW_BUILD)/grt.hash: flow-always
-	$(call flow_hash,flow/grt.tcl flow/grt_route.tcl flow/margins.tcl flow/setup.tcl $(FLOW_SDC),$(FLOW_THREADS))
+# The repair session and the fresh route of its netlist are stages of their
+# own, so that a change of the route alone does not redo the repair
+$(FLOW_BUILD)/grt_repaired.hash: flow-always
+	$(call flow_hash,flow/grt.tcl flow/margins.tcl flow/setup.tcl $(FLOW_SDC),$(FLOW_THREADS))
 
-$(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/grt.hash
+$(FLOW_BUILD)/grt_repaired.odb: $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/grt_repaired.hash
 	$(call flow_run,grt,$(FLOW_OPENROAD) flow/grt.tcl)
+
+$(FLOW_BUILD)/grt.hash: flow-always
+	$(call flow_hash,flow/grt_route.tcl flow/setup.tcl $(FLOW_SDC),$(FLOW_THREADS))
+
+$(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/grt_repaired.odb $(FLOW_BUILD)/grt.hash
 	$(call flow_run,grt_route,$(FLOW_OPENROAD) flow/grt_route.tcl)
 	$(call flow_image,grt)
 

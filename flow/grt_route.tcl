@@ -34,10 +34,12 @@ set_global_routing_layer_adjustment met4 0.0
 # =============================================================================
 # Global routing
 # =============================================================================
-# The stage fails at its end on any overflow that is left
+# The stage fails at its end on any overflow that is left. With 30 rounds
+# the route of run cts-12 kept one overflow, a tie net at a pin of est0 on
+# the macro's top edge; 100 rounds cleared it.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 utl::teeStringBegin
-global_route -congestion_iterations 30 -congestion_report_file $out/grt_congestion.rpt -allow_congestion -verbose
+global_route -congestion_iterations 100 -congestion_report_file $out/grt_congestion.rpt -allow_congestion -verbose
 set route_log [utl::teeStringEnd]
 if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $route_log -> overflow]} {
     error "no congestion total in the global router's report"
