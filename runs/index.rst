@@ -59,6 +59,10 @@ cts-10         b004ac1   tree       -1.803     -462        +0.049     --        
 cts-10         b004ac1   glob. rte  -2.272     -762        -0.027     0         --      --
 place-15       7ba2c7c   placement  -1.125     -243        +0.013     --        --      --
 cts-11         7ba2c7c   tree       -1.657     -434        +0.033     --        --      668,128
+place-16       e5b4941   placement  +0.004     0           +0.014     --        --      --
+cts-12         e5b4941   tree       +0.017     0           +0.047     --        --      663,281
+cts-12         e5b4941   glob. rte  -0.640     -23         -0.012     0         --      --
+route-06       e5b4941   det. rte   -1.370     -15         -0.059     0         80      --
 =============  ========  =========  =========  ==========  =========  ========  ======  ==============
 
 The records are:
@@ -104,6 +108,9 @@ The records are:
   single-load buffers from the violating paths (runs place-14 and cts-10),
   the placer's own buffers reverted (trial place-15, overflowed), and the
   lanes' first stage found too long for the clock.
+* ``place-16.rst``: the MAC lane cut into three stages with the gain
+  schedule a cycle earlier (runs place-16 and cts-12), and the fresh global
+  route as a stage of its own.
 * ``place-10.rst``: banks moved onto the met3 tracks, and a placement
   density of 0.55 that meets the placed setup target.
 * ``bench-02.rst``: the surviving mutants analysed, and the cancellation

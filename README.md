@@ -36,14 +36,19 @@ of commit 86819d4 (sizing in rounds against the extraction), read setup at
 (8,629 router markers after seven iterations), so it wrote no database
 (runs/route-05.rst).
 
-The setup miss lies in the MAC lanes. Timed with a signal wire model
-fitted to route-05's extraction (`flow/wire_rc.tcl`), the placed design
-reads -1.49 ns and the fresh global route -2.27 ns (run place-14), where
-the platform's model had read -0.08 ns at placement. At global route both
-lane stages miss, by 1.7 to 2.1 ns and 1.2 to 1.9 ns. Repair at placement,
-after the tree and at global route does not recover it, so the base
-revision needs the lane cut into three stages, with the engine's pass
-schedule changed to match (runs/place-13.rst).
+The setup miss lay in the MAC lanes, whose two stages both missed at global
+route (run place-14, runs/place-13.rst). Commit e5b4941 cuts the lane into
+three stages and takes 1/S from the reciprocal's last stage a cycle earlier,
+so the covariance loop stays at 14 cycles (design review finding I-1). On
+that RTL the placed design meets setup (+0.004 ns, run place-16), the tree
+meets it (+0.017 ns, run cts-12), the fresh global route reads -0.640 ns
+(TNS -23 ns, no overflow) and the detailed route -1.370 ns (TNS -15 ns,
+80 router markers, 38 antenna nets, hold -0.059 ns, run route-06), all in
+runs/place-16.rst. Route-06 has not been through the ECO stage or sign-off,
+and the figures of the table below still come from route-05. The lane's
+proof and co-simulation in `tests/lane` do not yet fit the three-stage lane
+and fail on it; the testbench, the RTL assertions, coverage and mutants
+pass on commit e5b4941.
 The production ECO has not started, and RTL freeze is not declared.
 
 ## Targets and results
@@ -57,7 +62,7 @@ with the run or commit that gave each.
 | testbench runs on RTL | all pass | pass (15 of 15 items) | sign-off run of route-05 |
 | line / branch coverage | 90% / 90% | 99.76% / 99.27% | sign-off run of route-05 |
 | mutants caught (all / control) | 26 of 30 / 14 of 20 | 26 of 30 / 20 of 20 (the control at 90% by the main bench alone) | sign-off run of route-05 |
-| MAC lane equal to its previous form | proved | proved (SAT), 10 M random issues agree | `make -C tests/lane`, commit 8b5d6d4 |
+| MAC lane equal to its previous form | proved | proved (SAT), 10 M random issues agree on the two-stage lane; not yet run on the three-stage lane (the checks fail on it) | `make -C tests/lane`, commit 8b5d6d4 |
 | gate-level runs on synthesized and final netlists | all pass | pass | sign-off run of route-05 |
 | final netlist equal to the synthesized one | proved | proved (scan held at 0) | sign-off run of route-05 |
 | scan shift through every chain | all chains, no SRAM write | 9 of 9, no word changed | `checks/scan_shift` on the route stage of run route-05 |
