@@ -1,8 +1,10 @@
 // -----------------------------------------------------------------------------
-// cpf_clock_gate_model.sv  Transparent clock gate for lane proofs
+// cpf_clock_gate_model.sv  Clock gate stand-in for lane proofs
 // -----------------------------------------------------------------------------
 
-// The enable is left as a named net so that the proof can compare it.
+// The gate is an AND rather than a latch so that the gated clock stays a net
+// of its own, which tells the gated flops from those on clk. The proof cuts
+// every flop, so the timing of the gate does not enter it.
 module cpf_clock_gate (
   input  logic clk,
   input  logic enable,
@@ -10,6 +12,6 @@ module cpf_clock_gate (
   output logic gclk
 );
 
-  assign gclk = clk;
+  assign gclk = clk & (enable | test_enable);
 
 endmodule

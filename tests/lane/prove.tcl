@@ -1,17 +1,26 @@
 # -----------------------------------------------------------------------------
-# prove.tcl  One-step equivalence of the reworked and reference lanes
+# prove.tcl  SAT proof of one lane miter
 # -----------------------------------------------------------------------------
 yosys -import
 
-set out $::env(LANE_OUT)
+set out    $::env(LANE_OUT)
+set miter  $::env(LANE_MITER)
+set limit  $::env(LANE_TIMEOUT)
 
 read_rtlil $out/lanes.il
-read_verilog -sv $out/step_check.v
-hierarchy -top step_check
+read_verilog -sv $out/miters.v
+hierarchy -top $miter
 flatten
 opt -fast
+
 set shown {}
-foreach name [split [string trim [read [open $out/step_check.show]]]] {
-    lappend shown -show $name
+foreach line [split [read [open $out/miters.show]] "\n"] {
+    if {[lindex $line 0] eq $miter} {
+        foreach name [lrange $line 1 end] {
+            lappend shown -show $name
+        }
+    }
 }
-sat -verify -prove ok 1 -set-def-inputs -show-inputs {*}$shown step_check
+
+# A time-out is an error of -verify, so an undecided proof never passes
+sat -verify -timeout $limit -prove ok 1 -set-def-inputs -show-inputs {*}$shown $miter

@@ -46,9 +46,10 @@ meets it (+0.017 ns, run cts-12), the fresh global route reads -0.640 ns
 80 router markers, 38 antenna nets, hold -0.059 ns, run route-06), all in
 runs/place-16.rst. Route-06 has not been through the ECO stage or sign-off,
 and the figures of the table below still come from route-05. The lane's
-proof and co-simulation in `tests/lane` do not yet fit the three-stage lane
-and fail on it; the testbench, the RTL assertions, coverage and mutants
-pass on commit e5b4941.
+proof and co-simulation in `tests/lane` show the three-stage lane equal to
+the two-stage one (result a cycle later, gain register in the same cycle),
+and the testbench, the RTL assertions, coverage and mutants pass on commit
+e5b4941.
 The production ECO has not started, and RTL freeze is not declared.
 
 ## Targets and results
@@ -62,7 +63,7 @@ with the run or commit that gave each.
 | testbench runs on RTL | all pass | pass (15 of 15 items) | sign-off run of route-05 |
 | line / branch coverage | 90% / 90% | 99.76% / 99.27% | sign-off run of route-05 |
 | mutants caught (all / control) | 26 of 30 / 14 of 20 | 26 of 30 / 20 of 20 (the control at 90% by the main bench alone) | sign-off run of route-05 |
-| MAC lane equal to its previous form | proved | proved (SAT), 10 M random issues agree on the two-stage lane; not yet run on the three-stage lane (the checks fail on it) | `make -C tests/lane`, commit 8b5d6d4 |
+| MAC lane equal to its previous form | proved | three-stage lane against the two-stage lane: four SAT miters proved for every state and input (normalized multiply operands; the half-product identity is checked by co-simulation only), 10 M random issues agree | `make -C tests/lane` on commit e5b4941 |
 | gate-level runs on synthesized and final netlists | all pass | pass | sign-off run of route-05 |
 | final netlist equal to the synthesized one | proved | proved (scan held at 0) | sign-off run of route-05 |
 | scan shift through every chain | all chains, no SRAM write | 9 of 9, no word changed | `checks/scan_shift` on the route stage of run route-05 |
