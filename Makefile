@@ -5,7 +5,7 @@ THREADS ?= 4
 PYTHON  ?= python3
 CONFIG  := signoff/risley_cpf.toml
 
-.PHONY: all test model-test cases xcheck bench-assert function signoff
+.PHONY: all test model-test cases unit xcheck bench-assert function signoff
 
 all: final views
 
@@ -18,6 +18,12 @@ model-test:
 
 cases:
 	$(PYTHON) tests/gen_cases.py
+
+# Unit benches: the output FIFO over clock ratios, the reciprocal over every
+# normalized mantissa
+unit:
+	PDK_ROOT=$(PDK_ROOT) tests/unit/run_async_fifo
+	PDK_ROOT=$(PDK_ROOT) tests/unit/run_reciprocal_range
 
 xcheck:
 	checks/xcheck

@@ -42,6 +42,9 @@ step model python3 model/test_model.py
 step function signoff_ok build/ci/function.log signoff/risley_cpf.toml \
     --only "${SIGNOFF_FUNCTION:-lock,design,bench,mutants}" --out build/signoff/ci-function
 
+# Unit benches
+step unit make unit
+
 # Testbench with the RTL's assertions, and the four-state reset check
 step assertions make bench-assert
 step xcheck make xcheck
