@@ -121,5 +121,5 @@ plan's micro-architecture.
      - Both stages of the two-stage MAC lane miss setup at the slow corner after global routing, stage 1 by 1.67 to 2.13 ns and stage 2 by 1.21 to 1.91 ns (run place-14), and repair at placement, tree and global route does not recover them. A plain third stage delays the gains and stretches the covariance loop to 15 or 16 cycles.
      - serious
      - Lane of three stages (half products, product sum and carry-save rows, final adders and normalization). A multiply loads the gain register from the product select at the end of stage 2, and 1/S reaches the lanes from the reciprocal's last stage a cycle earlier, so the gain issues at offset 7, every column op takes K(j) from the gain register at offsets 9 to 12, T reads at offsets 2 to 5, and the loop stays at 14 cycles.
-     - lane checks against the two-stage lane in ``tests/lane``, RTL assertions (loop of 14 cycles, one issue per lane, normalized multiply operands) in ``checks/bench_assert``, every bench run, timing of the placement run that follows
+     - lane checks against the two-stage lane in ``tests/lane``, RTL assertions (loop of 14 cycles, one issue per lane, normalized multiply operands) in ``checks/bench_assert``, every bench run, runs place-16 (placed +0.004 ns) and eco-01 (sign-off setup +0.053 ns in every mode)
 

@@ -205,16 +205,27 @@ The route stage (``flow/route.tcl``) places decap and fill, routes in detail
 rounds. Each round (``flow/antennas.tcl``) puts diodes in the fill's place
 and routes their nets again. A round whose diodes the legaliser cannot place
 is taken back, and its nets are left for sign-off to report. The stage then
-writes the database and its extracted parasitics. The ECO stage
-(``flow/eco.tcl``) reads them, moves any pin that reaches outside the die
-back inside it, and repairs slew, setup and hold with the extracted
-parasitics. Setup is repaired by sizing alone, in four rounds, with the
-extraction read again before each, because a net that a repair touches is
-otherwise timed without its wire. Cells that kept their master and place
-are locked while the new and resized ones are legalised, and only the nets
-of changed cells are routed again. Its database is the final one. On
-route-05 the stage resized too many cells to route (runs/route-05.rst), so
-it serves only a layout that misses setup by a few tenths of a nanosecond.
+writes the database and its extracted parasitics.
+
+The ECO stage (``flow/eco.tcl``) runs in two rounds of the same script,
+the second on the first's result. Each round times the design with
+parasitics extracted by the kit's maximum RC rules at the slow corner and
+its minimum RC rules at the fast one (``flow/rc.tcl``), made in sessions of
+their own because extraction drops the router's patches. The platform's
+single typical rule set read setup 0.38 ns better than sign-off on
+route-06, and the corner rules agreed with sign-off within 6 ps. The first
+round buffers every port that has no buffer, and puts a buffer beside each
+pin that the route stage's antenna check reports, so that the long wire
+ends on the buffer's gate. Both rounds then repair slew and capacitance,
+size for setup in rounds with the parasitics read again before each, and
+repair hold with a margin of 0.05 ns, which also covers the typical corner
+that the flow does not load. Cells that kept their master and place are
+locked while the new and resized ones are legalised, and only the nets of
+changed cells and those at the last router markers are routed again. A
+diode round with congestion allowed follows. The second round repairs what
+the first round's new routes cost, since a net routed again through a
+crowded spot can come out longer. Its database is the final one
+(runs/eco-01.rst).
 
 5 Scan
 ======

@@ -1,8 +1,23 @@
 # -----------------------------------------------------------------------------
 # eco.tcl  Timing ECO on the routed database
 # -----------------------------------------------------------------------------
+# One round reads $out/$ECO_FROM.odb with its corner parasitics
+# (${ECO_FROM}_max.spef, ${ECO_FROM}_min.spef), its router markers
+# (${ECO_FROM}_drc.rpt) and its antenna report (${ECO_FROM}_antenna.rpt), and
+# writes the same files for $ECO_TO. The first round (eco) runs on the route
+# stage, the second (eco2) on the first round's result: every net that a round resizes or
+# buffers is routed again, and in a crowded spot the new route can be longer
+# (route-06, first round: a resized nand3's output net went from 45 to 88 fF),
+# which only the next round sees.
 source flow/setup.tcl
-read_db $out/route.odb
+foreach name {ECO_FROM ECO_TO} {
+    if {![info exists ::env($name)]} {
+        error "$name is not set"
+    }
+}
+set from $::env(ECO_FROM)
+set to   $::env(ECO_TO)
+read_db $out/$from.odb
 
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
@@ -23,23 +38,19 @@ foreach net [$block getNets] {
 # =============================================================================
 # Extracted parasitics
 # =============================================================================
-# The platform's extraction rules are a single typical set, read into both
-# corners as the stages before did with their estimates. Extraction drops
-# the router's patches, so it runs only once the database is written.
-# Port budgets count from the mean clock arrival, so the constraints are
-# read again once the parasitics are in
-proc read_parasitics {spef} {
-    read_spef -corner slow $spef
-    read_spef -corner fast $spef
+# The slow corner reads the route stage's extraction with the kit's maximum
+# RC rules and the fast corner the one with its minimum rules, both made in
+# sessions of their own (flow/extract.tcl), since extraction drops the
+# router's patches from the session's database. Port budgets count from the
+# mean clock arrival, so the constraints are read again once the parasitics
+# are in.
+source flow/rc.tcl
+proc read_parasitics {stage {sdc constraints/flow.sdc}} {
+    global out
+    read_spef -corner slow $out/${stage}_max.spef
+    read_spef -corner fast $out/${stage}_min.spef
     set ::clock_tree_built 1
-    read_sdc constraints/flow.sdc
-}
-
-proc extract {name} {
-    global out platform
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $out/$name.spef
-    read_parasitics $out/$name.spef
+    read_sdc $sdc
 }
 
 proc report_slack {label} {
@@ -50,10 +61,10 @@ proc report_slack {label} {
     return [list $wns $tns $hold]
 }
 
-read_parasitics $out/route.spef
+read_parasitics $from
 set before [report_slack "before"]
-report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} > $out/eco_before_setup.rpt
-report_checks -path_delay min -group_path_count 5 -fields {fanout cap slew} > $out/eco_before_hold.rpt
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} > $out/${to}_before_setup.rpt
+report_checks -path_delay min -group_path_count 5 -fields {fanout cap slew} > $out/${to}_before_hold.rpt
 
 # =============================================================================
 # Repair
@@ -124,6 +135,116 @@ remove_fill $fill_cells
 set state_before [cell_state $block]
 global_route -start_incremental
 
+# =============================================================================
+# Port buffers
+# =============================================================================
+# Every port that meets logic needs a buffer between (sign-off's electrical
+# check: 82 ports without one on route-06, 78 on route-05). A database that
+# has none yet gets them here, next to its pins; the clock ports keep their
+# trees.
+set port_buffers 0
+foreach inst [$block getInsts] {
+    if {[regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+        incr port_buffers
+    }
+}
+if {$port_buffers == 0} {
+    set before_ports [llength [$block getInsts]]
+    buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+    set port_buffers [expr {[llength [$block getInsts]] - $before_ports}]
+    foreach clock {clk_core clk_nav} {
+        foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
+            if {[regexp {^input[0-9]+$} [[$iterm getInst] getName]]} {
+                error "buffer_ports buffered clock port $clock"
+            }
+        }
+    }
+    puts "eco: $port_buffers port buffers inserted"
+} else {
+    puts "eco: $port_buffers port buffers already in place"
+}
+
+# =============================================================================
+# Antenna buffers
+# =============================================================================
+# The route stage's antenna round leaves the nets that diodes did not mend
+# (route-06: 38 nets, 30 of them at SRAM input pins on met4, whose ratio the
+# diodes already on the net cannot bring down, GRT-0243). Each such pin gets a
+# buffer of its own beside it, so that the long wire ends on the buffer's
+# gate and the pin keeps a short stub. Beside an SRAM the buffer stands 4 um
+# outside the macro's nearest edge.
+proc antenna_pins {report} {
+    set pins {}
+    if {![file exists $report]} {
+        error "$report not found"
+    }
+    set channel [open $report]
+    set pin ""
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\s*Net:} $line]} {
+            set pin ""
+        } elseif {[regexp {^\s*Pin:\s+(\S+)} $line - name]} {
+            set pin $name
+        } elseif {$pin ne "" && [string match *VIOLATED* $line]} {
+            dict set pins $pin 1
+        }
+    }
+    close $channel
+    return [dict keys $pins]
+}
+
+proc beside_macro {inst iterm} {
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set box [$inst getBBox]
+    set gap [ord::microns_to_dbu 4.0]
+    set edges [list \
+        [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - $gap}] $y] \
+        [expr {[$box xMax] - $x}] [list [expr {[$box xMax] + $gap}] $y] \
+        [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - $gap}]] \
+        [expr {[$box yMax] - $y}] [list $x [expr {[$box yMax] + $gap}]]]
+    set best ""
+    foreach {distance point} $edges {
+        if {$best eq "" || $distance < $best} {
+            set best $distance
+            set location $point
+        }
+    }
+    return $location
+}
+
+set antenna_buffers 0
+foreach name [antenna_pins $out/${from}_antenna.rpt] {
+    # The database keeps some names with their escapes, as the report gives
+    # them, and others without
+    set slash [string last / $name]
+    set inst_name [string range $name 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+        error "antenna pin $name: no such instance"
+    }
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "antenna pin $name: no such pin or net"
+    }
+    if {[[$inst getMaster] isBlock]} {
+        set location [beside_macro $inst $iterm]
+    } else {
+        set location [$inst getLocation]
+    }
+    lassign $location x y
+    incr antenna_buffers
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -net [[$iterm getNet] getName] \
+        -load_pins [get_pins $name] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name ${to}_antenna_buffer_$antenna_buffers -net_name ${to}_antenna_net_$antenna_buffers
+}
+puts "eco: $antenna_buffers antenna buffers inserted"
+
 # Setup is repaired by sizing against the extraction, in rounds. Every net
 # that a repair touches loses its parasitics and is timed by wire-load
 # models, that is with almost no wire (EST-0027): route-05's repair, with
@@ -132,18 +253,30 @@ global_route -start_incremental
 # and the next round sees each resized path with its wire. Under the fitted
 # wire model (flow/wire_rc.tcl) the repair stopped on global-route errors
 # (GRT-0703, RSZ-0074), since the routed database has no global route.
+# The first three rounds read the functional constraints. Under the flow's
+# constraints the worst path is scan_en's own budget (24 ns, route-06: -1.37
+# ns through 40 buffers in series), which sign-off does not time, since each
+# mode holds scan_en by case analysis; repair would spend its passes there
+# and leave the register paths (route-06: -0.14 ns in func) unsized. The
+# last round reads the flow's constraints, so that the test pins' budget
+# is sized too.
 repair_design -slew_margin 10 -cap_margin 10
 for {set round 1} {$round <= 4} {incr round} {
-    read_parasitics $out/route.spef
-    report_slack "sizing round $round"
+    set sdc [expr {$round < 4 ? "constraints/func.sdc" : "constraints/flow.sdc"}]
+    read_parasitics $from $sdc
+    report_slack "round $round [file rootname [file tail $sdc]]"
     repair_timing -setup -setup_margin 0.05 -max_passes 50 -repair_tns 100 -skip_buffering -skip_gate_cloning
 }
-read_parasitics $out/route.spef
+read_parasitics $from constraints/func.sdc
+report_slack "sized, func"
+read_parasitics $from
 report_slack "sized"
 
+# Sign-off also times hold at tt, which the flow does not load (route-06:
+# -0.039 ns at tt, -0.047 ns at ff on the same path), hence the margin.
 # Hold buffers' own nets are timed without wire, which reads them faster
 # than they are and errs on the safe side for hold
-repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
 report_slack "repaired"
 
 # Only new and resized cells move: every cell that kept its master and place
@@ -187,8 +320,8 @@ dict for {name value} $state_after {
 }
 # Nets at the route stage's last markers are routed again from scratch
 set marked 0
-if {[file exists $out/route_drc.rpt]} {
-    set channel [open $out/route_drc.rpt]
+if {[file exists $out/${from}_drc.rpt]} {
+    set channel [open $out/${from}_drc.rpt]
     set report [read $channel]
     close $channel
     foreach {- name} [regexp -all -inline {net:(\S+)} $report] {
@@ -217,12 +350,68 @@ global_route -end_incremental -allow_congestion
 # =============================================================================
 # Eight iterations left route-05's ECO at 6,292 markers (28,952 after the
 # first), so it takes the route stage's sixteen
-detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 16 -verbose 1
+# (route-06's ECO: 2,774 after the first, 27 from the ninth on)
+# The router rips up neighbouring wires too, and can leave a net broken that
+# the round did not touch: in the second round on route-06 it stopped in its
+# last check on the clock trunk (DRT-0206, "clk_core_trunk17020 1 pin not
+# visited"), the net under the non-default rule from the root at the south
+# pin to the tap. Should the route stop so, the nets under a non-default
+# rule lose their wires and the route runs once more, with them new.
+if {[catch {detailed_route -output_drc $out/${to}_drc.rpt -droute_end_iter 16 -verbose 1} message]} {
+    set rule_nets 0
+    global_route -start_incremental
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr rule_nets
+        }
+    }
+    puts "eco: route stopped ($message); $rule_nets nets under a non-default rule routed again"
+    if {$rule_nets == 0} {
+        error "eco: route stopped ($message)"
+    }
+    global_route -end_incremental -allow_congestion
+    detailed_route -output_drc $out/${to}_drc.rpt -droute_end_iter 16 -verbose 1
+}
 
-# Rerouted nets can break antenna rules again
-antenna_rounds 1 $fill_cells $out/eco_drc.rpt
-remove_fill $fill_cells
-check_antennas -report_file $out/eco_antenna.rpt
+# Rerouted nets can break antenna rules again (19 nets on route-06's ECO).
+# The routed database is kept ahead of the diode round. The ECO's incremental
+# global route ends congested (GRT-0115, allowed), and a diode repair that
+# does not allow congestion marks the guides so that the router stops before
+# routing (DRT-0352 in this stage's first run on route-06, with 48 diodes
+# placed). The repair therefore allows congestion; should the router still
+# stop, the round's diodes are taken out again and the nets stay over the
+# ratio for sign-off to report.
+write_db $out/${to}_drt.odb
+check_antennas
+set antenna_before [ant::antenna_violation_count]
+puts "eco: $antenna_before nets break an antenna rule after the route"
+if {$antenna_before > 0} {
+    set before_diodes {}
+    foreach inst [$block getInsts] {
+        dict set before_diodes [$inst getName] 1
+    }
+    proc remove_new_diodes {block before_diodes} {
+        set removed 0
+        foreach inst [$block getInsts] {
+            if {![dict exists $before_diodes [$inst getName]] &&
+                [[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
+                odb::dbInst_destroy $inst
+                incr removed
+            }
+        }
+        return $removed
+    }
+    if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -allow_congestion} message]} {
+        puts "eco: diode round taken back ($message), [remove_new_diodes $block $before_diodes] diodes removed"
+    } else {
+        global_connect
+        if {[catch {detailed_route -output_drc $out/${to}_drc.rpt -droute_end_iter 8 -verbose 1} message]} {
+            puts "eco: route of the diode round stopped ($message), [remove_new_diodes $block $before_diodes] diodes removed"
+        }
+    }
+}
+check_antennas -report_file $out/${to}_antenna.rpt
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
@@ -230,24 +419,37 @@ check_placement -verbose
 set violations [detailed_route_num_drvs]
 set antenna_nets [ant::antenna_violation_count]
 
-checkpoint eco
+checkpoint $to
 
 # =============================================================================
 # Checks and reports
 # =============================================================================
-extract eco
+# The typical extraction is the hand-off views' and the power check's; the
+# figures below are taken on the kit's maximum and minimum RC, as the repair
+# was
+source $platform/setRC.tcl
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/$to.spef
+rc_extract max $out/${to}_max.spef
+rc_extract min $out/${to}_min.spef
+read_parasitics $to constraints/func.sdc
+set after_func [report_slack "after, func"]
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} > $out/${to}_func_setup.rpt
+read_parasitics $to
 set after [report_slack "after"]
-set metrics [open $out/eco_metrics.txt w]
-foreach label {before after} figures [list $before $after] {
+set metrics [open $out/${to}_metrics.txt w]
+foreach label {before after after_func} figures [list $before $after $after_func] {
     lassign $figures wns tns hold
     puts $metrics [format "%-7s setup_wns_ss_ns %.3f setup_tns_ss_ns %.3f hold_wns_ff_ns %.3f" $label $wns $tns $hold]
 }
 puts $metrics [format "pins_moved       %d" $pins_moved]
+puts $metrics [format "port_buffers     %d" $port_buffers]
+puts $metrics [format "antenna_buffers  %d" $antenna_buffers]
 puts $metrics [format "cells_changed    %d" $changed]
 puts $metrics [format "nets_rerouted    %d" [dict size $touched]]
 puts $metrics [format "drc_violations   %d" $violations]
 puts $metrics [format "antenna_nets     %d" $antenna_nets]
 close $metrics
-puts [exec cat $out/eco_metrics.txt]
-report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} > $out/eco_setup.rpt
-report_checks -path_delay min -group_path_count 5 -fields {fanout cap slew} > $out/eco_hold.rpt
+puts [exec cat $out/${to}_metrics.txt]
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} > $out/${to}_setup.rpt
+report_checks -path_delay min -group_path_count 5 -fields {fanout cap slew} > $out/${to}_hold.rpt

@@ -69,7 +69,7 @@ define flow_units
 		>> $(FLOW_BUILD)/$(1)_units.log 2>&1
 endef
 
-.PHONY: synth floorplan pdn place cts grt route eco final flow-ci flow-check clock-check flow-clean flow-always
+.PHONY: synth floorplan pdn place cts grt route eco eco2 final flow-ci flow-check clock-check flow-clean flow-always
 
 synth:     $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -79,6 +79,7 @@ cts:       $(FLOW_BUILD)/cts.odb
 grt:       $(FLOW_BUILD)/grt.odb
 route:     $(FLOW_BUILD)/route.odb
 eco:       $(FLOW_BUILD)/eco.odb
+eco2:      $(FLOW_BUILD)/eco2.odb
 final:     $(FLOW_BUILD)/final.gds
 
 flow-ci: place flow-check
@@ -165,20 +166,37 @@ $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/grt.odb $(FLOW_BUILD)/route.hash
 	$(call flow_run,route,env FLOW_THREADS=$(ROUTE_THREADS) $(FLOW_OPENROAD) flow/route.tcl)
 	$(call flow_image,route)
 
-$(FLOW_BUILD)/eco.hash: flow-always
-	$(call flow_hash,flow/eco.tcl flow/antennas.tcl flow/setup.tcl $(FLOW_SDC),$(ROUTE_THREADS))
+# The route stage's parasitics with the kit's maximum and minimum RC rules,
+# each in a session of its own, for the ECO stage's repair
+$(FLOW_BUILD)/route_rc.hash: flow-always
+	$(call flow_hash,flow/extract.tcl flow/rc.tcl flow/setup.tcl,$(FLOW_THREADS))
 
-$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/eco.hash
-	$(call flow_run,eco,env FLOW_THREADS=$(ROUTE_THREADS) $(FLOW_OPENROAD) flow/eco.tcl)
+$(FLOW_BUILD)/route_max.spef $(FLOW_BUILD)/route_min.spef &: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route_rc.hash
+	$(call flow_run,route_max,env FLOW_STAGE=route FLOW_RC=max $(FLOW_OPENROAD) flow/extract.tcl)
+	$(call flow_run,route_min,env FLOW_STAGE=route FLOW_RC=min $(FLOW_OPENROAD) flow/extract.tcl)
+
+# Two ECO rounds: the second repairs what the first round's new routes cost
+$(FLOW_BUILD)/eco.hash: flow-always
+	$(call flow_hash,flow/eco.tcl flow/antennas.tcl flow/rc.tcl flow/setup.tcl $(FLOW_SDC) constraints/func.sdc,$(ROUTE_THREADS))
+
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route_max.spef $(FLOW_BUILD)/route_min.spef $(FLOW_BUILD)/eco.hash
+	$(call flow_run,eco,env FLOW_THREADS=$(ROUTE_THREADS) ECO_FROM=route ECO_TO=eco $(FLOW_OPENROAD) flow/eco.tcl)
 	$(call flow_image,eco)
+
+$(FLOW_BUILD)/eco2.hash: flow-always
+	$(call flow_hash,flow/eco.tcl flow/antennas.tcl flow/rc.tcl flow/setup.tcl $(FLOW_SDC) constraints/func.sdc,$(ROUTE_THREADS))
+
+$(FLOW_BUILD)/eco2.odb: $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco2.hash
+	$(call flow_run,eco2,env FLOW_THREADS=$(ROUTE_THREADS) ECO_FROM=eco ECO_TO=eco2 $(FLOW_OPENROAD) flow/eco.tcl)
+	$(call flow_image,eco2)
 
 # =============================================================================
 # Final database and GDS
 # =============================================================================
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/eco.odb
-	cp $(FLOW_BUILD)/eco.odb $@
-	cp $(FLOW_BUILD)/eco.def $(FLOW_BUILD)/final.def
-	cp $(FLOW_BUILD)/eco.spef $(FLOW_BUILD)/final.spef
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/eco2.odb
+	cp $(FLOW_BUILD)/eco2.odb $@
+	cp $(FLOW_BUILD)/eco2.def $(FLOW_BUILD)/final.def
+	cp $(FLOW_BUILD)/eco2.spef $(FLOW_BUILD)/final.spef
 
 $(FLOW_BUILD)/final.spef: $(FLOW_BUILD)/final.odb
 

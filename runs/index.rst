@@ -13,8 +13,11 @@ the clock tree. The route-02 row and the route-04 sign-off row give the
 sign-off's own figures (setup in ``func`` at ss, hold at ss for route-02 and
 at ff for route-04, cell area without fill and decap). The first cts-05
 global-route row gives the figures after setup repair in one session, and
-the later global-route rows those of the split stage's fresh route. A dash
-marks a figure that the stage does not produce.
+the later global-route rows those of the split stage's fresh route. The
+ECO rows give each round's figures in ``func`` with the kit's maximum and
+minimum RC extraction and the router's own marker count, and the later
+sign-off rows the sign-off's setup in ``func`` at ss, its worst hold and its
+routing markers. A dash marks a figure that the stage does not produce.
 
 =============  ========  =========  =========  ==========  =========  ========  ======  ==============
 Run            RTL       Stage      WNS (ns)   TNS (ns)    Hold (ns)  Overflow  DRC     Cell area um2
@@ -63,6 +66,10 @@ place-16       e5b4941   placement  +0.004     0           +0.014     --        
 cts-12         e5b4941   tree       +0.017     0           +0.047     --        --      663,281
 cts-12         e5b4941   glob. rte  -0.640     -23         -0.012     0         --      --
 route-06       e5b4941   det. rte   -1.370     -15         -0.059     0         80      --
+route-06       e5b4941   sign-off   -0.519     -4.1        -0.047     0         46      695,870
+eco-01 (eco)   e5b4941   ECO        -0.357     -3.1        +0.045     0         54      --
+eco-01 (eco2)  e5b4941   ECO        +0.052     0           +0.050     0         78      --
+eco-01         e5b4941   sign-off   +0.053     0           +0.050     0         24      697,961
 =============  ========  =========  =========  ==========  =========  ========  ======  ==============
 
 The records are:
@@ -108,6 +115,11 @@ The records are:
   single-load buffers from the violating paths (runs place-14 and cts-10),
   the placer's own buffers reverted (trial place-15, overflowed), and the
   lanes' first stage found too long for the clock.
+* ``eco-01.rst``: route-06 signed off, the ECO stage's extraction with the
+  kit's corner rules, port and antenna buffers, two ECO rounds, and the
+  final database signed off with setup, hold, antennas, DRC and LVS clean.
+* ``bench-03.rst``: the mutants of e5b4941 and survivor 34 shown to change
+  no result over every mantissa.
 * ``place-16.rst``: the MAC lane cut into three stages with the gain
   schedule a cycle earlier (runs place-16 and cts-12), and the fresh global
   route as a stage of its own.

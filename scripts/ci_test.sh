@@ -38,9 +38,9 @@ mkdir -p build/ci
 # Reference model
 step model python3 model/test_model.py
 
-# Function: lock, design, bench and mutants
+# Function: lock, design, bench, coverage (from RTL freeze on) and mutants
 step function signoff_ok build/ci/function.log signoff/risley_cpf.toml \
-    --only "${SIGNOFF_FUNCTION:-lock,design,bench,mutants}" --out build/signoff/ci-function
+    --only "${SIGNOFF_FUNCTION:-lock,design,bench,coverage,mutants}" --out build/signoff/ci-function
 
 # Unit benches
 step unit make unit
