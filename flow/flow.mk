@@ -29,7 +29,7 @@ FLOW_LEFS       := $(FLOW_PLATFORM)/lef/sky130_fd_sc_hd.tlef $(FLOW_PLATFORM)/le
                    $(FLOW_VIEWS)/$(FLOW_SRAM).lef
 FLOW_SDC        := constraints/flow.sdc constraints/risley_cpf.sdc
 
-export FLOW_TOP FLOW_RTL FLOW_THREADS FLOW_PERIOD_PS FLOW_HOME FLOW_SLOW_LIB
+export FLOW_TOP FLOW_RTL FLOW_THREADS FLOW_PERIOD_PS FLOW_HOME FLOW_SLOW_LIB PDK_ROOT
 export FLOW_OUT   = $(FLOW_BUILD)
 export FLOW_VIEWS
 export FLOW_DIR   = flow
