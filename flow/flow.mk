@@ -197,8 +197,10 @@ $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/eco2.odb
 	cp $(FLOW_BUILD)/eco2.odb $@
 	cp $(FLOW_BUILD)/eco2.def $(FLOW_BUILD)/final.def
 	cp $(FLOW_BUILD)/eco2.spef $(FLOW_BUILD)/final.spef
+	cp $(FLOW_BUILD)/eco2_max.spef $(FLOW_BUILD)/final_max.spef
+	cp $(FLOW_BUILD)/eco2_min.spef $(FLOW_BUILD)/final_min.spef
 
-$(FLOW_BUILD)/final.spef: $(FLOW_BUILD)/final.odb
+$(FLOW_BUILD)/final.spef $(FLOW_BUILD)/final_max.spef $(FLOW_BUILD)/final_min.spef: $(FLOW_BUILD)/final.odb
 
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb flow/gds.py
 	$(call flow_run,gds,klayout -zz -r flow/gds.py -rd routed=$(FLOW_BUILD)/final.def -rd top=$(FLOW_TOP) \
@@ -214,6 +216,10 @@ VIEWS_DB      ?= $(FLOW_BUILD)/final.odb
 VIEWS_SPEF    ?= $(FLOW_BUILD)/final.spef
 VIEWS_OUT     ?= $(FLOW_BUILD)/views_handoff
 VIEWS_CORNERS := ss_100C_1v60 ff_n40C_1v95
+
+# Each corner's model takes the extraction with the kit's rules for that corner
+VIEWS_SPEF_ss_100C_1v60 ?= $(FLOW_BUILD)/final_max.spef
+VIEWS_SPEF_ff_n40C_1v95 ?= $(FLOW_BUILD)/final_min.spef
 VIEWS_ENV      = VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_OUT=$(VIEWS_OUT)
 
 VIEWS_PHYSICAL := $(VIEWS_OUT)/$(FLOW_TOP).lef $(VIEWS_OUT)/$(FLOW_TOP).v $(VIEWS_OUT)/$(FLOW_TOP)_power.v
@@ -229,14 +235,14 @@ views-check:
 	checks/views_check $(VIEWS_OUT) --design $(FLOW_DESIGN) --corners $(VIEWS_CORNERS)
 
 $(FLOW_BUILD)/views_handoff.hash: flow-always
-	$(call flow_hash,flow/views.tcl constraints/func.sdc constraints/risley_cpf.sdc,$(VIEWS_DB) $(VIEWS_SPEF) $(VIEWS_OUT))
+	$(call flow_hash,flow/views.tcl constraints/func.sdc constraints/risley_cpf.sdc,$(VIEWS_DB) $(VIEWS_SPEF) $(VIEWS_SPEF_ss_100C_1v60) $(VIEWS_SPEF_ff_n40C_1v95) $(VIEWS_OUT))
 
 $(VIEWS_PHYSICAL) &: $(FLOW_BUILD)/views_handoff.hash $(VIEWS_DB)
 	$(call flow_run,views_physical,env $(VIEWS_ENV) VIEWS_CORNER=physical $(FLOW_OPENROAD) flow/views.tcl)
 
-$(VIEWS_OUT)/$(FLOW_TOP)_%.lib $(VIEWS_OUT)/$(FLOW_TOP)_%.sdc: $(FLOW_BUILD)/views_handoff.hash $(VIEWS_DB) $(VIEWS_SPEF) \
-		$(FLOW_VIEWS)/$(FLOW_SRAM).lef
-	$(call flow_run,views_$*,env $(VIEWS_ENV) VIEWS_CORNER=$* $(FLOW_OPENROAD) flow/views.tcl)
+$(VIEWS_OUT)/$(FLOW_TOP)_%.lib $(VIEWS_OUT)/$(FLOW_TOP)_%.sdc: $(FLOW_BUILD)/views_handoff.hash $(VIEWS_DB) \
+		$(VIEWS_SPEF_ss_100C_1v60) $(VIEWS_SPEF_ff_n40C_1v95) $(FLOW_VIEWS)/$(FLOW_SRAM).lef
+	$(call flow_run,views_$*,env $(VIEWS_ENV) VIEWS_SPEF=$(VIEWS_SPEF_$*) VIEWS_CORNER=$* $(FLOW_OPENROAD) flow/views.tcl)
 
 $(VIEWS_OUT)/$(FLOW_TOP).spef: $(VIEWS_SPEF)
 	@mkdir -p $(@D)

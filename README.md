@@ -104,8 +104,9 @@ hold buffers, idle power, band sections after the tree and after routing),
 and then `signoff run signoff/risley_cpf.toml` with `--record`. `make` also
 builds the hand-off views (abstract LEF, a Liberty model for each corner,
 netlists and SDC) and checks them with `checks/views_check`; they were
-built on the final database of run eco-01, with its typical extraction for
-both corners' timing models, and all seven views passed (212 port bits). `make signoff` itself has not been run end to end.
+built on the final database of run eco-01, each corner's timing model
+with the extraction by the kit's rules for that corner, and all seven views
+passed (212 port bits). `make signoff` itself has not been run end to end.
 The final database of run eco-01 was built stage by stage in one build
 folder (route at eleven threads, the ECO rounds at twelve), and its own
 checks and sign-off were run by hand with the same commands
