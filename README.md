@@ -94,9 +94,8 @@ compiled in (`checks/bench_assert`), the four-state reset check
 (`checks/xcheck`), the flow through placement with the floorplan check, and
 `signoff run --early` on the placed database. It ends with one line
 `ci: N passed, M failed`. CI (`.ci/run`) calls it. A rehearsal from an empty
-checkout and an empty HOME on commit 589929b took 37 minutes with eight
-threads and ended `ci: 6 passed, 0 failed`; the unit and coverage steps
-were added later.
+checkout, an empty HOME and an empty environment on commit 065db0f took 34
+minutes with eight threads and ended `ci: 7 passed, 0 failed`.
 
 `make signoff` builds the whole flow to GDS, runs the project's own checks
 on the final database (clock insertion and skew, clock gating, scan shift,
