@@ -7,7 +7,7 @@ CONFIG  := signoff/risley_cpf.toml
 
 .PHONY: all test model-test cases unit xcheck bench-assert function signoff
 
-all: final views
+all: final views production production-views
 
 # Tests
 test:
@@ -34,13 +34,18 @@ bench-assert:
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
 
-# Whole flow to GDS, the project's own checks, then every sign-off check.
-# A miss of an own check is listed in signoff/pending and does not stop the
-# sign-off run.
-signoff: final
+# Whole flow to GDS, both revisions, the project's own checks, then every
+# sign-off check of each revision. A miss of an own check is listed in
+# signoff/pending and does not stop the sign-off runs.
+PRODUCTION_CONFIG := signoff/risley_cpf_prod.toml
+
+signoff: final production
 	-$(MAKE) clock-check gating-check scan-check hold-check power-check section-check CLOCK_DB=$(FLOW_BUILD)/final.odb \
 		CHECK_DATABASE=$(FLOW_BUILD)/final.odb POWER_DATABASE=$(FLOW_BUILD)/final.odb FLOW_BUILD=$(FLOW_BUILD)
-	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/full --record
+	-$(MAKE) power-check POWER_DATABASE=$(PRODUCTION_BUILD)/final.odb POWER_OUT=build/power/production FLOW_BUILD=$(FLOW_BUILD)
+	signoff run $(CONFIG) -D flow=$(FLOW_BUILD) -j $(THREADS) --out build/signoff/full --record
+	signoff run $(PRODUCTION_CONFIG) -D flow=$(PRODUCTION_BUILD) -D base=$(FLOW_BUILD) -j $(THREADS) \
+		--out build/signoff/prod --record
 
 # Scan and clock gating checks
 CHECK_DATABASE ?= build/flow/place.odb
@@ -54,9 +59,10 @@ section-check:
 	FLOW_STAGE=route FLOW_PLACED=$(FLOW_BUILD)/final.odb openroad -no_init -exit checks/floorplan_check.tcl || status=1; \
 	exit $$status
 POWER_DATABASE ?= $(FLOW_BUILD)/final.odb
+POWER_OUT      ?= build/power/idle_power
 
 power-check:
-	checks/idle_power $(POWER_DATABASE) --threads $(THREADS) --out build/power/idle_power
+	checks/idle_power $(POWER_DATABASE) --threads $(THREADS) --out $(POWER_OUT)
 
 hold-check:
 	CHECK_DATABASE=$(CHECK_DATABASE) openroad -no_init -exit checks/hold_buffers.tcl
@@ -69,3 +75,4 @@ gating-check:
 
 # Physical flow
 include flow/flow.mk
+include eco/production.mk

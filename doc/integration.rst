@@ -110,13 +110,31 @@ The block has one supply, ``VDD`` and ``VSS``, whose pins are its met5
 straps. The cells' ``VPWR``/``VGND`` and the SRAMs' ``vccd1``/``vssd1`` join
 these nets. Signals use met1 to met4 only.
 Static IR drop within the block is to stay within 3% per rail with each SRAM
-at 4 mW. The drop has not been analysed yet, and the share of the chip's
+at 4 mW. Sign-off of the sample revision's final database (run eco-01)
+measured 0.036% on ``VDD`` and 0.024% on ``VSS``. The share of the chip's
 drop budget that falls to the block must be agreed at the chip level, since
 the drops of the two levels add.
 
 6 Views
 =======
 
-The hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) are to
-be built by ``make`` from the routed database. The flow does not reach
-routing yet, so no view exists at this commit.
+Both revisions are delivered with the same set of views, built by ``make``
+from each revision's final database, as listed in the following table.
+Each corner's Liberty model is written in a session of its own, with the
+extraction by the kit's rules for that corner, and carries the revision's
+functional constraints.
+
+==========================  ==========================================  =====================================================
+View                        Sample (``risley_cpf``)                     Production (``risley_cpf_prod``)
+==========================  ==========================================  =====================================================
+GDS                         ``build/flow/final.gds``                    ``build/flow/production/final.gds``
+abstract LEF, netlists,     ``build/flow/views_handoff/``               ``build/flow/production/views_handoff/``
+Liberty (ss, ff), SDC, SPEF
+constraints                 ``constraints/func.sdc``                    ``constraints/production/func.sdc``
+==========================  ==========================================  =====================================================
+
+The production revision differs from the sample only by buffers and cell
+sizes. Its ports, pins, outline, clock trees, flops and SRAMs are those of
+the sample, so the two abstracts have the same pins and outline. Its
+constraints hold a hold uncertainty of 0.06 ns and a maximum transition of
+1.0 ns.

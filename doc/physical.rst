@@ -336,3 +336,79 @@ both ways                                                         clocks
 case analysis on ``scan_en``, ``test_mode``,           see 5.1    mode settings
 ``cor_valid``
 =====================================================  =========  =============================================
+
+7 Production revision
+=====================
+
+7.1 Limits and constraints
+--------------------------
+
+``risley_cpf_prod`` is made from the final database of ``risley_cpf`` by
+``eco/production.tcl``, and built by ``make production`` into
+``build/flow/production``. Its constraints (``constraints/production/``)
+read each mode's sample constraints and then ``limits.sdc``, which sets the
+hold uncertainty of both clocks to 0.06 ns and the maximum transition to
+1.0 ns. Its sign-off configuration (``signoff/risley_cpf_prod.toml``)
+includes the same locked limits and the settings that both revisions share
+(``signoff/risley_cpf_design.toml``), and adds the production hold
+uncertainty, a ``[frozen]`` table against the sample's final database, and
+a bound of 1,566 moved cells (2% of the sample's 78,330).
+
+7.2 ECO rounds
+--------------
+
+The ECO script runs in rounds, each on the last one's result, because every
+net that a round buffers or resizes is routed again and only the next round
+sees its new wire. Each round times the design on
+the extraction with the kit's maximum and minimum RC rules, as the sample's
+ECO stage does.
+
+The clock trees are traced from the clock ports through buffers, inverters
+and clock gates. Their nets and buffers are kept from repair. Flops,
+latches and clock gates are kept from resizing by barring every sequential
+cell, because a cell that is kept from repair also blocks a buffer ahead of
+its inputs. After legalisation every frozen cell is compared with its start
+and the round stops on any change, on a removed cell, on a touched clock net
+or on more than 2% of the cells moved.
+
+Transition and capacitance are mended one net at a time from the
+extraction, to a target of 0.85 ns that leaves margin for the new routes. A
+driver that may be resized takes the smallest size of its kind with 1.5
+times the drive that the slew ratio calls for. A net whose driver is frozen
+(a flop or an SRAM output) or has no such size gets a ``buf_8`` halfway
+between the driver and the centre of its loads. ``repair_design`` is not
+used, because it judges every net that it touches without wire: on this
+database it put a ``clkbuf_1`` beside a driver to carry a 300 um wire and
+sized drivers of long nets down, and the routed result read slews of 9 ns
+and a setup slack of -3.6 ns (runs/prod-01.rst).
+
+Setup is then sized in three passes against the extraction, without
+buffering or sizing down, and hold is repaired under the flow's constraints
+with the production uncertainty and a margin of 0.03 ns. Unchanged cells are
+locked while the new and resized ones are legalised, only the nets of
+changed cells are routed again, and a diode round with congestion allowed
+follows, as in the sample's ECO stage. The die margin's blockages
+(``flow/margins.tcl``), which the sample's ECO took out, are put back for
+each global route and taken out again ahead of the detailed route, because
+without them the incremental global route took the empty ring as a detour
+(a 190 um net came out at 0.87 pF).
+
+The final database is the first round's. A second round
+(``make production-round2``) is written but was not run.
+
+7.3 Result
+----------
+
+The first round's database (run prod-01) was signed off in full. The
+frozen check (ports, logic, clock trees, pins, pin order, outline),
+equivalence with the synthesized netlist, the RTL proof, the testbench on
+the netlists, crossings, constraints, the grid and IR drop pass, and hold
+meets the 0.06 ns uncertainty in every mode and corner. The round added 232
+cells, resized 705 and moved 443 (0.38%). The revision is not closed. The
+nets that the round routed again come out far longer through the congested
+regions of the band, so that setup misses by 1.366 ns at ss and 920 pins
+stay over 1.0 ns, against 1,667 at the start. The router's rip-up also left
+the ``clk_core`` trunk open between its root buffer and its tap, which the
+round did not catch. Every miss is listed in ``signoff/pending`` with its
+figure, and the record gives the traces and the next attempts
+(runs/prod-01.rst).

@@ -215,12 +215,13 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb flow/gds.py
 VIEWS_DB      ?= $(FLOW_BUILD)/final.odb
 VIEWS_SPEF    ?= $(FLOW_BUILD)/final.spef
 VIEWS_OUT     ?= $(FLOW_BUILD)/views_handoff
+VIEWS_SDC     ?= constraints/func.sdc
 VIEWS_CORNERS := ss_100C_1v60 ff_n40C_1v95
 
 # Each corner's model takes the extraction with the kit's rules for that corner
 VIEWS_SPEF_ss_100C_1v60 ?= $(FLOW_BUILD)/final_max.spef
 VIEWS_SPEF_ff_n40C_1v95 ?= $(FLOW_BUILD)/final_min.spef
-VIEWS_ENV      = VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_OUT=$(VIEWS_OUT)
+VIEWS_ENV      = VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_OUT=$(VIEWS_OUT) VIEWS_SDC=$(VIEWS_SDC)
 
 VIEWS_PHYSICAL := $(VIEWS_OUT)/$(FLOW_TOP).lef $(VIEWS_OUT)/$(FLOW_TOP).v $(VIEWS_OUT)/$(FLOW_TOP)_power.v
 VIEWS_TIMING   := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/$(FLOW_TOP)_$(corner).lib $(VIEWS_OUT)/$(FLOW_TOP)_$(corner).sdc)
@@ -234,13 +235,13 @@ views: $(VIEWS_PHYSICAL) $(VIEWS_TIMING) $(VIEWS_COPIES)
 views-check:
 	checks/views_check $(VIEWS_OUT) --design $(FLOW_DESIGN) --corners $(VIEWS_CORNERS)
 
-$(FLOW_BUILD)/views_handoff.hash: flow-always
-	$(call flow_hash,flow/views.tcl constraints/func.sdc constraints/risley_cpf.sdc,$(VIEWS_DB) $(VIEWS_SPEF) $(VIEWS_SPEF_ss_100C_1v60) $(VIEWS_SPEF_ff_n40C_1v95) $(VIEWS_OUT))
+$(VIEWS_OUT).hash: flow-always
+	$(call flow_hash,flow/views.tcl $(VIEWS_SDC) constraints/func.sdc constraints/risley_cpf.sdc,$(VIEWS_DB) $(VIEWS_SPEF) $(VIEWS_SPEF_ss_100C_1v60) $(VIEWS_SPEF_ff_n40C_1v95) $(VIEWS_OUT))
 
-$(VIEWS_PHYSICAL) &: $(FLOW_BUILD)/views_handoff.hash $(VIEWS_DB)
+$(VIEWS_PHYSICAL) &: $(VIEWS_OUT).hash $(VIEWS_DB)
 	$(call flow_run,views_physical,env $(VIEWS_ENV) VIEWS_CORNER=physical $(FLOW_OPENROAD) flow/views.tcl)
 
-$(VIEWS_OUT)/$(FLOW_TOP)_%.lib $(VIEWS_OUT)/$(FLOW_TOP)_%.sdc: $(FLOW_BUILD)/views_handoff.hash $(VIEWS_DB) \
+$(VIEWS_OUT)/$(FLOW_TOP)_%.lib $(VIEWS_OUT)/$(FLOW_TOP)_%.sdc: $(VIEWS_OUT).hash $(VIEWS_DB) \
 		$(VIEWS_SPEF_ss_100C_1v60) $(VIEWS_SPEF_ff_n40C_1v95) $(FLOW_VIEWS)/$(FLOW_SRAM).lef
 	$(call flow_run,views_$*,env $(VIEWS_ENV) VIEWS_SPEF=$(VIEWS_SPEF_$*) VIEWS_CORNER=$* $(FLOW_OPENROAD) flow/views.tcl)
 

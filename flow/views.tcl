@@ -6,6 +6,7 @@ set out      $::env(VIEWS_OUT)
 set corner   $::env(VIEWS_CORNER)
 set database $::env(VIEWS_DB)
 set spef     $::env(VIEWS_SPEF)
+set sdc      $::env(VIEWS_SDC)
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 set sram     sky130_sram_1kbyte_1rw1r_32x256_8
 
@@ -84,7 +85,7 @@ proc set_driving_cell {args} {}
 
 set ::clock_tree_built 1
 sta::redirect_string_begin
-read_sdc constraints/func.sdc
+read_sdc $sdc
 set messages [sta::redirect_string_end]
 puts -nonewline $messages
 
@@ -92,7 +93,7 @@ rename set_driving_cell {}
 rename views_set_driving_cell set_driving_cell
 
 if {[regexp -all -line {^\[WARNING STA-\d+\].*not found} $messages] > 0} {
-    error "views: constraints/func.sdc names objects that are not in the design"
+    error "views: $sdc names objects that are not in the design"
 }
 
 write_sdc $out/${top}_$corner.sdc

@@ -17,7 +17,8 @@ the later global-route rows those of the split stage's fresh route. The
 ECO rows give each round's figures in ``func`` with the kit's maximum and
 minimum RC extraction and the router's own marker count, and the later
 sign-off rows the sign-off's setup in ``func`` at ss, its worst hold and its
-routing markers. A dash marks a figure that the stage does not produce.
+routing markers. The prod-01 rows time hold with the production revision's
+0.06 ns uncertainty. A dash marks a figure that the stage does not produce.
 
 =============  ========  =========  =========  ==========  =========  ========  ======  ==============
 Run            RTL       Stage      WNS (ns)   TNS (ns)    Hold (ns)  Overflow  DRC     Cell area um2
@@ -70,6 +71,9 @@ route-06       e5b4941   sign-off   -0.519     -4.1        -0.047     0         
 eco-01 (eco)   e5b4941   ECO        -0.357     -3.1        +0.045     0         54      --
 eco-01 (eco2)  e5b4941   ECO        +0.052     0           +0.050     0         78      --
 eco-01         e5b4941   sign-off   +0.053     0           +0.050     0         24      697,961
+prod-01 (1st)  e5b4941   ECO        -3.624     -82.7       +0.021     --        48      --
+prod-01 (3rd)  e5b4941   ECO        -1.347     -3.1        +0.028     --        49      --
+prod-01        e5b4941   sign-off   -1.366     -3.5        +0.028     --        24      705,712
 =============  ========  =========  =========  ==========  =========  ========  ======  ==============
 
 The records are:
@@ -115,6 +119,9 @@ The records are:
   single-load buffers from the violating paths (runs place-14 and cts-10),
   the placer's own buffers reverted (trial place-15, overflowed), and the
   lanes' first stage found too long for the clock.
+* ``prod-01.rst``: the production revision's ECO on eco-01's final
+  database, ``repair_design``'s buffers without wire, the die margin's
+  detour, and the first round signed off with its misses.
 * ``eco-01.rst``: route-06 signed off, the ECO stage's extraction with the
   kit's corner rules, port and antenna buffers, two ECO rounds, and the
   final database signed off with setup, hold, antennas, DRC and LVS clean.

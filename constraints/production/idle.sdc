@@ -1,0 +1,5 @@
+# -----------------------------------------------------------------------------
+# idle.sdc  Production revision, idle mode, no epochs arriving
+# -----------------------------------------------------------------------------
+source constraints/idle.sdc
+source constraints/production/limits.sdc

@@ -1,0 +1,534 @@
+# -----------------------------------------------------------------------------
+# production.tcl  Production revision ECO on the routed sample
+# -----------------------------------------------------------------------------
+# One round reads $out/$ECO_FROM.odb with its corner parasitics and writes
+# $out/$ECO_TO.odb with the same files. The first round starts from the
+# sample's final database, the second from the first round, because every
+# net that a round buffers or resizes is routed again and only the next
+# round sees its new wire.
+source flow/setup.tcl
+source flow/rc.tcl
+source flow/antennas.tcl
+foreach name {ECO_FROM ECO_TO} {
+    if {![info exists ::env($name)]} {
+        error "$name is not set"
+    }
+}
+set from $::env(ECO_FROM)
+set to   $::env(ECO_TO)
+foreach file [list $out/$from.odb $out/${from}_max.spef $out/${from}_min.spef] {
+    if {![file exists $file]} {
+        error "$file not found"
+    }
+}
+read_db $out/$from.odb
+
+set block [ord::get_db_block]
+set_dont_use $dont_use_cells
+source $platform/setRC.tcl
+set_routing_layers -signal met1-met4 -clock met1-met4
+
+proc read_parasitics {stage sdc} {
+    global out
+    read_spef -corner slow $out/${stage}_max.spef
+    read_spef -corner fast $out/${stage}_min.spef
+    set ::clock_tree_built 1
+    read_sdc $sdc
+}
+
+proc report_slack {label} {
+    set wns  [sta::worst_slack -max -corner slow]
+    set tns  [sta::total_negative_slack -max -corner slow]
+    set hold [sta::worst_slack -min -corner fast]
+    set slew [sta::max_slew_violation_count]
+    set cap  [sta::max_capacitance_violation_count]
+    puts [format "production: %-12s setup WNS %.3f ns, TNS %.1f ns at ss; hold WNS %.3f ns at ff; %d slew and %d capacitance violations" \
+        $label $wns $tns $hold $slew $cap]
+    return [list $wns $tns $hold $slew $cap]
+}
+
+set func_sdc constraints/production/func.sdc
+read_parasitics $from $func_sdc
+set before [report_slack "before"]
+report_check_types -max_slew -max_capacitance -violators > $out/${to}_before_electrical.rpt
+report_checks -path_delay min -group_path_count 5 -fields {fanout cap slew} > $out/${to}_before_hold.rpt
+
+# =============================================================================
+# Frozen cells
+# =============================================================================
+# The clock trees, the flops and the SRAMs are frozen. The trees are traced
+# from the clock ports through buffers, inverters and clock gates to the
+# clock pins of flops and SRAMs. Their nets are kept from repair, and so are
+# their buffers and inverters. Flops, latches and clock gates are kept from
+# resizing by barring every sequential cell, because a cell that is kept from
+# repair also blocks a buffer ahead of its inputs (RSZ-3006 on a flop's D
+# input in the first try). An SRAM has no other size and keeps its place.
+# Every frozen cell is compared with its start after legalisation.
+proc clock_tree_cells {block} {
+    set cells {}
+    set nets {}
+    set queue {}
+    foreach port {clk_core clk_nav} {
+        lappend queue [[$block findBTerm $port] getNet]
+    }
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue net]
+        if {[dict exists $nets [$net getName]]} {
+            continue
+        }
+        dict set nets [$net getName] $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || ([$master isSequential] && ![string match *dlclkp* [$master getName]])} {
+                continue
+            }
+            dict set cells [$inst getName] $inst
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    return [list [dict values $cells] [dict values $nets]]
+}
+
+lassign [clock_tree_cells $block] tree_cells tree_nets
+set frozen {}
+foreach inst $tree_cells {
+    dict set frozen [$inst getName] $inst
+    if {![[$inst getMaster] isSequential]} {
+        $inst setDoNotTouch 1
+    }
+}
+foreach net $tree_nets {
+    $net setDoNotTouch 1
+}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential]} {
+        dict set frozen [$inst getName] $inst
+    }
+}
+set sequential {}
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        if {[$master isSequential]} {
+            lappend sequential [$master getName]
+        }
+    }
+}
+foreach name $sequential {
+    set_dont_use [get_lib_cells */$name]
+}
+puts "production: [dict size $frozen] cells frozen, [llength $tree_cells] of them in the clock trees on [llength $tree_nets] nets; [llength $sequential] sequential cells barred"
+
+proc cell_state {block} {
+    set state {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        dict set state [$inst getName] [list [$master getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $state
+}
+
+# =============================================================================
+# Repair
+# =============================================================================
+set fill_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+                sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2
+                sky130_fd_sc_hd__fill_1}
+remove_fill $fill_cells
+set state_before [cell_state $block]
+set existing [dict size $state_before]
+
+# The sample's ECO took the die margin's blockages out, and without them the
+# global router takes the empty ring as a free detour: in the first two
+# tries a 190 um net behind an a22oi_4 went round the west and south of the
+# die (0.87 pF, 9 ns of slew, -5.8 ns of setup). The blockages are put back
+# for each global route and taken out again ahead of the detailed route,
+# whose guides then stay inside the core.
+proc block_margins {} {
+    set block [ord::get_db_block]
+    set before {}
+    foreach obstruction [$block getObstructions] {
+        dict set before $obstruction 1
+    }
+    source flow/margins.tcl
+    set added {}
+    foreach obstruction [$block getObstructions] {
+        if {![dict exists $before $obstruction]} {
+            lappend added $obstruction
+        }
+    }
+    return $added
+}
+
+proc open_margins {obstructions} {
+    foreach obstruction $obstructions {
+        odb::dbObstruction_destroy $obstruction
+    }
+    puts "production: [llength $obstructions] margin blockages taken out again"
+}
+
+set margin_obstructions [block_margins]
+global_route -start_incremental
+
+# Transition and capacitance
+# repair_design judges every net that it touches without wire (EST-0027):
+# in the first run it put a clkbuf_1 beside a driver to carry a 300 um
+# wire and sized drivers of long nets down, and the routed result read
+# 9 ns slews and -3.6 ns of setup. The violations are therefore mended
+# here one net at a time from the extraction: a driver that may be resized
+# takes the size that the slew calls for, and a net whose driver is frozen
+# or at its largest size gets a buf_8 halfway between the driver and its
+# loads' centre. The target leaves 15% of margin for the new routes.
+set slew_target 0.85
+
+proc electrical_pins {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)} $line - pin limit value]} {
+            lappend pins $pin [expr {$value / $limit}]
+        } elseif {[string match *VIOLATED* $line]} {
+            error "production: unread line in the electrical report: $line"
+        }
+    }
+    return $pins
+}
+
+proc find_iterm {block name} {
+    set slash [string last / $name]
+    if {$slash < 0} {
+        return NULL
+    }
+    set inst_name [string range $name 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map [list {[} {\[} {]} {\]}] $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+        error "production: no instance for pin $name"
+    }
+    return [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+}
+
+proc larger_master {master ratio} {
+    global sequential
+    if {![regexp {^(.*_)([0-9]+)$} [$master getName] - base size]} {
+        return NULL
+    }
+    set best NULL
+    set best_size 0
+    foreach library [[ord::get_db] getLibs] {
+        foreach candidate [$library getMasters] {
+            set name [$candidate getName]
+            if {![regexp {^(.*_)([0-9]+)$} $name - other other_size]} {
+                continue
+            }
+            if {$other ne $base || $other_size < $size * $ratio || $other_size > 16} {
+                continue
+            }
+            if {$name in $sequential || [string match *lpflow* $name] ||
+                [llength [get_lib_cells -quiet */$name]] == 0} {
+                continue
+            }
+            if {$best eq "NULL" || $other_size < $best_size} {
+                set best $candidate
+                set best_size $other_size
+            }
+        }
+    }
+    return $best
+}
+
+proc mend_electrical {block frozen target pass} {
+    set nets {}
+    foreach {name ratio} [electrical_pins] {
+        set iterm [find_iterm $block $name]
+        if {$iterm eq "NULL"} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isDoNotTouch]} {
+            continue
+        }
+        set key [$net getName]
+        if {![dict exists $nets $key] || [lindex [dict get $nets $key] 1] < $ratio} {
+            dict set nets $key [list $net $ratio]
+        }
+    }
+    set resized 0
+    set buffered 0
+    set skipped 0
+    set index 0
+    dict for {key value} $nets {
+        lassign $value net ratio
+        # Half as much drive again as the ratio, since the wire's own delay
+        # does not scale with the driver
+        set ratio [expr {1.5 * $ratio}]
+        set driver NULL
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {$driver eq "NULL" || [llength $loads] == 0} {
+            incr skipped
+            continue
+        }
+        set inst [$driver getInst]
+        set larger NULL
+        if {![dict exists $frozen [$inst getName]] && ![$inst isDoNotTouch]} {
+            set larger [larger_master [$inst getMaster] $ratio]
+        }
+        if {$larger ne "NULL"} {
+            replace_cell [sta::find_instance [$inst getName]] [$larger getName]
+            incr resized
+            continue
+        }
+        set x 0
+        set y 0
+        set pins {}
+        foreach iterm $loads {
+            lassign [[$iterm getInst] getLocation] load_x load_y
+            set x [expr {$x + $load_x}]
+            set y [expr {$y + $load_y}]
+            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        set pin [$driver getBBox]
+        set driver_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set driver_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set x [expr {($driver_x + $x / [llength $loads]) / 2}]
+        set y [expr {($driver_y + $y / [llength $loads]) / 2}]
+        incr index
+        # Exact lookups, since a pattern takes the brackets of bus-bit
+        # register names as a character class (15 load pins missed so in the
+        # second try)
+        set load_pins [lmap pin $pins {sta::find_pin $pin}]
+        if {"" in $load_pins || "NULL" in $load_pins} {
+            error "production: a load pin of net $key was not found"
+        }
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [sta::find_net $key] -load_pins $load_pins \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name production_slew_buffer_${pass}_$index -net_name production_slew_net_${pass}_$index
+        incr buffered
+    }
+    puts "production: pass $pass, [dict size $nets] nets over the limits: $resized drivers resized, $buffered buffered, $skipped left"
+    return [dict size $nets]
+}
+
+# One pass only: a buffered net keeps its whole extracted wire on the
+# driver's side until it is routed again, so a second pass would buffer it
+# twice. The second round mends what is left.
+set_max_transition $slew_target [current_design]
+mend_electrical $block $frozen $slew_target 1
+read_parasitics $from $func_sdc
+report_check_types -max_slew -max_capacitance -violators > $out/${to}_repaired_electrical.rpt
+
+# Setup, by sizing against the extraction in rounds, since a resized cell
+# keeps its wires and its extraction
+for {set round 1} {$round <= 3} {incr round} {
+    repair_timing -setup -setup_margin 0.05 -max_passes 50 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_size_down
+    read_parasitics $from $func_sdc
+    report_slack "setup $round"
+}
+
+# Hold under the production uncertainty, with the flow's constraints so that
+# the test pins' paths are held too
+read_parasitics $from constraints/production/flow.sdc
+repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
+read_parasitics $from $func_sdc
+report_slack "hold"
+
+# =============================================================================
+# Legalisation
+# =============================================================================
+# Only new and resized cells move: every other cell is locked while the new
+# ones are legalised, and placed again after
+set locked {}
+dict for {name value} [cell_state $block] {
+    if {[dict exists $state_before $name] && [dict get $state_before $name] eq $value} {
+        set inst [$block findInst $name]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement -max_displacement {100 100}
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+check_placement -verbose
+
+# Changes against the start: at most 2% of the existing cells may move, and
+# no frozen cell may change
+set added 0
+set resized 0
+set moved 0
+set touched {}
+set state_after [cell_state $block]
+dict for {name value} $state_after {
+    if {![dict exists $state_before $name]} {
+        incr added
+    } else {
+        set old [dict get $state_before $name]
+        if {$old eq $value} {
+            continue
+        }
+        if {[lindex $old 0] ne [lindex $value 0]} {
+            incr resized
+        }
+        if {[lrange $old 1 end] ne [lrange $value 1 end]} {
+            incr moved
+        }
+        if {[dict exists $frozen $name]} {
+            error "production: frozen cell $name changed from $old to $value"
+        }
+    }
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+set removed 0
+dict for {name value} $state_before {
+    if {![dict exists $state_after $name]} {
+        incr removed
+        if {[dict exists $frozen $name]} {
+            error "production: frozen cell $name removed"
+        }
+    }
+}
+set moved_percent [expr {100.0 * $moved / $existing}]
+puts [format "production: %d cells added, %d resized, %d moved (%.2f%% of %d), %d removed; %d nets to route again" \
+    $added $resized $moved $moved_percent $existing $removed [dict size $touched]]
+if {$moved_percent > 2.0} {
+    error "production: $moved cells moved, over 2% of $existing"
+}
+foreach net $tree_nets {
+    if {[dict exists $touched [$net getName]]} {
+        error "production: clock net [$net getName] touched"
+    }
+}
+
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental -allow_congestion
+open_margins $margin_obstructions
+
+# =============================================================================
+# Routing, antennas and fill
+# =============================================================================
+# As in the sample's ECO (flow/eco.tcl): should the router stop on a net
+# under a non-default rule (DRT-0206), those nets lose their wires and the
+# route runs once more. The diode round allows congestion, and is taken back
+# if the router stops on it.
+if {[catch {detailed_route -output_drc $out/${to}_drc.rpt -droute_end_iter 16 -verbose 1} message]} {
+    set rule_nets 0
+    global_route -start_incremental
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr rule_nets
+        }
+    }
+    puts "production: route stopped ($message); $rule_nets nets under a non-default rule routed again"
+    if {$rule_nets == 0} {
+        error "production: route stopped ($message)"
+    }
+    global_route -end_incremental -allow_congestion
+    detailed_route -output_drc $out/${to}_drc.rpt -droute_end_iter 16 -verbose 1
+}
+
+write_db $out/${to}_drt.odb
+check_antennas
+set antenna_before [ant::antenna_violation_count]
+puts "production: $antenna_before nets break an antenna rule after the route"
+if {$antenna_before > 0} {
+    set before_diodes {}
+    foreach inst [$block getInsts] {
+        dict set before_diodes [$inst getName] 1
+    }
+    proc remove_new_diodes {block before_diodes} {
+        set removed 0
+        foreach inst [$block getInsts] {
+            if {![dict exists $before_diodes [$inst getName]] &&
+                [[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
+                odb::dbInst_destroy $inst
+                incr removed
+            }
+        }
+        return $removed
+    }
+    set margin_obstructions [block_margins]
+    set failed [catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -allow_congestion} message]
+    open_margins $margin_obstructions
+    if {$failed} {
+        puts "production: diode round taken back ($message), [remove_new_diodes $block $before_diodes] diodes removed"
+    } else {
+        global_connect
+        if {[catch {detailed_route -output_drc $out/${to}_drc.rpt -droute_end_iter 16 -verbose 1} message]} {
+            puts "production: route of the diode round stopped ($message), [remove_new_diodes $block $before_diodes] diodes removed"
+        }
+    }
+}
+check_antennas -report_file $out/${to}_antenna.rpt
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+set violations [detailed_route_num_drvs]
+set antenna_nets [ant::antenna_violation_count]
+
+checkpoint $to
+
+# =============================================================================
+# Extraction and reports
+# =============================================================================
+# Typical rules for the views and the power check, the kit's maximum and
+# minimum rules for the figures
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/$to.spef
+rc_extract max $out/${to}_max.spef
+rc_extract min $out/${to}_min.spef
+read_parasitics $to $func_sdc
+set after [report_slack "after"]
+report_check_types -max_slew -max_capacitance -violators > $out/${to}_electrical.rpt
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} > $out/${to}_setup.rpt
+report_checks -path_delay min -group_path_count 5 -fields {fanout cap slew} > $out/${to}_hold.rpt
+
+set metrics [open $out/${to}_metrics.txt w]
+foreach label {before after} figures [list $before $after] {
+    lassign $figures wns tns hold slew cap
+    puts $metrics [format "%-7s setup_wns_ss_ns %.3f setup_tns_ss_ns %.3f hold_wns_ff_ns %.3f slew_violations %d cap_violations %d" \
+        $label $wns $tns $hold $slew $cap]
+}
+puts $metrics [format "cells_added      %d" $added]
+puts $metrics [format "cells_resized    %d" $resized]
+puts $metrics [format "cells_moved      %d" $moved]
+puts $metrics [format "moved_percent    %.2f" $moved_percent]
+puts $metrics [format "nets_rerouted    %d" [dict size $touched]]
+puts $metrics [format "drc_violations   %d" $violations]
+puts $metrics [format "antenna_nets     %d" $antenna_nets]
+close $metrics
+puts [exec cat $out/${to}_metrics.txt]

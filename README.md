@@ -36,8 +36,17 @@ runs, equivalence and the RTL proof pass on it.
 RTL freeze is declared at commit e5b4941. The full pass calls for no RTL
 change: the open items are in the layout, the clock tree and the test
 draw. From here on coverage runs in CI, and an RTL change needs a reason
-from a report, a review or a failing test, given in its commit. The
-production ECO has not started.
+from a report, a review or a failing test, given in its commit.
+
+The production revision `risley_cpf_prod` (hold uncertainty 60 ps, maximum
+transition 1.0 ns) is an ECO on that final database (`eco/production.tcl`,
+`make production`, runs/prod-01.rst). It is **not closed**. Its first
+round keeps the clock trees, SRAMs, pins and flops (the frozen check and
+equivalence pass, 443 cells moved) and meets hold with 60 ps of uncertainty,
+but the nets that it routes again come out far longer through congested
+regions: its sign-off reads setup -1.366 ns at ss, 920 pins over 1.0 ns
+(1,667 at the start), 7 antenna nets, and an open clock trunk that the
+router's rip-up left behind. Each miss is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -71,7 +80,14 @@ with the run or commit that gave each.
 | clock-pin slew at tt, sign-off | 150 ps | 119.8 ps (0 pins over) | sign-off run of eco-01 |
 | static IR drop per rail | 3% | 0.036% (VDD), 0.024% (VSS) | sign-off run of eco-01 |
 | idle power / full load | at most 15% | 17.86% (8.283 of 46.378 mW, extracted parasitics) | `checks/idle_power` on the final database of eco-01 |
-| production ECO (hold 60 ps, slew 1.0 ns) | signed off | not started | -- |
+| production: hold, 60 ps uncertainty, every mode and corner | met | +0.028 ns at ff | sign-off run of prod-01 |
+| production: transition at most 1.0 ns, ss | met | 920 pins over, worst 4.15 ns (1,667 at the start) | sign-off run of prod-01 |
+| production: setup at ss | met | -1.366 ns, 26 endpoints | sign-off run of prod-01 |
+| production: clock trees, SRAMs, pins, flops frozen; logic equal to the base | unchanged, proved | frozen 6 of 6 and equiv pass; clock trunk `clk_core_trunk17020` open in routing and LVS | sign-off run of prod-01 |
+| production: cells moved | at most 2% | 443 (0.38% of 116,237 placed instances) | sign-off run of prod-01 |
+| production: routing, antennas, LVS | clean | trunk open, 24 met4 markers; 7 antenna nets | sign-off run of prod-01 |
+| production: idle power / full load | at most 15% | 17.64% (8.299 of 47.038 mW) | `checks/idle_power` on prod-01 |
+| production: hand-off views | built and checked | 7 of 7 pass | `make production-views` on prod-01 |
 
 ## Tools
 
@@ -91,25 +107,33 @@ mantissa), `signoff run signoff/risley_cpf.toml --only
 lock,design,bench,coverage,mutants` (with the gating bench as an extra
 bench; coverage since RTL freeze), the testbench with the RTL's assertions
 compiled in (`checks/bench_assert`), the four-state reset check
-(`checks/xcheck`), the flow through placement with the floorplan check, and
-`signoff run --early` on the placed database. It ends with one line
+(`checks/xcheck`), the flow through placement with the floorplan check,
+`signoff run --early` on the placed database, and the lock check of the
+production revision's configuration. It ends with one line
 `ci: N passed, M failed`. CI (`.ci/run`) calls it. A rehearsal from an empty
 checkout, an empty HOME and an empty environment on commit 065db0f took 34
 minutes with eight threads and ended `ci: 7 passed, 0 failed`.
 
-`make signoff` builds the whole flow to GDS, runs the project's own checks
-on the final database (clock insertion and skew, clock gating, scan shift,
-hold buffers, idle power, band sections after the tree and after routing),
-and then `signoff run signoff/risley_cpf.toml` with `--record`. `make` also
+`make signoff` builds the whole flow to GDS and the production revision,
+runs the project's own checks on the final database (clock insertion and
+skew, clock gating, scan shift, hold buffers, idle power, band sections
+after the tree and after routing) and idle power on the production
+database, and then `signoff run` on `signoff/risley_cpf.toml` and
+`signoff/risley_cpf_prod.toml`, each with `--record`. `make` also
 builds the hand-off views (abstract LEF, a Liberty model for each corner,
 netlists and SDC) and checks them with `checks/views_check`; they were
 built on the final database of run eco-01, each corner's timing model
 with the extraction by the kit's rules for that corner, and all seven views
-passed (212 port bits). `make signoff` itself has not been run end to end.
+passed (212 port bits). `make production-views` builds the same set for
+the production revision (`build/flow/production/views_handoff`), with the
+production constraints; on run prod-01 all seven passed. `make signoff`
+itself has not been run end to end.
 The final database of run eco-01 was built stage by stage in one build
 folder (route at eleven threads, the ECO rounds at twelve), and its own
 checks and sign-off were run by hand with the same commands
-(runs/eco-01.rst).
+(runs/eco-01.rst). The production database of run prod-01 was built by
+`make production` at eleven threads on that folder, and signed off and
+checked by hand with the commands of `make signoff`.
 
 ## Layout of the repository
 
@@ -119,17 +143,20 @@ checks and sign-off were run by hand with the same commands
 | `tb/` | self-checking top-level testbench |
 | `model/` | bit-exact reference model and its unit tests |
 | `tests/` | case generator, generated cases, unit benches, four-state check bench |
-| `constraints/` | SDC for the modes `func`, `idle`, `shift` and the flow |
+| `constraints/` | SDC for the modes `func`, `idle`, `shift` and the flow; `production/` for the production revision |
+| `eco/` | production revision's ECO script and make rules |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and `flow.mk` |
 | `checks/` | floorplan, clock, gating, scan-shift and four-state reset checks |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `signoff/` | sign-off configurations of both revisions, their shared settings, locked limits and the pending list |
 | `doc/` | specification, interface, micro-architecture, physical design, review |
 | `runs/` | run table and records |
 
 Stages are redone when the content of their inputs changes. `make synth`,
 `make floorplan`, `make pdn`, `make place`, `make cts`, `make grt`,
 `make route`, `make eco`, `make eco2` and `make final` (database, SPEF and GDS) build into
-`build/flow`. `make scan-check`, `make gating-check`, `make clock-check`,
+`build/flow`, and `make production` builds the production revision from
+`build/flow/final.odb` into `build/flow/production` (`PRODUCTION_THREADS`,
+default the route's). `make scan-check`, `make gating-check`, `make clock-check`,
 `make hold-check`, `make power-check` and `make section-check` run the
 project's own checks on a database. The route and ECO stages take their own
 thread count (`ROUTE_THREADS`, default the flow's).
