@@ -42,9 +42,10 @@ step model python3 model/test_model.py
 step function signoff_ok build/ci/function.log signoff/risley_cpf.toml \
     --only "${SIGNOFF_FUNCTION:-lock,design,bench,coverage,mutants}" --out build/signoff/ci-function
 
-# Production revision's configuration against the lock
-step prod-lock signoff_ok build/ci/prod.log signoff/risley_cpf_prod.toml \
-    --only lock --out build/signoff/ci-prod
+# Production revision's configuration: the lock, where there is one, and
+# the design's settings (lock alone judges nothing without a lock folder)
+step prod-config signoff_ok build/ci/prod.log signoff/risley_cpf_prod.toml \
+    --only lock,design --out build/signoff/ci-prod
 
 # Unit benches
 step unit make unit

@@ -27,7 +27,7 @@ routing against 62%) and idle power (17.86% of full load against 15%).
 That database is RTL e5b4941 (the MAC lane in three stages, with 1/S taken
 from the reciprocal's last stage so that the covariance loop stays at 14
 cycles) through the flow of runs place-16, cts-12 and route-06, then the
-ECO stage of this commit: port and antenna buffers, sizing and hold repair
+ECO stage (`flow/eco.tcl`): port and antenna buffers, sizing and hold repair
 against the kit's maximum and minimum RC extraction, which agrees with
 sign-off within 6 ps, and a second round for what the first round's new
 routes cost (runs/eco-01.rst). The testbench, coverage, mutants, gate-level
@@ -108,8 +108,8 @@ lock,design,bench,coverage,mutants` (with the gating bench as an extra
 bench; coverage since RTL freeze), the testbench with the RTL's assertions
 compiled in (`checks/bench_assert`), the four-state reset check
 (`checks/xcheck`), the flow through placement with the floorplan check,
-`signoff run --early` on the placed database, and the lock check of the
-production revision's configuration. It ends with one line
+`signoff run --early` on the placed database, and the lock and design
+checks of the production revision's configuration. It ends with one line
 `ci: N passed, M failed`. CI (`.ci/run`) calls it. A rehearsal from an empty
 checkout, an empty HOME and an empty environment on commit 065db0f took 34
 minutes with eight threads and ended `ci: 7 passed, 0 failed`.
