@@ -111,8 +111,8 @@ compiled in (`checks/bench_assert`), the four-state reset check
 `signoff run --early` on the placed database, and the lock and design
 checks of the production revision's configuration. It ends with one line
 `ci: N passed, M failed`. CI (`.ci/run`) calls it. A rehearsal from an empty
-checkout, an empty HOME and an empty environment on commit 065db0f took 34
-minutes with eight threads and ended `ci: 7 passed, 0 failed`.
+checkout, an empty HOME and an empty environment on commit 2e047a0 took 36
+minutes with eight threads and ended `ci: 8 passed, 0 failed`.
 
 `make signoff` builds the whole flow to GDS and the production revision,
 runs the project's own checks on the final database (clock insertion and
