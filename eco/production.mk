@@ -3,18 +3,18 @@
 # -----------------------------------------------------------------------------
 # Rounds of eco/production.tcl on the sample's final database, written to
 # their own folder with the same file names as the sample's, so that sign-off
-# and the views read either revision alike. The final database is the first
-# round's. A second round, on the first round's result, is built by
-# make production-round2 and is not part of the revision yet.
+# and the views read either revision alike. Each round starts from the last
+# one's result, and the final database is that of PRODUCTION_LAST.
 
 PRODUCTION_BUILD   ?= $(FLOW_BUILD)/production
 PRODUCTION_THREADS ?= $(ROUTE_THREADS)
+PRODUCTION_LAST    ?= round2
 PRODUCTION_SDC     := constraints/production/func.sdc constraints/production/flow.sdc \
                       constraints/production/limits.sdc constraints/func.sdc $(FLOW_SDC)
 PRODUCTION_SCRIPTS := eco/production.tcl flow/antennas.tcl flow/margins.tcl flow/rc.tcl flow/setup.tcl
 PRODUCTION_RUN      = env FLOW_OUT=$(PRODUCTION_BUILD) FLOW_THREADS=$(PRODUCTION_THREADS) $(FLOW_OPENROAD) eco/production.tcl
 
-.PHONY: production production-round2 production-views
+.PHONY: production production-views
 
 production: $(PRODUCTION_BUILD)/final.gds
 
@@ -26,26 +26,24 @@ $(PRODUCTION_BUILD)/start.odb: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final_max.s
 	cp $(FLOW_BUILD)/synth.v $(PRODUCTION_BUILD)/synth.v
 	cp $(FLOW_BUILD)/final.odb $@
 
-$(PRODUCTION_BUILD)/round1.hash: flow-always
-	$(call flow_hash,$(PRODUCTION_SCRIPTS) $(PRODUCTION_SDC),$(PRODUCTION_THREADS))
+# Rounds
+define production_round
+$(PRODUCTION_BUILD)/$(2).hash: flow-always
+	$$(call flow_hash,$(PRODUCTION_SCRIPTS) $(PRODUCTION_SDC),$(PRODUCTION_THREADS))
 
-$(PRODUCTION_BUILD)/round1.odb: $(PRODUCTION_BUILD)/start.odb $(PRODUCTION_BUILD)/round1.hash
-	$(call flow_run,production_round1,env ECO_FROM=start ECO_TO=round1 $(PRODUCTION_RUN))
+$(PRODUCTION_BUILD)/$(2).odb: $(PRODUCTION_BUILD)/$(1).odb $(PRODUCTION_BUILD)/$(2).hash
+	$$(call flow_run,production_$(2),env ECO_FROM=$(1) ECO_TO=$(2) $(PRODUCTION_RUN))
+endef
+$(eval $(call production_round,start,round1))
+$(eval $(call production_round,round1,round2))
+$(eval $(call production_round,round2,round3))
 
-$(PRODUCTION_BUILD)/round2.hash: flow-always
-	$(call flow_hash,$(PRODUCTION_SCRIPTS) $(PRODUCTION_SDC),$(PRODUCTION_THREADS))
-
-$(PRODUCTION_BUILD)/round2.odb: $(PRODUCTION_BUILD)/round1.odb $(PRODUCTION_BUILD)/round2.hash
-	$(call flow_run,production_round2,env ECO_FROM=round1 ECO_TO=round2 $(PRODUCTION_RUN))
-
-production-round2: $(PRODUCTION_BUILD)/round2.odb
-
-$(PRODUCTION_BUILD)/final.odb: $(PRODUCTION_BUILD)/round1.odb
-	cp $(PRODUCTION_BUILD)/round1.odb $@
-	cp $(PRODUCTION_BUILD)/round1.def $(PRODUCTION_BUILD)/final.def
-	cp $(PRODUCTION_BUILD)/round1.spef $(PRODUCTION_BUILD)/final.spef
-	cp $(PRODUCTION_BUILD)/round1_max.spef $(PRODUCTION_BUILD)/final_max.spef
-	cp $(PRODUCTION_BUILD)/round1_min.spef $(PRODUCTION_BUILD)/final_min.spef
+$(PRODUCTION_BUILD)/final.odb: $(PRODUCTION_BUILD)/$(PRODUCTION_LAST).odb
+	cp $(PRODUCTION_BUILD)/$(PRODUCTION_LAST).odb $@
+	cp $(PRODUCTION_BUILD)/$(PRODUCTION_LAST).def $(PRODUCTION_BUILD)/final.def
+	cp $(PRODUCTION_BUILD)/$(PRODUCTION_LAST).spef $(PRODUCTION_BUILD)/final.spef
+	cp $(PRODUCTION_BUILD)/$(PRODUCTION_LAST)_max.spef $(PRODUCTION_BUILD)/final_max.spef
+	cp $(PRODUCTION_BUILD)/$(PRODUCTION_LAST)_min.spef $(PRODUCTION_BUILD)/final_min.spef
 	klayout -zz -r flow/image.py -rd layout=$(PRODUCTION_BUILD)/final.def -rd png=$(PRODUCTION_BUILD)/final.png \
 		-rd lefs="$(FLOW_LEFS)" > $(PRODUCTION_BUILD)/final.image.log 2>&1
 

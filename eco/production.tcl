@@ -175,8 +175,14 @@ proc open_margins {obstructions} {
     puts "production: [llength $obstructions] margin blockages taken out again"
 }
 
-set margin_obstructions [block_margins]
-global_route -start_incremental
+# The global router of this version takes every wire in the database as a
+# blockage when it starts, and a wire destroyed after that still blocks its
+# own net: in prod-01 the nets routed again by an incremental route went
+# round their own old wires (net11972, 517 um between its pins, got a guide
+# of 7,183 um across the die and 0.97 pF). The round therefore makes its
+# edits with no global route open, destroys the wires of every net that
+# they touch, and then runs a global route, which routes only the nets with
+# no wire, against the wires that stay.
 
 # Transition and capacitance
 # repair_design judges every net that it touches without wire (EST-0027):
@@ -249,6 +255,38 @@ proc larger_master {master ratio} {
     return $best
 }
 
+# A resized cell's input nets are routed again too, and in prod-01 such
+# nets came back far longer (net11972, 517 um between its pins, went from
+# 0.16 to 0.97 pF only because one of its loads was resized). A driver is
+# therefore resized only when none of its input nets spans more than
+# 50 um; otherwise its net is buffered.
+set resize_span 50.0
+proc input_span {inst} {
+    set span 0.0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach other [[$iterm getNet] getITerms] {
+            set box [$other getBBox]
+            lappend xs [$box xMin]
+            lappend ys [$box yMin]
+        }
+        foreach bterm [[$iterm getNet] getBTerms] {
+            set box [$bterm getBBox]
+            lappend xs [$box xMin]
+            lappend ys [$box yMin]
+        }
+        set xs [lsort -integer $xs]
+        set ys [lsort -integer $ys]
+        set hpwl [ord::dbu_to_microns [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]]
+        set span [expr {max($span, $hpwl)}]
+    }
+    return $span
+}
+
 proc mend_electrical {block frozen target pass} {
     set nets {}
     foreach {name ratio} [electrical_pins] {
@@ -289,7 +327,8 @@ proc mend_electrical {block frozen target pass} {
         }
         set inst [$driver getInst]
         set larger NULL
-        if {![dict exists $frozen [$inst getName]] && ![$inst isDoNotTouch]} {
+        if {![dict exists $frozen [$inst getName]] && ![$inst isDoNotTouch] &&
+            [input_span $inst] <= $::resize_span} {
             set larger [larger_master [$inst getMaster] $ratio]
         }
         if {$larger ne "NULL"} {
@@ -427,14 +466,34 @@ foreach net $tree_nets {
     }
 }
 
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
+# Global routing capacity: the wires that stay are the blockages, so the
+# layers keep their full capacity (no adjustment). With the flow's
+# adjustments of 0.5 and 0.3 on met1 and met2, three nets of 1,367 um
+# between their pins got 4,112 um of global route in a trial on the start;
+# with none, 3,284 um.
+foreach layer {met1 met2 met3 met4} {
+    set_global_routing_layer_adjustment $layer 0
 }
-global_route -end_incremental -allow_congestion
-open_margins $margin_obstructions
+proc route_unwired {label} {
+    set margin_obstructions [block_margins]
+    global_route -allow_congestion -verbose
+    open_margins $margin_obstructions
+    puts "production: $label routed globally"
+}
+proc free_nets {nets} {
+    set freed 0
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr freed
+        }
+        $net clearGuides
+    }
+    return $freed
+}
+puts "production: [free_nets [dict values $touched]] wires destroyed"
+route_unwired "the changed nets"
 
 # =============================================================================
 # Routing, antennas and fill
@@ -444,52 +503,58 @@ open_margins $margin_obstructions
 # route runs once more. The diode round allows congestion, and is taken back
 # if the router stops on it.
 if {[catch {detailed_route -output_drc $out/${to}_drc.rpt -droute_end_iter 16 -verbose 1} message]} {
-    set rule_nets 0
-    global_route -start_incremental
+    set rule_nets {}
     foreach net [$block getNets] {
         if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr rule_nets
+            lappend rule_nets $net
         }
     }
-    puts "production: route stopped ($message); $rule_nets nets under a non-default rule routed again"
-    if {$rule_nets == 0} {
+    puts "production: route stopped ($message); [free_nets $rule_nets] nets under a non-default rule routed again"
+    if {[llength $rule_nets] == 0} {
         error "production: route stopped ($message)"
     }
-    global_route -end_incremental -allow_congestion
+    route_unwired "the nets under a non-default rule"
     detailed_route -output_drc $out/${to}_drc.rpt -droute_end_iter 16 -verbose 1
 }
 
 write_db $out/${to}_drt.odb
-check_antennas
-set antenna_before [ant::antenna_violation_count]
-puts "production: $antenna_before nets break an antenna rule after the route"
-if {$antenna_before > 0} {
+proc remove_new_diodes {block before_diodes} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![dict exists $before_diodes [$inst getName]] &&
+            [[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+    }
+    return $removed
+}
+
+# Diode rounds: each detailed route of a round routes nets again, which can
+# break the rule anew (prod-01 left 7 nets after its one round), so up to
+# three rounds run while any net breaks it.
+for {set diode_round 1} {$diode_round <= 3} {incr diode_round} {
+    check_antennas
+    set antenna_count [ant::antenna_violation_count]
+    puts "production: $antenna_count nets break an antenna rule ahead of diode round $diode_round"
+    if {$antenna_count == 0} {
+        break
+    }
     set before_diodes {}
     foreach inst [$block getInsts] {
         dict set before_diodes [$inst getName] 1
-    }
-    proc remove_new_diodes {block before_diodes} {
-        set removed 0
-        foreach inst [$block getInsts] {
-            if {![dict exists $before_diodes [$inst getName]] &&
-                [[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
-                odb::dbInst_destroy $inst
-                incr removed
-            }
-        }
-        return $removed
     }
     set margin_obstructions [block_margins]
     set failed [catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -allow_congestion} message]
     open_margins $margin_obstructions
     if {$failed} {
-        puts "production: diode round taken back ($message), [remove_new_diodes $block $before_diodes] diodes removed"
-    } else {
-        global_connect
-        if {[catch {detailed_route -output_drc $out/${to}_drc.rpt -droute_end_iter 16 -verbose 1} message]} {
-            puts "production: route of the diode round stopped ($message), [remove_new_diodes $block $before_diodes] diodes removed"
-        }
+        puts "production: diode round $diode_round taken back ($message), [remove_new_diodes $block $before_diodes] diodes removed"
+        break
+    }
+    global_connect
+    if {[catch {detailed_route -output_drc $out/${to}_drc.rpt -droute_end_iter 16 -verbose 1} message]} {
+        puts "production: route of diode round $diode_round stopped ($message), [remove_new_diodes $block $before_diodes] diodes removed"
+        break
     }
 }
 check_antennas -report_file $out/${to}_antenna.rpt
@@ -507,11 +572,65 @@ checkpoint $to
 # =============================================================================
 # Typical rules for the views and the power check, the kit's maximum and
 # minimum rules for the figures
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/$to.spef
-rc_extract max $out/${to}_max.spef
-rc_extract min $out/${to}_min.spef
-read_parasitics $to $func_sdc
+proc extract_all {to} {
+    global out platform func_sdc
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $out/$to.spef
+    rc_extract max $out/${to}_max.spef
+    rc_extract min $out/${to}_min.spef
+    read_parasitics $to $func_sdc
+}
+
+# Opens: a net whose driver reaches only part of its loads in the
+# extraction. The router may rip up and route again any net near the
+# changed ones, clock trunks too (prod-01 left clk_core_trunk17020 open
+# between its root buffer and its tap). Such nets lose their wires and are
+# routed once more; drivers with no wire at all (tie cells) are not opens.
+proc open_nets {block} {
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set text [sta::redirect_string_end]
+    set start [string first "partially unannotated drivers." $text]
+    if {![regexp {Found ([0-9]+) partially unannotated drivers\.} $text - count] || $start < 0} {
+        error "production: no count of partly annotated drivers in the annotation report"
+    }
+    set nets {}
+    foreach line [lrange [split [string range $text $start end] \n] 1 end] {
+        if {[regexp {^ (\S+)$} $line - pin]} {
+            set iterm [find_iterm $block $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                error "production: no net for the partly annotated driver $pin"
+            }
+            dict set nets [[$iterm getNet] getName] [$iterm getNet]
+        } elseif {$line ne "" && ![regexp {^  \S+$} $line]} {
+            error "production: unread line in the annotation report: $line"
+        }
+    }
+    if {[dict size $nets] != $count} {
+        error "production: $count partly annotated drivers counted, [dict size $nets] nets read"
+    }
+    return [dict values $nets]
+}
+
+extract_all $to
+set opens [open_nets $block]
+puts "production: [llength $opens] open nets after the route: [lmap net $opens {$net getName}]"
+if {[llength $opens] > 0} {
+    remove_fill $fill_cells
+    puts "production: [free_nets $opens] open nets lose their wires"
+    route_unwired "the open nets"
+    detailed_route -output_drc $out/${to}_drc.rpt -droute_end_iter 16 -verbose 1
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+    set violations [detailed_route_num_drvs]
+    set antenna_nets [ant::antenna_violation_count]
+    checkpoint $to
+    check_antennas -report_file $out/${to}_antenna.rpt
+    extract_all $to
+    set opens [open_nets $block]
+    puts "production: [llength $opens] open nets after routing them again: [lmap net $opens {$net getName}]"
+}
 set after [report_slack "after"]
 report_check_types -max_slew -max_capacitance -violators > $out/${to}_electrical.rpt
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} > $out/${to}_setup.rpt
@@ -530,5 +649,6 @@ puts $metrics [format "moved_percent    %.2f" $moved_percent]
 puts $metrics [format "nets_rerouted    %d" [dict size $touched]]
 puts $metrics [format "drc_violations   %d" $violations]
 puts $metrics [format "antenna_nets     %d" $antenna_nets]
+puts $metrics [format "open_nets        %d" [llength $opens]]
 close $metrics
 puts [exec cat $out/${to}_metrics.txt]
