@@ -61,7 +61,7 @@ specification, and the test or run that covers it.
      - The west of the band was overfilled, with no room for the production ECO.
      - serious
      - Estimator moved east beside ``est0`` and ``est1``; each section at or below 62%.
-     - floorplan check, section densities after placement (51.3, 49.1 and 58.9% on run place-12); after the clock tree the east section is 63.3% (run cts-12) and after routing 65.6% (final database of run eco-01), an open item; the production ECO's reroutes detoured through the crowded regions (run prod-01)
+     - floorplan check, section densities after placement (51.3, 49.1 and 58.9% on run place-12); after the clock tree the east section is 63.3% (run cts-12) and after routing 65.6% (final database of run eco-01), an open item; the production ECO's incremental reroutes detoured through the crowded regions (run prod-01), and routed against the wires that stay they met setup (run prod-02)
    * - DR-9
      - The turned banks' port 1 tie pins faced the core edge with no route to them.
      - serious

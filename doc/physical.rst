@@ -385,30 +385,39 @@ and a setup slack of -3.6 ns (runs/prod-01.rst).
 Setup is then sized in three passes against the extraction, without
 buffering or sizing down, and hold is repaired under the flow's constraints
 with the production uncertainty and a margin of 0.03 ns. Unchanged cells are
-locked while the new and resized ones are legalised, only the nets of
-changed cells are routed again, and a diode round with congestion allowed
-follows, as in the sample's ECO stage. The die margin's blockages
-(``flow/margins.tcl``), which the sample's ECO took out, are put back for
-each global route and taken out again ahead of the detailed route, because
-without them the incremental global route took the empty ring as a detour
-(a 190 um net came out at 0.87 pF).
+locked while the new and resized ones are legalised.
 
-The final database is the first round's. A second round
-(``make production-round2``) is written but was not run.
+A driver is resized only when none of its input nets spans more than 50 um,
+and its net is buffered otherwise, because a resized cell's new pin shapes
+send its input nets to the router as well. Every net of a changed cell then
+loses its wire and its guides, and a plain global route, with no layer
+adjustment, routes exactly the nets that have no wire, against the wires
+that stay. An incremental global route is not used, because this version
+of the router takes the database's wires as blockages when it starts and
+does not free a wire destroyed later, so that in run prod-01 the nets went
+round their own old wires (a net of 517 um between its pins got 0.97 pF).
+The die margin's blockages (``flow/margins.tcl``), which the sample's ECO
+took out, are put back for each global route and taken out again ahead of
+the detailed route, because without them the router took the empty ring as
+a detour (a 190 um net came out at 0.87 pF).
+
+Up to three diode rounds follow while any net breaks the antenna rule.
+After extraction, a net whose driver reaches only part of its loads is an
+open, since the detailed router may rip up any neighbour of a changed net,
+clock trunks too. Such nets lose their wires and are routed once more.
 
 7.3 Result
 ----------
 
-The first round's database (run prod-01) was signed off in full. The
-frozen check (ports, logic, clock trees, pins, pin order, outline),
-equivalence with the synthesized netlist, the RTL proof, the testbench on
-the netlists, crossings, constraints, the grid and IR drop pass, and hold
-meets the 0.06 ns uncertainty in every mode and corner. The round added 232
-cells, resized 705 and moved 443 (0.38%). The revision is not closed. The
-nets that the round routed again come out far longer through the congested
-regions of the band, so that setup misses by 1.366 ns at ss and 920 pins
-stay over 1.0 ns, against 1,667 at the start. The router's rip-up also left
-the ``clk_core`` trunk open between its root buffer and its tap, which the
-round did not catch. Every miss is listed in ``signoff/pending`` with its
-figure, and the record gives the traces and the next attempts
-(runs/prod-01.rst).
+The revision's database is that of the third round (run prod-02). It was
+signed off in full, with SIGNOFF OPEN and two checks open. The frozen
+check (ports, logic, clock trees, pins, pin order, outline), equivalence
+with the synthesized netlist, the RTL proof, the testbench on the
+netlists, crossings, constraints, antennas, DRC, LVS, the grid and IR drop
+pass. Setup meets the 12.219 ns period at ss with 0.072 ns to spare, and
+hold meets the 0.06 ns uncertainty with 0.030 ns in every mode and corner.
+The three rounds added 820 cells and moved 196 of the sample's (at most
+1,566). Open are the sample's 24 met4 markers at the turned banks, and 30
+pins over the 1.0 ns transition limit at ss (13 at tt), against 1,667 at
+the start, with one pin over its capacitance limit. Each is listed in
+``signoff/pending`` with its figure (runs/prod-02.rst).

@@ -8,7 +8,7 @@
 
 PRODUCTION_BUILD   ?= $(FLOW_BUILD)/production
 PRODUCTION_THREADS ?= $(ROUTE_THREADS)
-PRODUCTION_LAST    ?= round2
+PRODUCTION_LAST    ?= round3
 PRODUCTION_SDC     := constraints/production/func.sdc constraints/production/flow.sdc \
                       constraints/production/limits.sdc constraints/func.sdc $(FLOW_SDC)
 PRODUCTION_SCRIPTS := eco/production.tcl flow/antennas.tcl flow/margins.tcl flow/rc.tcl flow/setup.tcl

@@ -17,8 +17,10 @@ the later global-route rows those of the split stage's fresh route. The
 ECO rows give each round's figures in ``func`` with the kit's maximum and
 minimum RC extraction and the router's own marker count, and the later
 sign-off rows the sign-off's setup in ``func`` at ss, its worst hold and its
-routing markers. The prod-01 rows time hold with the production revision's
-0.06 ns uncertainty. A dash marks a figure that the stage does not produce.
+routing markers. The prod-01 and prod-02 rows time hold with the production
+revision's 0.06 ns uncertainty, and the prod-02 ECO rows give the global
+route's overflow of the changed nets and the distinct router markers (its
+report repeats them once for each detailed route of the session). A dash marks a figure that the stage does not produce.
 
 =============  ========  =========  =========  ==========  =========  ========  ======  ==============
 Run            RTL       Stage      WNS (ns)   TNS (ns)    Hold (ns)  Overflow  DRC     Cell area um2
@@ -74,6 +76,10 @@ eco-01         e5b4941   sign-off   +0.053     0           +0.050     0         
 prod-01 (1st)  e5b4941   ECO        -3.624     -82.7       +0.021     --        48      --
 prod-01 (3rd)  e5b4941   ECO        -1.347     -3.1        +0.028     --        49      --
 prod-01        e5b4941   sign-off   -1.366     -3.5        +0.028     --        24      705,712
+prod-02 (1st)  e5b4941   ECO        -0.086     -0.1        +0.028     23        24      --
+prod-02 (2nd)  e5b4941   ECO        -0.003     0           +0.030     29        24      --
+prod-02 (3rd)  e5b4941   ECO        +0.073     0           +0.030     4         24      --
+prod-02        e5b4941   sign-off   +0.072     0           +0.030     --        24      712,300
 =============  ========  =========  =========  ==========  =========  ========  ======  ==============
 
 The records are:
@@ -119,6 +125,8 @@ The records are:
   single-load buffers from the violating paths (runs place-14 and cts-10),
   the placer's own buffers reverted (trial place-15, overflowed), and the
   lanes' first stage found too long for the clock.
+* ``prod-02.rst``: the production ECO with its changed nets freed before a
+  plain global route, in three rounds; setup, hold, antennas and LVS pass.
 * ``prod-01.rst``: the production revision's ECO on eco-01's final
   database, ``repair_design``'s buffers without wire, the die margin's
   detour, and the first round signed off with its misses.

@@ -135,3 +135,102 @@ The worst slew sits on a buffer that the round put halfway along a net
 whose driver (``_092453_``, a size-1 cell) was not resized because one of
 its input nets spans more than 50 um. The driver still carries half the
 wire.
+
+5 Rounds 2 and 3
+================
+
+Round 2 ran on round 1's result and round 3 on round 2's, with the same
+script, by ``make production`` at six threads (round 1 was built at
+twelve). Each round mends only what the last one left. Their figures are
+given in the following table, from each round's own report on the kit's
+maximum and minimum RC extraction.
+
+==============================  ===========  ===========  ===========
+Figure                          Round 1      Round 2      Round 3
+==============================  ===========  ===========  ===========
+nets mended                     984          122          36
+drivers resized / buffered      289 / 695    26 / 96      9 / 27
+cells added                     695          98           27
+cells moved                     182          17           3
+nets routed again               2,115        252          61
+global route, overflow          23           29           4
+nets over the antenna rule      56, 5, 2     4, 3, 1      1, 0
+  ahead of each diode round
+open nets after the route       0            0            0
+setup WNS, func, ss             -0.086 ns    -0.003 ns    +0.073 ns
+hold WNS, ff (0.06 ns unc.)     +0.028 ns    +0.030 ns    +0.030 ns
+pins over 1.0 ns, ss            111          51           28
+capacitance violations, ss      4            1            1
+run time                        62 min       65 min       40 min
+==============================  ===========  ===========  ===========
+
+Round 2's database was signed off as well (30 minutes)::
+
+    SIGNOFF FAIL risley_cpf_prod (not signed off): 24 passed; failed:
+    antenna, lvs, parasitics; open: routing, slack, electrical
+
+Antenna, LVS and parasitics failed only on their pending rows, which found
+nothing to cover. Setup read -0.012 ns at one endpoint
+(``u_fifo.u_sync_read_reset.q_reg`` to ``u_scheduler.sp_din0[18]_reg/D``),
+52 pins were over 1.0 ns at ss (worst ``u_kalman.k_q[2][13]_reg/D`` at
+2.46 ns) and one pin over its capacitance limit (``_136770_/Y``, 39.1 fF
+against 26.6 fF). The final database is round 3's (``PRODUCTION_LAST``).
+
+Some nets do not converge. ``_136770_`` is a size-1 cell with a long input
+net, so it is buffered in every round, and each buffer halves its wire
+again: round 3 still reads 2.21 ns at the input of the buffer that it put
+there.
+
+6 Sign-off of round 3
+=====================
+
+Round 3's database is the revision's (``build/flow/production/final.odb``,
+picture in prod-02.png). It was streamed to GDS and signed off in full,
+after the pending rows of LVS, parasitics, antenna and slack had been
+removed::
+
+    SIGNOFF OPEN risley_cpf_prod (not signed off): 28 passed; open:
+    routing, electrical; not applicable: rebuilt, levels, faults, record
+
+Its figures are given in the following table with those of prod-01.
+
+=====================================  ==================  ====================
+Item                                   prod-01             prod-02, round 3
+=====================================  ==================  ====================
+setup, every mode, ss                  -1.366 ns           +0.072 ns
+hold, every mode (0.06 ns unc.)        +0.028 ns           +0.030 ns
+slew over 1.0 ns, ss / tt / ff         920 / 351 / 166     30 / 13 / 0
+capacitance, ss                        17 pins             1 pin (``_136770_/Y``
+                                                           42.7 fF, 26.6 fF)
+antenna                                7 nets              pass
+LVS, parasitics                        trunk open          pass
+routing                                trunk open, 24      24 met4 markers
+                                       met4 markers        (the sample's)
+frozen, equiv, DRC, IR, clocks, sdc    pass                pass
+cells moved (at most 1,566)            443                 196
+cell area                              705,712 um2         712,300 um2
+wire length                            4.08 m              3.96 m
+idle power / full load                 17.64%              17.62%
+=====================================  ==================  ====================
+
+Idle power was measured by ``checks/idle_power`` on each final database
+with its extraction (8.296 of 47.076 mW for round 3).
+
+7 Open
+======
+
+The revision is not closed. Two sign-off checks stay open and are listed in
+``signoff/pending``. The routing markers are the sample's, at the turned
+banks. Of the 30 pins over 1.0 ns, the worst sit behind ``_136770_`` and
+on nets that carry the diodes of three antenna rounds (``place13809/A``,
+1.63 ns with ten diodes). A fourth round would halve the first kind again.
+Resizing such a driver in spite of its long input net, or buffering next to
+the driver, would probably end them, but neither was tried.
+
+The sample's ECO stage (``flow/eco.tcl``) routes its changed nets with the
+same incremental pattern that prod-01 used. Its detours (45 to 88 fF at an
+SRAM output) probably share the cause, but the stage was not run again,
+because a new sample database would call for every production round and
+both sign-offs anew. Not run here: a rehearsal of ``make signoff`` end to
+end, and a clean rebuild of the three rounds at one thread count (round 1
+was built at twelve threads, rounds 2 and 3 at six).

@@ -39,14 +39,14 @@ draw. From here on coverage runs in CI, and an RTL change needs a reason
 from a report, a review or a failing test, given in its commit.
 
 The production revision `risley_cpf_prod` (hold uncertainty 60 ps, maximum
-transition 1.0 ns) is an ECO on that final database (`eco/production.tcl`,
-`make production`, runs/prod-01.rst). It is **not closed**. Its first
-round keeps the clock trees, SRAMs, pins and flops (the frozen check and
-equivalence pass, 443 cells moved) and meets hold with 60 ps of uncertainty,
-but the nets that it routes again come out far longer through congested
-regions: its sign-off reads setup -1.366 ns at ss, 920 pins over 1.0 ns
-(1,667 at the start), 7 antenna nets, and an open clock trunk that the
-router's rip-up left behind. Each miss is listed in `signoff/pending`.
+transition 1.0 ns) is an ECO on that final database in three rounds
+(`eco/production.tcl`, `make production`, runs/prod-02.rst). Its sign-off
+reads **SIGNOFF OPEN** with 28 checks passed: setup +0.072 ns at ss, hold
++0.030 ns with 60 ps of uncertainty, the frozen check and equivalence,
+antennas, DRC and LVS. Open are the sample's 24 met4 markers and 30 pins
+over 1.0 ns at ss (1,667 at the start), each listed in `signoff/pending`.
+Run prod-01 (runs/prod-01.rst) routed its changed nets incrementally,
+round their own old wires, and read -1.366 ns.
 
 ## Targets and results
 
@@ -80,14 +80,15 @@ with the run or commit that gave each.
 | clock-pin slew at tt, sign-off | 150 ps | 119.8 ps (0 pins over) | sign-off run of eco-01 |
 | static IR drop per rail | 3% | 0.036% (VDD), 0.024% (VSS) | sign-off run of eco-01 |
 | idle power / full load | at most 15% | 17.86% (8.283 of 46.378 mW, extracted parasitics) | `checks/idle_power` on the final database of eco-01 |
-| production: hold, 60 ps uncertainty, every mode and corner | met | +0.028 ns at ff | sign-off run of prod-01 |
-| production: transition at most 1.0 ns, ss | met | 920 pins over, worst 4.15 ns (1,667 at the start) | sign-off run of prod-01 |
-| production: setup at ss | met | -1.366 ns, 26 endpoints | sign-off run of prod-01 |
-| production: clock trees, SRAMs, pins, flops frozen; logic equal to the base | unchanged, proved | frozen 6 of 6 and equiv pass; clock trunk `clk_core_trunk17020` open in routing and LVS | sign-off run of prod-01 |
-| production: cells moved | at most 2% | 443 (0.38% of 116,237 placed instances) | sign-off run of prod-01 |
-| production: routing, antennas, LVS | clean | trunk open, 24 met4 markers; 7 antenna nets | sign-off run of prod-01 |
-| production: idle power / full load | at most 15% | 17.64% (8.299 of 47.038 mW) | `checks/idle_power` on prod-01 |
-| production: hand-off views | built and checked | 7 of 7 pass | `make production-views` on prod-01 |
+| production: hold, 60 ps uncertainty, every mode and corner | met | +0.030 ns | sign-off run of prod-02 |
+| production: transition at most 1.0 ns, ss | met | 30 pins over (13 at tt, none at ff), worst 2.21 ns; 1,667 at the start | sign-off run of prod-02 |
+| production: capacitance, ss | met | 1 pin over (`_136770_/Y`, 42.7 fF against 26.6 fF) | sign-off run of prod-02 |
+| production: setup at ss | met | +0.072 ns | sign-off run of prod-02 |
+| production: clock trees, SRAMs, pins, flops frozen; logic equal to the base | unchanged, proved | frozen 6 of 6 and equiv pass | sign-off run of prod-02 |
+| production: cells moved | at most 1,566 (2%) | 196 | sign-off run of prod-02 |
+| production: routing, antennas, DRC, LVS | clean | the sample's 24 met4 markers; antennas, DRC and LVS clean | sign-off run of prod-02 |
+| production: idle power / full load | at most 15% | 17.62% (8.296 of 47.076 mW) | `checks/idle_power` on prod-02 |
+| production: hand-off views | built and checked | 7 of 7 pass (212 port bits) | `make views` with the settings of `make production-views`, on prod-02 |
 
 ## Tools
 
@@ -126,14 +127,15 @@ built on the final database of run eco-01, each corner's timing model
 with the extraction by the kit's rules for that corner, and all seven views
 passed (212 port bits). `make production-views` builds the same set for
 the production revision (`build/flow/production/views_handoff`), with the
-production constraints; on run prod-01 all seven passed. `make signoff`
+production constraints; on run prod-02 all seven passed. `make signoff`
 itself has not been run end to end.
 The final database of run eco-01 was built stage by stage in one build
 folder (route at eleven threads, the ECO rounds at twelve), and its own
 checks and sign-off were run by hand with the same commands
-(runs/eco-01.rst). The production database of run prod-01 was built by
-`make production` at eleven threads on that folder, and signed off and
-checked by hand with the commands of `make signoff`.
+(runs/eco-01.rst). The production database of run prod-02 was built by
+`make production` on that folder, round 1 at twelve threads and rounds 2
+and 3 at six, and signed off and checked by hand with the commands of
+`make signoff`.
 
 ## Layout of the repository
 
