@@ -223,9 +223,17 @@ The revision is not closed. Two sign-off checks stay open and are listed in
 ``signoff/pending``. The routing markers are the sample's, at the turned
 banks. Of the 30 pins over 1.0 ns, the worst sit behind ``_136770_`` and
 on nets that carry the diodes of three antenna rounds (``place13809/A``,
-1.63 ns with ten diodes). A fourth round would halve the first kind again.
-Resizing such a driver in spite of its long input net, or buffering next to
-the driver, would probably end them, but neither was tried.
+1.63 ns with ten diodes). A fourth round of the same script was run as a
+trial on round 3's result, at six threads, and is not part of the revision
+(``round4.odb``, not signed off). It mended 19 nets (7 resized, 12
+buffered) and read::
+
+    production: after        setup WNS -0.026 ns, TNS -0.0 ns at ss; hold WNS 0.031 ns at ff; 24 slew and 0 capacitance violations
+
+So more rounds of the same kind trade setup for a few pins and do not
+converge. Resizing such a driver in spite of its long input net, or
+buffering next to the driver rather than halfway, would probably end them,
+but neither was tried.
 
 The sample's ECO stage (``flow/eco.tcl``) routes its changed nets with the
 same incremental pattern that prod-01 used. Its detours (45 to 88 fF at an

@@ -112,7 +112,7 @@ compiled in (`checks/bench_assert`), the four-state reset check
 `signoff run --early` on the placed database, and the lock and design
 checks of the production revision's configuration. It ends with one line
 `ci: N passed, M failed`. CI (`.ci/run`) calls it. A rehearsal from an empty
-checkout, an empty HOME and an empty environment on commit 2e047a0 took 36
+checkout, an empty HOME and an empty environment on commit cc94981 took 29
 minutes with eight threads and ended `ci: 8 passed, 0 failed`.
 
 `make signoff` builds the whole flow to GDS and the production revision,
