@@ -69,7 +69,7 @@ define flow_units
 		>> $(FLOW_BUILD)/$(1)_units.log 2>&1
 endef
 
-.PHONY: synth floorplan pdn place cts grt route eco eco2 final flow-ci flow-check clock-check flow-clean flow-always
+.PHONY: synth floorplan pdn place cts grt route eco eco2 patch final flow-ci flow-check clock-check flow-clean flow-always
 
 synth:     $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -80,6 +80,7 @@ grt:       $(FLOW_BUILD)/grt.odb
 route:     $(FLOW_BUILD)/route.odb
 eco:       $(FLOW_BUILD)/eco.odb
 eco2:      $(FLOW_BUILD)/eco2.odb
+patch:     $(FLOW_BUILD)/patch.odb
 final:     $(FLOW_BUILD)/final.gds
 
 flow-ci: place flow-check
@@ -190,15 +191,38 @@ $(FLOW_BUILD)/eco2.odb: $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco2.hash
 	$(call flow_run,eco2,env FLOW_THREADS=$(ROUTE_THREADS) ECO_FROM=eco ECO_TO=eco2 $(FLOW_OPENROAD) flow/eco.tcl)
 	$(call flow_image,eco2)
 
+# Metal patch at the turned banks' met4 pin stubs (flow/pin_patch.py), on
+# any routed database: $(1) the folder, $(2) the stage before, $(3) the
+# patch stage's name, $(4) the log prefix. Two sessions (patch, then the
+# router's check on the patched database), then the corner extractions.
+PATCH_RUN = openroad -python -no_init flow/pin_patch.py
+define flow_patch
+	$(call flow_run,$(4)patch,env FLOW_OUT=$(1) PATCH_FROM=$(2) PATCH_TO=$(3) PATCH_PHASE=patch $(PATCH_RUN))
+	$(call flow_run,$(4)patch_check,env FLOW_OUT=$(1) PATCH_FROM=$(2) PATCH_TO=$(3) PATCH_PHASE=check $(PATCH_RUN))
+	$(call flow_run,$(4)patch_max,env FLOW_OUT=$(1) FLOW_STAGE=$(3) FLOW_RC=max $(FLOW_OPENROAD) flow/extract.tcl)
+	$(call flow_run,$(4)patch_min,env FLOW_OUT=$(1) FLOW_STAGE=$(3) FLOW_RC=min $(FLOW_OPENROAD) flow/extract.tcl)
+endef
+PATCH_SCRIPTS := flow/pin_patch.py flow/extract.tcl flow/rc.tcl flow/setup.tcl
+
+$(FLOW_BUILD)/patch.hash: flow-always
+	$(call flow_hash,$(PATCH_SCRIPTS),$(FLOW_THREADS))
+
+$(FLOW_BUILD)/patch.odb: $(FLOW_BUILD)/eco2.odb $(FLOW_BUILD)/patch.hash
+	$(call flow_patch,$(FLOW_BUILD),eco2,patch,)
+	$(call flow_image,patch)
+
 # =============================================================================
 # Final database and GDS
 # =============================================================================
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/eco2.odb
-	cp $(FLOW_BUILD)/eco2.odb $@
-	cp $(FLOW_BUILD)/eco2.def $(FLOW_BUILD)/final.def
-	cp $(FLOW_BUILD)/eco2.spef $(FLOW_BUILD)/final.spef
-	cp $(FLOW_BUILD)/eco2_max.spef $(FLOW_BUILD)/final_max.spef
-	cp $(FLOW_BUILD)/eco2_min.spef $(FLOW_BUILD)/final_min.spef
+# Stage $(2) of folder $(1) as its final database, DEF and SPEF files
+define flow_final
+	cp $(1)/$(2).odb $(1)/final.odb
+	cp $(1)/$(2).def $(1)/final.def
+	for rc in "" _max _min; do cp $(1)/$(2)$$rc.spef $(1)/final$$rc.spef; done
+endef
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/patch.odb
+	$(call flow_final,$(FLOW_BUILD),patch)
 
 $(FLOW_BUILD)/final.spef $(FLOW_BUILD)/final_max.spef $(FLOW_BUILD)/final_min.spef: $(FLOW_BUILD)/final.odb
 

@@ -20,7 +20,9 @@ sign-off rows the sign-off's setup in ``func`` at ss, its worst hold and its
 routing markers. The prod-01 and prod-02 rows time hold with the production
 revision's 0.06 ns uncertainty, and the prod-02 ECO rows give the global
 route's overflow of the changed nets and the distinct router markers (its
-report repeats them once for each detailed route of the session). A dash marks a figure that the stage does not produce.
+report repeats them once for each detailed route of the session). The
+patch rows give the router's markers on the strips along the turned banks
+after the patch (24 before). A dash marks a figure that the stage does not produce.
 
 =============  ========  =========  =========  ==========  =========  ========  ======  ==============
 Run            RTL       Stage      WNS (ns)   TNS (ns)    Hold (ns)  Overflow  DRC     Cell area um2
@@ -80,6 +82,8 @@ prod-02 (1st)  e5b4941   ECO        -0.086     -0.1        +0.028     23        
 prod-02 (2nd)  e5b4941   ECO        -0.003     0           +0.030     29        24      --
 prod-02 (3rd)  e5b4941   ECO        +0.073     0           +0.030     4         24      --
 prod-02        e5b4941   sign-off   +0.072     0           +0.030     --        24      712,300
+patch-01       e5b4941   patch      --         --          --         --        0       --
+patch-01       e5b4941   sign-off   +0.053     0           +0.050     --        0       697,961
 =============  ========  =========  =========  ==========  =========  ========  ======  ==============
 
 The records are:
@@ -125,6 +129,9 @@ The records are:
   single-load buffers from the violating paths (runs place-14 and cts-10),
   the placer's own buffers reverted (trial place-15, overflowed), and the
   lanes' first stage found too long for the clock.
+* ``patch-01.rst``: the metal patch at the turned banks' met4 pin stubs,
+  which cleared the sample's 24 routing markers, and the patched sample
+  signed off with only the SRAM output's capacitance open.
 * ``prod-02.rst``: the production ECO with its changed nets freed before a
   plain global route, in three rounds; setup, hold, antennas and LVS pass.
 * ``prod-01.rst``: the production revision's ECO on eco-01's final

@@ -13,14 +13,14 @@ asynchronous FIFO. It is built in sky130 (sky130_fd_sc_hd cells and eight
 ![Final layout of run eco-01](runs/eco-01.png)
 
 The block is **not signed off**. The final database (route-06 after two
-ECO rounds, run eco-01, pictured) was signed off in full in every mode and
-corner and recorded (runs/signoff.csv). Setup and hold pass in every mode
-at every corner (setup +0.053 ns in `func` at ss, hold +0.050 ns), and
-antennas, DRC and LVS are clean. Two sign-off checks stay open, each with
-its figure in `signoff/pending`: routing (24 met4 spacing markers where the
-router reaches the pin stubs of the four turned banks, which the kit's DRC
-deck passes) and electrical rules (one SRAM output at 28.15 fF against its
-27.56 fF limit). Three of the project's own targets are missed: clock
+ECO rounds, run eco-01, pictured, with the metal patch of run patch-01 at
+the turned banks' met4 pins) was signed off in full in every mode and
+corner and recorded (runs/signoff.csv): **SIGNOFF OPEN**, 28 checks
+passed. Setup and hold pass in every mode at every corner (setup +0.053 ns
+in `func` at ss, hold +0.050 ns), and routing rules, antennas, DRC and LVS
+are clean. One sign-off check stays open, with its figure in
+`signoff/pending`: electrical rules (one SRAM output at 28.15 fF against
+its 27.56 fF limit). Three of the project's own targets are missed: clock
 insertion (4.407 ns against 3.5 ns), the east band section (65.6% after
 routing against 62%) and idle power (17.86% of full load against 15%).
 
@@ -30,8 +30,12 @@ cycles) through the flow of runs place-16, cts-12 and route-06, then the
 ECO stage (`flow/eco.tcl`): port and antenna buffers, sizing and hold repair
 against the kit's maximum and minimum RC extraction, which agrees with
 sign-off within 6 ps, and a second round for what the first round's new
-routes cost (runs/eco-01.rst). The testbench, coverage, mutants, gate-level
-runs, equivalence and the RTL proof pass on it.
+routes cost (runs/eco-01.rst), and last the metal patch
+(`flow/pin_patch.py`), which swaps the two legs of the router's turn at 20
+met4 pin stubs so that no wire runs beside the macro's obstruction, and
+cleared the 24 routing markers that every earlier sign-off reported
+(runs/patch-01.rst). The testbench, coverage, mutants, gate-level runs,
+equivalence and the RTL proof pass on it.
 
 RTL freeze is declared at commit e5b4941. The full pass calls for no RTL
 change: the open items are in the layout, the clock tree and the test
@@ -75,8 +79,8 @@ with the run or commit that gave each.
 | hold buffers | under 8% of cell area | 0.28% (188 buffers) | `checks/hold_buffers.tcl` on the final database of eco-01 |
 | setup, every mode, ss, sign-off | met | +0.053 ns (route stage of route-06: -0.519 ns) | sign-off run of eco-01 |
 | hold, every mode and corner, sign-off | met | +0.050 ns at ff (route stage: -0.047 ns) | sign-off run of eco-01 |
-| slew, capacitance, fanout, port buffers | met | one SRAM output at 28.15 fF against 27.56 fF; the rest pass | sign-off run of eco-01 |
-| routing rules, antennas, DRC, LVS | clean | 24 met4 spacing markers at the turned banks' pins; antennas, DRC and LVS clean | sign-off run of eco-01 |
+| slew, capacitance, fanout, port buffers | met | one SRAM output at 28.15 fF against 27.56 fF; the rest pass | sign-off runs of eco-01 and patch-01 |
+| routing rules, antennas, DRC, LVS | clean | clean (24 met4 spacing markers at the turned banks' pins before the patch) | sign-off run of patch-01 |
 | clock-pin slew at tt, sign-off | 150 ps | 119.8 ps (0 pins over) | sign-off run of eco-01 |
 | static IR drop per rail | 3% | 0.036% (VDD), 0.024% (VSS) | sign-off run of eco-01 |
 | idle power / full load | at most 15% | 17.86% (8.283 of 46.378 mW, extracted parasitics) | `checks/idle_power` on the final database of eco-01 |
@@ -155,7 +159,7 @@ and 3 at six, and signed off and checked by hand with the commands of
 
 Stages are redone when the content of their inputs changes. `make synth`,
 `make floorplan`, `make pdn`, `make place`, `make cts`, `make grt`,
-`make route`, `make eco`, `make eco2` and `make final` (database, SPEF and GDS) build into
+`make route`, `make eco`, `make eco2`, `make patch` and `make final` (database, SPEF and GDS) build into
 `build/flow`, and `make production` builds the production revision from
 `build/flow/final.odb` into `build/flow/production` (`PRODUCTION_THREADS`,
 default the route's). `make scan-check`, `make gating-check`, `make clock-check`,
