@@ -66,7 +66,7 @@ specification, and the test or run that covers it.
      - The turned banks' port 1 tie pins faced the core edge with no route to them.
      - serious
      - Turned banks stand 15 um off their outer core edges, ties routed in that strip.
-     - detailed route and LVS: run route-02 routed the tie pins, and its LVS check reported 35 shorts, not yet traced to their nets; about half of route-02's router markers lie at the turned banks' met4 pins; moving the banks onto the met3 tracks did not clear them (380 of 490 markers of run route-04 are there); moving the turned banks in x onto the met4 tracks left 36 of 146 (run route-05), whose LVS check reported 15 shorts, all in the band, and no open at the ties
+     - detailed route and LVS: run route-02 routed the tie pins, and its LVS check reported 35 shorts, not yet traced to their nets; about half of route-02's router markers lie at the turned banks' met4 pins; moving the banks onto the met3 tracks did not clear them (380 of 490 markers of run route-04 are there); moving the turned banks in x onto the met4 tracks left 36 of 146 (run route-05), whose LVS check reported 15 shorts, all in the band, and no open at the ties; the 24 markers that stayed after the ECO rounds were cleared by the metal patch at the pin stubs (run patch-01), whose sign-offs of both revisions passed routing and LVS (runs patch-01 and prod-03)
 
 2 Second review
 ===============

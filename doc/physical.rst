@@ -224,8 +224,25 @@ locked while the new and resized ones are legalised, and only the nets of
 changed cells and those at the last router markers are routed again. A
 diode round with congestion allowed follows. The second round repairs what
 the first round's new routes cost, since a net routed again through a
-crowded spot can come out longer. Its database is the final one
-(runs/eco-01.rst).
+crowded spot can come out longer (runs/eco-01.rst).
+
+A metal patch (``flow/pin_patch.py``, ``make patch``) follows on the
+second round's database, and its result is the final one. A turned bank's
+met4 pin stub runs from the macro's obstruction out to its edge, 0.62 um
+long, and the router reaches it from a met3 track off the stub's centre
+line. It leaves the stub's access point along the gap between the edge and
+the obstruction (met4's own direction) and then turns out of the macro. That
+first leg runs within 0.4 um of the wide obstruction beyond the stub's
+opening, which the router's own check reports as met4 spacing: 24 markers
+on 20 nets at the four turned banks, the whole of the sign-off's routing
+markers. Within each such turn the patch swaps the two legs, so that the
+net leaves the stub along its centre line, where the stub itself stands,
+and turns outside the macro, 0.58 um or more from the obstruction. No cell
+and no other net changes. The router's check runs on strips along both
+upright edges of each turned bank before the patch and again, in a session
+of its own, on the patched database; the stage fails if a marker at a bank
+is not of the patched kind, if one is left, or if any marker is new. Run
+patch-01 cleared all 24 and added none (runs/patch-01.rst).
 
 5 Scan
 ======
@@ -406,18 +423,37 @@ After extraction, a net whose driver reaches only part of its loads is an
 open, since the detailed router may rip up any neighbour of a changed net,
 clock trunks too. Such nets lose their wires and are routed once more.
 
+Three rounds of that kind left 28 pins over the transition limit (run
+prod-02), and a fourth of the same kind 24. They were behind size-1 drivers
+whose long input nets kept them from being resized, so that each round
+buffered them again, behind size-0 drivers, which the search for a larger
+size replaced by themselves, and on the nets of round 3's own buffers, which
+the global route took round the band's centre (2.25 mm for 0.75 mm between
+the pins). The closing rounds 4 to 7 (``ECO_CLOSING=1``) therefore resize
+any driver whatever its input nets span, count a size-0 cell as size 1 in
+that search, and route a net again rather than buffer it twice where its
+driver is an earlier round's buffer already at the largest size; behind
+such a buffer, a new one takes only the loads over the limit where they are
+some of the net's loads. They also buffer every SRAM output whose net
+reaches 95% of the SRAM's capacitance limit in the extraction, because this
+version's violator list left out an output that its verbose report and
+sign-off both read over the limit (28.23 fF against 27.56 fF). The last
+round's database then takes the sample's metal patch at the turned banks
+(``flow/pin_patch.py``, section 4).
+
 7.3 Result
 ----------
 
-The revision's database is that of the third round (run prod-02). It was
-signed off in full, with SIGNOFF OPEN and two checks open. The frozen
-check (ports, logic, clock trees, pins, pin order, outline), equivalence
-with the synthesized netlist, the RTL proof, the testbench on the
-netlists, crossings, constraints, antennas, DRC, LVS, the grid and IR drop
-pass. Setup meets the 12.219 ns period at ss with 0.072 ns to spare, and
-hold meets the 0.06 ns uncertainty with 0.030 ns in every mode and corner.
-The three rounds added 820 cells and moved 196 of the sample's (at most
-1,566). Open are the sample's 24 met4 markers at the turned banks, and 30
-pins over the 1.0 ns transition limit at ss (13 at tt), against 1,667 at
-the start, with one pin over its capacitance limit. Each is listed in
-``signoff/pending`` with its figure (runs/prod-02.rst).
+The revision's database is that of the seventh round with the metal patch
+(run prod-03). It was signed off in full: **SIGNOFF PASS**, 30 checks
+passed. The frozen check (ports, logic, clock trees, pins, pin order,
+outline), equivalence with the synthesized netlist, the RTL proof, the
+testbench on the netlists, crossings, constraints, electrical rules at
+every corner, routing rules, antennas, DRC, LVS, the grid and IR drop pass.
+Setup meets the 12.219 ns period at ss with 0.072 ns to spare, and hold
+meets the 0.06 ns uncertainty with 0.031 ns in every mode and corner. The
+seven rounds added 831 cells, resized 330 and moved 209 of the sample's (at
+most 1,566), and routed 6,417 nets again. Rounds 1 to 3 are those of run
+prod-02, built before the closing changes (runs/prod-02.rst,
+runs/prod-03.rst). The project's own idle power target is missed as on the
+sample (17.62% of full load), and listed in ``signoff/pending``.

@@ -1,14 +1,15 @@
 # -----------------------------------------------------------------------------
 # production.mk  Production revision by ECO on the routed sample
 # -----------------------------------------------------------------------------
-# Rounds of eco/production.tcl on the sample's final database, written to
+# Rounds of eco/production.tcl on the sample's routed database, written to
 # their own folder with the same file names as the sample's, so that sign-off
 # and the views read either revision alike. Each round starts from the last
-# one's result, and the final database is that of PRODUCTION_LAST.
+# one's result, and the final database is that of PRODUCTION_LAST with the
+# sample's metal patch.
 
 PRODUCTION_BUILD   ?= $(FLOW_BUILD)/production
 PRODUCTION_THREADS ?= $(ROUTE_THREADS)
-PRODUCTION_LAST    ?= round3
+PRODUCTION_LAST    ?= round7
 PRODUCTION_SDC     := constraints/production/func.sdc constraints/production/flow.sdc \
                       constraints/production/limits.sdc constraints/func.sdc $(FLOW_SDC)
 PRODUCTION_SCRIPTS := eco/production.tcl flow/antennas.tcl flow/margins.tcl flow/rc.tcl flow/setup.tcl
@@ -18,32 +19,46 @@ PRODUCTION_RUN      = env FLOW_OUT=$(PRODUCTION_BUILD) FLOW_THREADS=$(PRODUCTION
 
 production: $(PRODUCTION_BUILD)/final.gds
 
-# Start: the sample's final database and parasitics
-$(PRODUCTION_BUILD)/start.odb: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final_max.spef $(FLOW_BUILD)/final_min.spef
+# Start: the sample's routed database and parasitics ahead of its metal
+# patch (eco2), since the production revision's own rounds route again
+# and its patch comes last
+$(PRODUCTION_BUILD)/start.odb: $(FLOW_BUILD)/eco2.odb
 	@mkdir -p $(@D)
-	cp $(FLOW_BUILD)/final_max.spef $(PRODUCTION_BUILD)/start_max.spef
-	cp $(FLOW_BUILD)/final_min.spef $(PRODUCTION_BUILD)/start_min.spef
+	cp $(FLOW_BUILD)/eco2_max.spef $(PRODUCTION_BUILD)/start_max.spef
+	cp $(FLOW_BUILD)/eco2_min.spef $(PRODUCTION_BUILD)/start_min.spef
 	cp $(FLOW_BUILD)/synth.v $(PRODUCTION_BUILD)/synth.v
-	cp $(FLOW_BUILD)/final.odb $@
+	cp $(FLOW_BUILD)/eco2.odb $@
 
-# Rounds
+# Rounds: $(1) the round before, $(2) this one, $(3) its settings. The
+# fourth to seventh close what the three before them left (ECO_CLOSING in
+# eco/production.tcl).
 define production_round
 $(PRODUCTION_BUILD)/$(2).hash: flow-always
-	$$(call flow_hash,$(PRODUCTION_SCRIPTS) $(PRODUCTION_SDC),$(PRODUCTION_THREADS))
+	$$(call flow_hash,$(PRODUCTION_SCRIPTS) $(PRODUCTION_SDC),$(PRODUCTION_THREADS) $(3))
 
 $(PRODUCTION_BUILD)/$(2).odb: $(PRODUCTION_BUILD)/$(1).odb $(PRODUCTION_BUILD)/$(2).hash
-	$$(call flow_run,production_$(2),env ECO_FROM=$(1) ECO_TO=$(2) $(PRODUCTION_RUN))
+	$$(call flow_run,production_$(2),env ECO_FROM=$(1) ECO_TO=$(2) $(3) $(PRODUCTION_RUN))
 endef
-$(eval $(call production_round,start,round1))
-$(eval $(call production_round,round1,round2))
-$(eval $(call production_round,round2,round3))
+$(eval $(call production_round,start,round1,ECO_CLOSING=0))
+$(eval $(call production_round,round1,round2,ECO_CLOSING=0))
+$(eval $(call production_round,round2,round3,ECO_CLOSING=0))
+$(eval $(call production_round,round3,round4,ECO_CLOSING=1))
+$(eval $(call production_round,round4,round5,ECO_CLOSING=1))
+$(eval $(call production_round,round5,round6,ECO_CLOSING=1))
+$(eval $(call production_round,round6,round7,ECO_CLOSING=1))
 
-$(PRODUCTION_BUILD)/final.odb: $(PRODUCTION_BUILD)/$(PRODUCTION_LAST).odb
-	cp $(PRODUCTION_BUILD)/$(PRODUCTION_LAST).odb $@
-	cp $(PRODUCTION_BUILD)/$(PRODUCTION_LAST).def $(PRODUCTION_BUILD)/final.def
-	cp $(PRODUCTION_BUILD)/$(PRODUCTION_LAST).spef $(PRODUCTION_BUILD)/final.spef
-	cp $(PRODUCTION_BUILD)/$(PRODUCTION_LAST)_max.spef $(PRODUCTION_BUILD)/final_max.spef
-	cp $(PRODUCTION_BUILD)/$(PRODUCTION_LAST)_min.spef $(PRODUCTION_BUILD)/final_min.spef
+# The sample's metal patch at the turned banks (flow/pin_patch.py) on the
+# last round
+$(PRODUCTION_BUILD)/patch.hash: flow-always
+	$(call flow_hash,$(PATCH_SCRIPTS),$(FLOW_THREADS) $(PRODUCTION_LAST))
+
+$(PRODUCTION_BUILD)/patch.odb: $(PRODUCTION_BUILD)/$(PRODUCTION_LAST).odb $(PRODUCTION_BUILD)/patch.hash
+	$(call flow_patch,$(PRODUCTION_BUILD),$(PRODUCTION_LAST),patch,production_)
+
+$(PRODUCTION_BUILD)/final.odb: $(PRODUCTION_BUILD)/patch.odb
+	$(call flow_final,$(PRODUCTION_BUILD),patch)
+	klayout -zz -r flow/image.py -rd layout=$(PRODUCTION_BUILD)/final.def -rd png=$(PRODUCTION_BUILD)/final.png \
+		-rd lefs="$(FLOW_LEFS)" > $(PRODUCTION_BUILD)/final.image.log 2>&1
 	klayout -zz -r flow/image.py -rd layout=$(PRODUCTION_BUILD)/final.def -rd png=$(PRODUCTION_BUILD)/final.png \
 		-rd lefs="$(FLOW_LEFS)" > $(PRODUCTION_BUILD)/final.image.log 2>&1
 

@@ -3,7 +3,8 @@
 # -----------------------------------------------------------------------------
 # One round reads $out/$ECO_FROM.odb with its corner parasitics and writes
 # $out/$ECO_TO.odb with the same files. The first round starts from the
-# sample's final database, the second from the first round, because every
+# sample's routed database ahead of its metal patch (eco2; the revision's
+# last stage is the same patch), each later one from the round before, because every
 # net that a round buffers or resizes is routed again and only the next
 # round sees its new wire.
 source flow/setup.tcl
@@ -226,11 +227,16 @@ proc find_iterm {block name} {
     return [$inst findITerm [string range $name [expr {$slash + 1}] end]]
 }
 
+# The next size of the same function with at least ratio times the drive.
+# A size-0 cell (o21ai_0, o311ai_0) counts as size 1 here: taken as 0, any
+# size passed, and rounds 1 to 4 of run prod-02 and prod-03 replaced such
+# drivers by themselves, so that they were neither resized nor buffered.
 proc larger_master {master ratio} {
     global sequential
     if {![regexp {^(.*_)([0-9]+)$} [$master getName] - base size]} {
         return NULL
     }
+    set wanted [expr {max($size, 1) * $ratio}]
     set best NULL
     set best_size 0
     foreach library [[ord::get_db] getLibs] {
@@ -239,7 +245,7 @@ proc larger_master {master ratio} {
             if {![regexp {^(.*_)([0-9]+)$} $name - other other_size]} {
                 continue
             }
-            if {$other ne $base || $other_size < $size * $ratio || $other_size > 16} {
+            if {$other ne $base || $other_size <= $size || $other_size < $wanted || $other_size > 16} {
                 continue
             }
             if {$name in $sequential || [string match *lpflow* $name] ||
@@ -261,6 +267,22 @@ proc larger_master {master ratio} {
 # therefore resized only when none of its input nets spans more than
 # 50 um; otherwise its net is buffered.
 set resize_span 50.0
+
+# The closing round (ECO_CLOSING=1) mends what three rounds left (run
+# prod-02): weak drivers that each round buffered again because of a long
+# input net, and the nets of round 3's own buffers, which the global route
+# took up to 2.2 mm for 0.75 mm between their pins. There every driver may
+# be resized whatever its input nets span, and a net whose driver is an
+# earlier round's buffer is routed again rather than buffered twice: that
+# buffer is a buf_8 beside the old driver, so a second one beside it would
+# change nothing but the route. Where only some of such a net's loads are
+# over the limit (run prod-03, round 5: the seven pins 250 to 480 um east
+# of a buf_16 on a net of 18 loads), a buffer takes those loads alone.
+set eco_closing [expr {[info exists ::env(ECO_CLOSING)] && $::env(ECO_CLOSING) eq "1"}]
+if {$eco_closing} {
+    set resize_span 1e9
+}
+set reroute_nets {}
 proc input_span {inst} {
     set span 0.0
     foreach iterm [$inst getITerms] {
@@ -287,9 +309,56 @@ proc input_span {inst} {
     return $span
 }
 
+# Macro outputs near their limit. The violator list of this version leaves
+# out an SRAM output that its verbose report and sign-off show over the
+# limit (run prod-03, round 5: u_bank_cov3.u_macro/dout1[19] at 28.23 fF
+# against 27.56 fF, with no capacitance violation counted), so the closing
+# rounds take every macro output whose net reaches the given share of the
+# SRAM view's lowest max_capacitance, from the extraction at the slow corner.
+proc macro_output_pins {block share} {
+    global views sram
+    set lib $views/${sram}_TT_1p8V_25C.lib
+    set channel [open $lib]
+    set text [read $channel]
+    close $channel
+    set limits [lmap {- value} [regexp -all -inline {max_capacitance\s*:\s*([0-9.eE+-]+)} $text] {set value}]
+    if {[llength $limits] == 0} {
+        error "production: no max_capacitance in $lib"
+    }
+    set limit [expr {[tcl::mathfunc::min {*}$limits] * 1e-12}]
+    set corner [sta::find_scene slow]
+    set pins {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set name [$inst getName]/[[$iterm getMTerm] getName]
+            set pin [sta::find_pin $name]
+            if {$pin eq "" || $pin eq "NULL"} {
+                error "production: macro output $name not found in the timing graph"
+            }
+            set ratio [expr {[[$pin net] capacitance $corner max] / $limit}]
+            if {$ratio >= $share} {
+                lappend pins $name $ratio
+            }
+        }
+    }
+    puts "production: [expr {[llength $pins] / 2}] macro outputs at [expr {round(100 * $share)}]% of [expr {$limit * 1e15}] fF or more"
+    return $pins
+}
+
 proc mend_electrical {block frozen target pass} {
     set nets {}
-    foreach {name ratio} [electrical_pins] {
+    set late {}
+    set pins [electrical_pins]
+    if {$::eco_closing} {
+        lappend pins {*}[macro_output_pins $block 0.95]
+    }
+    foreach {name ratio} $pins {
         set iterm [find_iterm $block $name]
         if {$iterm eq "NULL"} {
             continue
@@ -301,6 +370,9 @@ proc mend_electrical {block frozen target pass} {
         set key [$net getName]
         if {![dict exists $nets $key] || [lindex [dict get $nets $key] 1] < $ratio} {
             dict set nets $key [list $net $ratio]
+        }
+        if {[$iterm isInputSignal]} {
+            dict lappend late $key $iterm
         }
     }
     set resized 0
@@ -336,6 +408,17 @@ proc mend_electrical {block frozen target pass} {
             incr resized
             continue
         }
+        # Closing rounds: behind an earlier round's buffer at its largest
+        # size, a buffer takes only the loads over the limit, where they are
+        # some of the net's loads; otherwise the net is routed again
+        if {$::eco_closing && [string match production_slew_buffer_* [$inst getName]]} {
+            set far [expr {[dict exists $late $key] ? [lsort -unique [dict get $late $key]] : {}}]
+            if {[llength $far] == 0 || [llength $far] >= [llength $loads]} {
+                dict set ::reroute_nets $key $net
+                continue
+            }
+            set loads $far
+        }
         set x 0
         set y 0
         set pins {}
@@ -363,7 +446,7 @@ proc mend_electrical {block frozen target pass} {
             -buffer_name production_slew_buffer_${pass}_$index -net_name production_slew_net_${pass}_$index
         incr buffered
     }
-    puts "production: pass $pass, [dict size $nets] nets over the limits: $resized drivers resized, $buffered buffered, $skipped left"
+    puts "production: pass $pass, [dict size $nets] nets over the limits: $resized drivers resized, $buffered buffered, [dict size $::reroute_nets] to route again, $skipped left"
     return [dict size $nets]
 }
 
@@ -453,6 +536,10 @@ dict for {name value} $state_before {
             error "production: frozen cell $name removed"
         }
     }
+}
+# Nets of earlier rounds' buffers that the closing round routes again
+dict for {name net} $reroute_nets {
+    dict set touched $name $net
 }
 set moved_percent [expr {100.0 * $moved / $existing}]
 puts [format "production: %d cells added, %d resized, %d moved (%.2f%% of %d), %d removed; %d nets to route again" \

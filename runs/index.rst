@@ -17,7 +17,7 @@ the later global-route rows those of the split stage's fresh route. The
 ECO rows give each round's figures in ``func`` with the kit's maximum and
 minimum RC extraction and the router's own marker count, and the later
 sign-off rows the sign-off's setup in ``func`` at ss, its worst hold and its
-routing markers. The prod-01 and prod-02 rows time hold with the production
+routing markers. The prod-01 to prod-03 rows time hold with the production
 revision's 0.06 ns uncertainty, and the prod-02 ECO rows give the global
 route's overflow of the changed nets and the distinct router markers (its
 report repeats them once for each detailed route of the session). The
@@ -84,6 +84,12 @@ prod-02 (3rd)  e5b4941   ECO        +0.073     0           +0.030     4         
 prod-02        e5b4941   sign-off   +0.072     0           +0.030     --        24      712,300
 patch-01       e5b4941   patch      --         --          --         --        0       --
 patch-01       e5b4941   sign-off   +0.053     0           +0.050     --        0       697,961
+prod-03 (4th)  e5b4941   ECO        +0.073     0           +0.030     --        24      --
+prod-03 (5th)  e5b4941   ECO        +0.073     0           +0.031     --        24      --
+prod-03 (6th)  e5b4941   ECO        +0.073     0           +0.031     --        24      --
+prod-03 (7th)  e5b4941   ECO        +0.073     0           +0.031     --        24      --
+prod-03        e5b4941   patch      --         --          --         --        0       --
+prod-03        e5b4941   sign-off   +0.072     0           +0.031     --        0       712,585
 =============  ========  =========  =========  ==========  =========  ========  ======  ==============
 
 The records are:
@@ -132,6 +138,10 @@ The records are:
 * ``patch-01.rst``: the metal patch at the turned banks' met4 pin stubs,
   which cleared the sample's 24 routing markers, and the patched sample
   signed off with only the SRAM output's capacitance open.
+* ``prod-03.rst``: the production revision's closing rounds 4 to 7 on
+  prod-02's third round (weak drivers resized, the size-0 fix, late loads
+  and SRAM outputs buffered) and the metal patch; signed off with SIGNOFF
+  PASS.
 * ``prod-02.rst``: the production ECO with its changed nets freed before a
   plain global route, in three rounds; setup, hold, antennas and LVS pass.
 * ``prod-01.rst``: the production revision's ECO on eco-01's final

@@ -12,7 +12,9 @@ asynchronous FIFO. It is built in sky130 (sky130_fd_sc_hd cells and eight
 
 ![Final layout of run eco-01](runs/eco-01.png)
 
-The block is **not signed off**. The final database (route-06 after two
+The production revision `risley_cpf_prod` is **signed off** (SIGNOFF
+PASS, run prod-03, below); the sample revision `risley_cpf` is **not
+signed off**. The sample's final database (route-06 after two
 ECO rounds, run eco-01, pictured, with the metal patch of run patch-01 at
 the turned banks' met4 pins) was signed off in full in every mode and
 corner and recorded (runs/signoff.csv): **SIGNOFF OPEN**, 28 checks
@@ -43,14 +45,23 @@ draw. From here on coverage runs in CI, and an RTL change needs a reason
 from a report, a review or a failing test, given in its commit.
 
 The production revision `risley_cpf_prod` (hold uncertainty 60 ps, maximum
-transition 1.0 ns) is an ECO on that final database in three rounds
-(`eco/production.tcl`, `make production`, runs/prod-02.rst). Its sign-off
-reads **SIGNOFF OPEN** with 28 checks passed: setup +0.072 ns at ss, hold
-+0.030 ns with 60 ps of uncertainty, the frozen check and equivalence,
-antennas, DRC and LVS. Open are the sample's 24 met4 markers and 30 pins
-over 1.0 ns at ss (1,667 at the start), each listed in `signoff/pending`.
-Run prod-01 (runs/prod-01.rst) routed its changed nets incrementally,
-round their own old wires, and read -1.366 ns.
+transition 1.0 ns) is an ECO on the sample's routed database in seven
+rounds and the same metal patch (`eco/production.tcl`, `make production`,
+runs/prod-02.rst and runs/prod-03.rst). It is **signed off**: its sign-off
+reads **SIGNOFF PASS** with 30 checks passed (run prod-03, recorded in
+runs/signoff.csv): setup +0.072 ns at ss, hold +0.031 ns with 60 ps of
+uncertainty, electrical rules at every corner, the frozen check and
+equivalence, routing rules, antennas, DRC and LVS. Rounds 1 to 3 (run
+prod-02) left 30 pins over 1.0 ns; the closing rounds 4 to 7 resized the
+weak drivers that earlier rounds had buffered again, fixed a size search
+that had replaced size-0 drivers by themselves, buffered only the late loads
+behind earlier buffers, and buffered the SRAM outputs within 5% of their
+capacitance limit, which the flow's violator list had missed. Its idle
+power (17.62% of full load) misses the project's own 15% target, since its
+clock tree is the sample's. Run prod-01 (runs/prod-01.rst) routed its
+changed nets incrementally, round their own old wires, and read -1.366 ns.
+
+![Production revision, final layout of run prod-03](runs/prod-03.png)
 
 ## Targets and results
 
@@ -84,15 +95,16 @@ with the run or commit that gave each.
 | clock-pin slew at tt, sign-off | 150 ps | 119.8 ps (0 pins over) | sign-off run of eco-01 |
 | static IR drop per rail | 3% | 0.036% (VDD), 0.024% (VSS) | sign-off run of eco-01 |
 | idle power / full load | at most 15% | 17.86% (8.283 of 46.378 mW, extracted parasitics) | `checks/idle_power` on the final database of eco-01 |
-| production: hold, 60 ps uncertainty, every mode and corner | met | +0.030 ns | sign-off run of prod-02 |
-| production: transition at most 1.0 ns, ss | met | 30 pins over (13 at tt, none at ff), worst 2.21 ns; 1,667 at the start | sign-off run of prod-02 |
-| production: capacitance, ss | met | 1 pin over (`_136770_/Y`, 42.7 fF against 26.6 fF) | sign-off run of prod-02 |
-| production: setup at ss | met | +0.072 ns | sign-off run of prod-02 |
-| production: clock trees, SRAMs, pins, flops frozen; logic equal to the base | unchanged, proved | frozen 6 of 6 and equiv pass | sign-off run of prod-02 |
-| production: cells moved | at most 1,566 (2%) | 196 | sign-off run of prod-02 |
-| production: routing, antennas, DRC, LVS | clean | the sample's 24 met4 markers; antennas, DRC and LVS clean | sign-off run of prod-02 |
-| production: idle power / full load | at most 15% | 17.62% (8.296 of 47.076 mW) | `checks/idle_power` on prod-02 |
-| production: hand-off views | built and checked | 7 of 7 pass (212 port bits) | `make views` with the settings of `make production-views`, on prod-02 |
+| production: sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | sign-off run of prod-03 |
+| production: hold, 60 ps uncertainty, every mode and corner | met | +0.031 ns | sign-off run of prod-03 |
+| production: transition at most 1.0 ns, every corner | met | met (1,667 pins over at the start, 30 after prod-02) | sign-off run of prod-03 |
+| production: capacitance | met | met | sign-off run of prod-03 |
+| production: setup at ss | met | +0.072 ns | sign-off run of prod-03 |
+| production: clock trees, SRAMs, pins, flops frozen; logic equal to the base | unchanged, proved | frozen 6 of 6 and equiv pass | sign-off run of prod-03 |
+| production: cells moved | at most 1,566 (2%) | 209 (831 added, 330 resized) | sign-off run of prod-03 |
+| production: routing, antennas, DRC, LVS | clean | clean | sign-off run of prod-03 |
+| production: idle power / full load | at most 15% | 17.62% (8.296 of 47.085 mW) | `checks/idle_power` on prod-03 |
+| production: hand-off views | built and checked | 7 of 7 pass (212 port bits) | `make views` with the settings of `make production-views`, on prod-03 |
 
 ## Tools
 
@@ -129,17 +141,22 @@ builds the hand-off views (abstract LEF, a Liberty model for each corner,
 netlists and SDC) and checks them with `checks/views_check`; they were
 built on the final database of run eco-01, each corner's timing model
 with the extraction by the kit's rules for that corner, and all seven views
-passed (212 port bits). `make production-views` builds the same set for
-the production revision (`build/flow/production/views_handoff`), with the
-production constraints; on run prod-02 all seven passed. `make signoff`
+passed (212 port bits); on the patched database of run patch-01 all seven
+passed again. `make production-views` builds the same set for the
+production revision (`build/flow/production/views_handoff`), with the
+production constraints; on run prod-03 all seven passed. `make signoff`
 itself has not been run end to end.
 The final database of run eco-01 was built stage by stage in one build
 folder (route at eleven threads, the ECO rounds at twelve), and its own
 checks and sign-off were run by hand with the same commands
-(runs/eco-01.rst). The production database of run prod-02 was built by
-`make production` on that folder, round 1 at twelve threads and rounds 2
-and 3 at six, and signed off and checked by hand with the commands of
-`make signoff`.
+(runs/eco-01.rst); the patch of run patch-01 was made by `make final` on
+that folder at four threads. The production database of run prod-03 was
+built by `make production` on that folder, rounds 1 to 3 (run prod-02)
+by the script before the closing changes, round 1 at twelve threads and
+rounds 2 and 3 at six, and rounds 4 to 7 at eight, and signed off and
+checked by hand with the commands of `make signoff`. A clean `make
+production` runs every round with today's script at one thread count and
+will not repeat these databases exactly.
 
 ## Layout of the repository
 
@@ -161,8 +178,9 @@ Stages are redone when the content of their inputs changes. `make synth`,
 `make floorplan`, `make pdn`, `make place`, `make cts`, `make grt`,
 `make route`, `make eco`, `make eco2`, `make patch` and `make final` (database, SPEF and GDS) build into
 `build/flow`, and `make production` builds the production revision from
-`build/flow/final.odb` into `build/flow/production` (`PRODUCTION_THREADS`,
-default the route's). `make scan-check`, `make gating-check`, `make clock-check`,
+`build/flow/eco2.odb` (the sample's routed database ahead of its patch)
+into `build/flow/production`, ending with the same patch
+(`PRODUCTION_THREADS`, default the route's). `make scan-check`, `make gating-check`, `make clock-check`,
 `make hold-check`, `make power-check` and `make section-check` run the
 project's own checks on a database. The route and ECO stages take their own
 thread count (`ROUTE_THREADS`, default the flow's).
