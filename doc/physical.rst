@@ -423,8 +423,8 @@ After extraction, a net whose driver reaches only part of its loads is an
 open, since the detailed router may rip up any neighbour of a changed net,
 clock trunks too. Such nets lose their wires and are routed once more.
 
-Three rounds of that kind left 28 pins over the transition limit (run
-prod-02), and a fourth of the same kind 24. They were behind size-1 drivers
+Three rounds of that kind left 30 pins over the transition limit in
+sign-off (run prod-02), and a fourth of the same kind, as a trial, 24. They were behind size-1 drivers
 whose long input nets kept them from being resized, so that each round
 buffered them again, behind size-0 drivers, which the search for a larger
 size replaced by themselves, and on the nets of round 3's own buffers, which
@@ -437,9 +437,11 @@ such a buffer, a new one takes only the loads over the limit where they are
 some of the net's loads. They also buffer every SRAM output whose net
 reaches 95% of the SRAM's capacitance limit in the extraction, because this
 version's violator list left out an output that its verbose report and
-sign-off both read over the limit (28.23 fF against 27.56 fF). The last
-round's database then takes the sample's metal patch at the turned banks
-(``flow/pin_patch.py``, section 4).
+sign-off both read over the limit (28.23 fF against 27.56 fF). These rules came in one by one: the
+size-0 rule from round 5, the buffer for late loads from round 6 and the
+SRAM outputs in round 7 (runs/prod-03.rst). The last round's database then
+takes the sample's metal patch at the turned banks (``flow/pin_patch.py``,
+section 4).
 
 7.3 Result
 ----------

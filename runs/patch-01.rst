@@ -114,5 +114,5 @@ The project's own checks were run again on the patched database with the
 commands of ``make signoff``: clock insertion 4.407 ns at ss (miss), skew
 0.484 and 0.201 ns, clock gating 96.6%, hold buffers 0.28% of cell area,
 band sections 63.3% after the tree and 65.6% after routing in the east
-(miss), and the scan shift through all nine chains (pass), each as on
-eco-01.
+(miss), the scan shift through all nine chains (pass), and idle power
+17.86% of full load (8.283 of 46.378 mW, miss), each as on eco-01.
