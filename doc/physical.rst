@@ -226,8 +226,15 @@ diode round with congestion allowed follows. The second round repairs what
 the first round's new routes cost, since a net routed again through a
 crowded spot can come out longer (runs/eco-01.rst).
 
-A metal patch (``flow/pin_patch.py``, ``make patch``) follows on the
-second round's database, and its result is the final one. A turned bank's
+A third round (``make eco3``, run eco-02) mends what the second round's
+routes left at an SRAM output: ``u_bank_cov3.u_macro/dout1[19]`` at
+28.15 fF against 27.56 fF, which the flow's violator list of this version
+does not report and ``repair_design`` did not mend. It runs the production
+ECO's closing round (``eco/production.tcl``, section 7.2) under the
+sample's own constraints with a transition target of 1.275 ns, 15% under
+the 1.5 ns limit, and buffers every SRAM output at 95% of its limit or
+more. A metal patch (``flow/pin_patch.py``, ``make patch``) follows on the
+third round's database, and its result is the final one. A turned bank's
 met4 pin stub runs from the macro's obstruction out to its edge, 0.62 um
 long, and the router reaches it from a met3 track off the stub's centre
 line. It leaves the stub's access point along the gap between the edge and
@@ -454,8 +461,10 @@ testbench on the netlists, crossings, constraints, electrical rules at
 every corner, routing rules, antennas, DRC, LVS, the grid and IR drop pass.
 Setup meets the 12.219 ns period at ss with 0.072 ns to spare, and hold
 meets the 0.06 ns uncertainty with 0.031 ns in every mode and corner. The
-seven rounds added 831 cells, resized 330 and moved 209 of the sample's (at
-most 1,566), and routed 6,417 nets again. Rounds 1 to 3 are those of run
+seven rounds added 831 cells, resized 330 and moved 209 of the sample's
+second ECO round, which they start from, and routed 6,417 nets again;
+against the sample's final database, after its third round, the sign-off
+counts 826 added, 335 resized and 213 moved (at most 1,566). Rounds 1 to 3 are those of run
 prod-02, built before the closing changes (runs/prod-02.rst,
 runs/prod-03.rst). The project's own idle power target is missed as on the
 sample (17.62% of full load), and listed in ``signoff/pending``.

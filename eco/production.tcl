@@ -48,7 +48,14 @@ proc report_slack {label} {
     return [list $wns $tns $hold $slew $cap]
 }
 
-set func_sdc constraints/production/func.sdc
+# The production revision's constraints, unless a round names others: the
+# sample's third ECO round (flow/flow.mk, run eco-02) runs this script under
+# the sample's own constraints
+proc setting {name default} {
+    return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
+}
+set func_sdc [setting ECO_FUNC_SDC constraints/production/func.sdc]
+set flow_sdc [setting ECO_FLOW_SDC constraints/production/flow.sdc]
 read_parasitics $from $func_sdc
 set before [report_slack "before"]
 report_check_types -max_slew -max_capacitance -violators > $out/${to}_before_electrical.rpt
@@ -194,7 +201,7 @@ proc open_margins {obstructions} {
 # takes the size that the slew calls for, and a net whose driver is frozen
 # or at its largest size gets a buf_8 halfway between the driver and its
 # loads' centre. The target leaves 15% of margin for the new routes.
-set slew_target 0.85
+set slew_target [setting ECO_SLEW_TARGET 0.85]
 
 proc electrical_pins {} {
     sta::redirect_string_begin
@@ -468,7 +475,7 @@ for {set round 1} {$round <= 3} {incr round} {
 
 # Hold under the production uncertainty, with the flow's constraints so that
 # the test pins' paths are held too
-read_parasitics $from constraints/production/flow.sdc
+read_parasitics $from $flow_sdc
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
 read_parasitics $from $func_sdc
 report_slack "hold"

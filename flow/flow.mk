@@ -69,7 +69,7 @@ define flow_units
 		>> $(FLOW_BUILD)/$(1)_units.log 2>&1
 endef
 
-.PHONY: synth floorplan pdn place cts grt route eco eco2 patch final flow-ci flow-check clock-check flow-clean flow-always
+.PHONY: synth floorplan pdn place cts grt route eco eco2 eco3 patch final flow-ci flow-check clock-check flow-clean flow-always
 
 synth:     $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -80,6 +80,7 @@ grt:       $(FLOW_BUILD)/grt.odb
 route:     $(FLOW_BUILD)/route.odb
 eco:       $(FLOW_BUILD)/eco.odb
 eco2:      $(FLOW_BUILD)/eco2.odb
+eco3:      $(FLOW_BUILD)/eco3.odb
 patch:     $(FLOW_BUILD)/patch.odb
 final:     $(FLOW_BUILD)/final.gds
 
@@ -191,6 +192,20 @@ $(FLOW_BUILD)/eco2.odb: $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco2.hash
 	$(call flow_run,eco2,env FLOW_THREADS=$(ROUTE_THREADS) ECO_FROM=eco ECO_TO=eco2 $(FLOW_OPENROAD) flow/eco.tcl)
 	$(call flow_image,eco2)
 
+# A third round for the SRAM outputs that the second round's routes left at
+# their capacitance limit (run eco-02), which repair_design found but did
+# not mend: the production ECO's closing round (eco/production.tcl) under
+# the sample's own constraints, with 15% of margin on their 1.5 ns
+# transition limit. The production revision starts from the second round.
+ECO3_SETTINGS := ECO_CLOSING=1 ECO_FUNC_SDC=constraints/func.sdc ECO_FLOW_SDC=constraints/flow.sdc ECO_SLEW_TARGET=1.275
+
+$(FLOW_BUILD)/eco3.hash: flow-always
+	$(call flow_hash,eco/production.tcl flow/antennas.tcl flow/margins.tcl flow/rc.tcl flow/setup.tcl $(FLOW_SDC) constraints/func.sdc,$(ROUTE_THREADS) $(ECO3_SETTINGS))
+
+$(FLOW_BUILD)/eco3.odb: $(FLOW_BUILD)/eco2.odb $(FLOW_BUILD)/eco3.hash
+	$(call flow_run,eco3,env FLOW_THREADS=$(ROUTE_THREADS) ECO_FROM=eco2 ECO_TO=eco3 $(ECO3_SETTINGS) FLOW_OUT=$(FLOW_BUILD) $(FLOW_OPENROAD) eco/production.tcl)
+	$(call flow_image,eco3)
+
 # Metal patch at the turned banks' met4 pin stubs (flow/pin_patch.py), on
 # any routed database: $(1) the folder, $(2) the stage before, $(3) the
 # patch stage's name, $(4) the log prefix. Two sessions (patch, then the
@@ -207,8 +222,8 @@ PATCH_SCRIPTS := flow/pin_patch.py flow/extract.tcl flow/rc.tcl flow/setup.tcl
 $(FLOW_BUILD)/patch.hash: flow-always
 	$(call flow_hash,$(PATCH_SCRIPTS),$(FLOW_THREADS))
 
-$(FLOW_BUILD)/patch.odb: $(FLOW_BUILD)/eco2.odb $(FLOW_BUILD)/patch.hash
-	$(call flow_patch,$(FLOW_BUILD),eco2,patch,)
+$(FLOW_BUILD)/patch.odb: $(FLOW_BUILD)/eco3.odb $(FLOW_BUILD)/patch.hash
+	$(call flow_patch,$(FLOW_BUILD),eco3,patch,)
 	$(call flow_image,patch)
 
 # =============================================================================

@@ -90,6 +90,9 @@ prod-03 (6th)  e5b4941   ECO        +0.073     0           +0.031     --        
 prod-03 (7th)  e5b4941   ECO        +0.073     0           +0.031     --        24      --
 prod-03        e5b4941   patch      --         --          --         --        0       --
 prod-03        e5b4941   sign-off   +0.072     0           +0.031     --        0       712,585
+eco-02 (eco3)  e5b4941   ECO        +0.052     0           +0.050     --        24      --
+eco-02         e5b4941   patch      --         --          --         --        0       --
+eco-02         e5b4941   sign-off   +0.053     0           +0.050     --        0       698,098
 =============  ========  =========  =========  ==========  =========  ========  ======  ==============
 
 The records are:
@@ -138,6 +141,9 @@ The records are:
 * ``patch-01.rst``: the metal patch at the turned banks' met4 pin stubs,
   which cleared the sample's 24 routing markers, and the patched sample
   signed off with only the SRAM output's capacitance open.
+* ``eco-02.rst``: the sample's third ECO round, which buffers the SRAM
+  outputs at their capacitance limit, then the metal patch; signed off
+  with SIGNOFF PASS.
 * ``prod-03.rst``: the production revision's closing rounds 4 to 7 on
   prod-02's third round (weak drivers resized, the size-0 fix, late loads
   and SRAM outputs buffered) and the metal patch; signed off with SIGNOFF

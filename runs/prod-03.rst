@@ -178,6 +178,20 @@ clock tree is the sample's (``signoff/pending``, ``idle_power_prod``). The
 production views (``make views`` with the settings of ``make
 production-views``) passed all seven checks (212 port bits).
 
+5.1 Against the sample's third round
+------------------------------------
+
+The sample then took a third ECO round (run eco-02), so that its final
+database, the base of the frozen check, changed. The production revision
+was signed off again against it, in full and with ``--record``, its own
+database unchanged::
+
+    PASS  frozen       6 of 6 items passed
+    SIGNOFF PASS risley_cpf_prod: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Against that base the revision adds 826 cells, resizes 335 and moves 213
+(at most 1,566); setup, hold and the rest read as above.
+
 6 Weaknesses
 ============
 
