@@ -367,7 +367,8 @@ case analysis on ``scan_en``, ``test_mode``,           see 5.1    mode settings
 7.1 Limits and constraints
 --------------------------
 
-``risley_cpf_prod`` is made from the final database of ``risley_cpf`` by
+``risley_cpf_prod`` is made from the second ECO round of ``risley_cpf``
+(``eco2``, ahead of the sample's third round and metal patch) by
 ``eco/production.tcl``, and built by ``make production`` into
 ``build/flow/production``. Its constraints (``constraints/production/``)
 read each mode's sample constraints and then ``limits.sdc``, which sets the

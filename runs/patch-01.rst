@@ -108,7 +108,9 @@ open item is the SRAM output that eco-01 left (``signoff/pending``,
 ``risley_cpf:electrical``). Its net runs 95 um to the ``buf_4``
 ``wire15575`` 80 um away, with one antenna diode, so that it needs a cell
 move rather than a metal change; the production revision starts from the
-sample's second ECO round and would have to take such a move in too.
+sample's second ECO round and would have to take such a move in too. The
+sample's third ECO round (run eco-02) later buffered it, and the patch was
+then run on that round.
 
 The project's own checks were run again on the patched database with the
 commands of ``make signoff``: clock insertion 4.407 ns at ss (miss), skew

@@ -22,7 +22,8 @@ electrical rules, routing rules, antennas, DRC and LVS are clean. Three of
 the project's own targets are missed, each listed in `signoff/pending` with
 its figure: clock insertion (4.407 ns against 3.5 ns), the east band
 section (65.6% after routing against 62%) and idle power (17.86% of full
-load against 15%).
+load against 15%); scan_en's budget in the flow's constraints (-1.85 ns on
+eco-01's database, which sign-off does not time) is listed there too.
 
 The sample's final database (pictured) is RTL e5b4941 (the MAC lane in
 three stages, with 1/S taken from the reciprocal's last stage so that the
@@ -45,7 +46,7 @@ draw. From here on coverage runs in CI, and an RTL change needs a reason
 from a report, a review or a failing test, given in its commit.
 
 The production revision `risley_cpf_prod` (hold uncertainty 60 ps, maximum
-transition 1.0 ns) is an ECO on the sample's routed database in seven
+transition 1.0 ns) is an ECO on the sample's second ECO round in seven
 rounds and the same metal patch (`eco/production.tcl`, `make production`,
 runs/prod-02.rst and runs/prod-03.rst). It is **signed off**: its sign-off
 reads **SIGNOFF PASS** with 30 checks passed (run prod-03, recorded in
@@ -127,9 +128,9 @@ compiled in (`checks/bench_assert`), the four-state reset check
 (`checks/xcheck`), the flow through placement with the floorplan check,
 `signoff run --early` on the placed database, and the lock and design
 checks of the production revision's configuration. It ends with one line
-`ci: N passed, M failed`. CI (`.ci/run`) calls it. A rehearsal from an empty
-checkout, an empty HOME and an empty environment on commit cc94981 took 29
-minutes with eight threads and ended `ci: 8 passed, 0 failed`.
+`ci: N passed, M failed`. CI (`.ci/run`) calls it. A rehearsal from an empty checkout, an empty HOME and an empty environment
+on commit bbab030 took 28 minutes with eight threads and ended `ci: 8
+passed, 0 failed`.
 
 `make signoff` builds the whole flow to GDS and the production revision,
 runs the project's own checks on the final database (clock insertion and
