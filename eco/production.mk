@@ -59,8 +59,6 @@ $(PRODUCTION_BUILD)/final.odb: $(PRODUCTION_BUILD)/patch.odb
 	$(call flow_final,$(PRODUCTION_BUILD),patch)
 	klayout -zz -r flow/image.py -rd layout=$(PRODUCTION_BUILD)/final.def -rd png=$(PRODUCTION_BUILD)/final.png \
 		-rd lefs="$(FLOW_LEFS)" > $(PRODUCTION_BUILD)/final.image.log 2>&1
-	klayout -zz -r flow/image.py -rd layout=$(PRODUCTION_BUILD)/final.def -rd png=$(PRODUCTION_BUILD)/final.png \
-		-rd lefs="$(FLOW_LEFS)" > $(PRODUCTION_BUILD)/final.image.log 2>&1
 
 $(PRODUCTION_BUILD)/final.gds: $(PRODUCTION_BUILD)/final.odb flow/gds.py
 	$(call flow_run,production_gds,klayout -zz -r flow/gds.py -rd routed=$(PRODUCTION_BUILD)/final.def -rd top=$(FLOW_TOP) \
