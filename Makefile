@@ -5,7 +5,7 @@ THREADS ?= 4
 PYTHON  ?= python3
 CONFIG  := signoff/risley_cpf.toml
 
-.PHONY: all test model-test cases unit xcheck bench-assert function signoff
+.PHONY: all test model-test cases unit xcheck bench-assert function signoff proofs proofs-bad
 
 all: final views production production-views
 
@@ -30,6 +30,15 @@ xcheck:
 
 bench-assert:
 	checks/bench_assert
+
+# Proofs that surviving mutants change no output (tests/formal/run), and
+# the same proofs with wrongly loaded copies, each of which must fail
+PROOFS ?=
+proofs:
+	tests/formal/run --out build/formal $(PROOFS)
+
+proofs-bad:
+	tests/formal/run --out build/formal --bad $(PROOFS)
 
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function

@@ -144,6 +144,9 @@ The records are:
 * ``eco-02.rst``: the sample's third ECO round, which buffers the SRAM
   outputs at their capacitance limit, then the metal patch; signed off
   with SIGNOFF PASS.
+* ``formal-01.rst``: proofs that the surviving mutants 4 and 22 change no
+  output (``make proofs``), each seen to fail with a wrongly loaded copy;
+  mutant 1 undecided.
 * ``prod-03.rst``: the production revision's closing rounds 4 to 7 on
   prod-02's third round (weak drivers resized, the size-0 fix, late loads
   and SRAM outputs buffered) and the metal patch; signed off with SIGNOFF

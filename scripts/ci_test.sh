@@ -50,6 +50,12 @@ step prod-config signoff_ok build/ci/prod.log signoff/risley_cpf_prod.toml \
 # Unit benches
 step unit make unit
 
+# Proofs of two surviving mutants (the third, mutant 1, takes hours and
+# runs only in 'make proofs'), and every proof with a wrongly loaded copy,
+# which must fail
+step proofs make proofs PROOFS="mutant_04 mutant_22"
+step proofs-bad make proofs-bad
+
 # Testbench with the RTL's assertions, and the four-state reset check
 step assertions make bench-assert
 step xcheck make xcheck

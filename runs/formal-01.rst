@@ -1,0 +1,120 @@
+.. ---------------------------------------------------------------------------
+.. formal-01.rst  Proofs of the surviving mutants 1, 4 and 22
+.. ---------------------------------------------------------------------------
+
+=====================================================
+Run formal-01: proofs of the surviving mutants 1, 4, 22
+=====================================================
+
+1 Purpose
+=========
+
+The mutant check leaves four survivors on RTL e5b4941 (run bench-03).
+Mutant 34 was shown to change no result over every mantissa by the unit
+bench of the reciprocal. For mutants 1, 4 and 22 only arguments from reading
+the RTL stood. This run replaces those arguments by proofs where the
+prover decides them: ``tests/formal/run`` (``make proofs``).
+
+2 Method
+========
+
+Each proof binds a checker into the RTL (``tests/formal/mutant_NN.sv``).
+
+- Mutants 4 and 22 change the load of a register that feeds one reader and
+  nothing else. The checker keeps a second copy of the register, loaded as
+  the mutant loads it from the design's own signals, and asserts that the
+  reader sees the same value from both: ``product_exp`` against its copy in
+  every cycle (mutant 4, ``u_estimator.operand_exp[5]`` cleared at every
+  accept), and ``s_q`` against its copy whenever ``result_valid`` is high
+  (mutant 22, ``cur_off == 3'd3`` inverted in the load of ``u_kalman.s_q``).
+  For mutant 22 the last link is read from the RTL: ``cpf_output`` takes
+  ``result_var`` only inside ``if (result_valid)``.
+- Mutant 1 changes ``cand_ready``, which steers the scheduler. The checker
+  forms the mutant's ``cand_ready`` from the design's signals
+  (``ctx_valid[1]`` held at 1) and asserts that it equals the design's in
+  every reachable state. Both versions then take the same step from the same
+  state, so they pass through the same states.
+
+The proofs run on the top ``risley_cpf`` from a start of all zeros, as the
+mutant check's own proofs do. The units that a property does not need are
+read as black boxes whose outputs are cut points that take any value in
+every cycle; the SRAM macro is a black box too. That only adds behaviour,
+so a proof holds for the design. The environment (``environment.sv``)
+holds ``scan_en`` and ``test_mode`` low, as the sign-off configuration does
+in the functional modes, and fixes the two requester bits of the
+reciprocal's tag from the black-boxed Kalman engine and discriminator to
+their constants in the RTL, so that a black box does not answer in the
+estimator's name. The kit's clock gate is modelled from its function (a
+latch open while the clock is low, ANDed with the clock;
+``tests/formal/cells.sv``), and SymbiYosys runs PDR (``abc pdr``) with both
+clocks free (``multiclock on``). The RTL's concurrent assertions, which the
+front end does not read, are removed from a copy of the RTL with the line
+numbers kept (``tests/formal/strip_assertions.py``).
+
+========  ====================================  ===============================
+Proof     Units kept (others black boxes)        Wires cut as well
+========  ====================================  ===============================
+01        scheduler, estimator, reciprocal       ``recip_out_y``, ``recip_early_y``
+04        estimator, reciprocal                  ``recip_out_y``, ``recip_early_y``
+22        scheduler, Kalman engine (lanes boxed)   --
+========  ====================================  ===============================
+
+``--bad`` reads every checker with ``FORMAL_BAD``, which loads the copy
+wrongly (mutant 4: bit 4 cleared at ratio loads; mutant 22: a load at offset
+2 in place of the others; mutant 1: context 0 starting without its ready
+bit). Each proof must then fail. Any result other than the expected one
+fails the run, a time-out and an error included. A counterexample found by
+PDR counts as FAIL even where SymbiYosys's conversion of its trace stops
+afterwards (``yosys-witness`` stops with an assertion on these models).
+
+3 Results
+=========
+
+The runs were made on commit e5b4941's RTL with the runner of this record,
+on the build machine while the flow ran at twelve threads beside them.
+
+::
+
+    formal: mutant_04: PASS (expected PASS), 22 s -> pass
+    formal: mutant_22: PASS (expected PASS), 35 s -> pass
+    formal: 2 of 2 as expected
+
+    formal: mutant_04: FAIL (expected FAIL), 44 s -> pass
+    formal: mutant_22: FAIL (expected FAIL), 61 s -> pass
+    formal: 2 of 2 as expected
+
+    formal: mutant_01: FAIL (expected FAIL), 3 s -> pass
+    formal: 1 of 1 as expected
+
+The first form of the proof of mutant 4 failed: with the reciprocal's
+black-boxed requesters free, PDR found a trace in which an answer under
+the estimator's code arrived while no window waited for it, the gate was
+closed at the ratio load and open at the next accept, so ``product_exp``
+took the stale ``operand_exp``. The Kalman engine's and the
+discriminator's tags were then fixed to their constant requester codes
+(section 2), and the proof passed. The trace was read from a bounded run of
+the same model (``smtbmc``, 40 steps).
+
+In an earlier ``--bad`` run, before traces were turned off, the wrong copy
+of mutant 22 was rejected at step 533 (``failed assertion ... step 533``),
+about 266 clock cycles, most of them the scheduler's sweep after reset: the
+record is thus seen to be read with the wrong copy in place. In that run
+the wrong copy of mutant 1 was a different one (context 1 without
+``pair_room``) and was not rejected within 1,800 s, so it was replaced by
+the one above.
+
+The proof of mutant 1 did not end within its 1,800 s limit
+(``formal: mutant_01: TIME-OUT``). PDR had passed frame 100 at the end of
+the limit. It is being run again with a limit of three hours (section 4).
+
+4 Open items
+============
+
+- Mutant 1: undecided at 1,800 s; see the last paragraph of section 3.
+- Mutant 22's proof stops at ``s_q``; that ``cpf_output`` reads
+  ``result_var`` only under ``result_valid`` rests on reading the RTL.
+- The proofs hold the test inputs low and start from all zeros; they say
+  nothing of scan mode.
+- The mutant check itself still counts 1, 4 and 22 as survivors, since its
+  own proof is undecided after about a minute; the release bar of the main
+  bench alone (85%, 83.3% reached) is unchanged by this run.

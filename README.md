@@ -74,7 +74,7 @@ with the run or commit that gave each.
 | update interval | at most 32 core cycles | 32.00 | sign-off run of eco-01 (bench figure) |
 | testbench runs on RTL | all pass | pass (15 of 15 items) | sign-off run of eco-01 |
 | line / branch coverage | 90% / 90% | 99.76% / 99.27% | sign-off run of eco-01 |
-| mutants caught (all / control) | 26 of 30 / 14 of 20 | 26 of 30 / 20 of 20 (83.3% and 95.0% by the main bench alone, under the release bar of 85% for all) | sign-off run of eco-01, runs/bench-03.rst |
+| mutants caught (all / control) | 26 of 30 / 14 of 20 | 26 of 30 / 20 of 20 (83.3% and 95.0% by the main bench alone, under the release bar of 85% for all); survivors 4 and 22 proved to change no output, 1 undecided | sign-off run of eco-01, runs/bench-03.rst, runs/formal-01.rst |
 | MAC lane equal to its previous form | proved | three-stage lane against the two-stage lane: four SAT miters proved for every state and input (normalized multiply operands; the half-product identity is checked by co-simulation only), 10 M random issues agree | `make -C tests/lane` on commit e5b4941 |
 | gate-level runs on synthesized and final netlists | all pass | pass (11 runs, three random starts and all ones) | sign-off run of eco-01 |
 | final netlist equal to the synthesized one | proved | proved, 8,028 registers (scan held at 0) | sign-off run of eco-01 |
@@ -110,7 +110,8 @@ with the run or commit that gave each.
 ## Tools
 
 The project needs the machine's `signoff` command, which is the project's
-sign-off, and Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog,
+sign-off, and Yosys with `read_slang`, SymbiYosys (`sby`) with ABC
+(`yosys-abc`), OpenROAD, Verilator, Icarus Verilog,
 KLayout, Python 3 and GNU make, with the sky130A kit in `$PDK_ROOT` and
 OpenROAD-flow-scripts' sky130hd platform in `$FLOW_HOME` (technology LEF and
 RC settings only).
@@ -121,7 +122,10 @@ RC settings only).
 
 It runs the reference model's unit tests, the unit benches (`make unit`:
 the output FIFO over clock ratios and the reciprocal over every normalized
-mantissa), `signoff run signoff/risley_cpf.toml --only
+mantissa), the proofs that the surviving mutants 4 and 22 change no output
+and the same proofs with wrongly loaded copies, which must fail
+(`make proofs PROOFS="mutant_04 mutant_22"`, `make proofs-bad`;
+runs/formal-01.rst), `signoff run signoff/risley_cpf.toml --only
 lock,design,bench,coverage,mutants` (with the gating bench as an extra
 bench; coverage since RTL freeze), the testbench with the RTL's assertions
 compiled in (`checks/bench_assert`), the four-state reset check
@@ -170,7 +174,7 @@ databases exactly; such a rebuild has not been run or signed off.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | self-checking top-level testbench |
 | `model/` | bit-exact reference model and its unit tests |
-| `tests/` | case generator, generated cases, unit benches, four-state check bench |
+| `tests/` | case generator, generated cases, unit benches, four-state check bench, proofs of surviving mutants (`formal/`) |
 | `constraints/` | SDC for the modes `func`, `idle`, `shift` and the flow; `production/` for the production revision |
 | `eco/` | production revision's ECO script and make rules |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and `flow.mk` |
