@@ -132,9 +132,12 @@ compiled in (`checks/bench_assert`), the four-state reset check
 (`checks/xcheck`), the flow through placement with the floorplan check,
 `signoff run --early` on the placed database, and the lock and design
 checks of the production revision's configuration. It ends with one line
-`ci: N passed, M failed`. CI (`.ci/run`) calls it. A rehearsal from an empty checkout, an empty HOME and an empty environment
-on commit bbab030 took 28 minutes with eight threads and ended `ci: 8
-passed, 0 failed`.
+`ci: N passed, M failed`. CI (`.ci/run`) calls it. A rehearsal from an
+empty checkout, an empty HOME and an empty environment on commit 3c37739,
+held to three cores while the flow ran on the others, took 37 minutes with
+eight threads and ended `ci: 10 passed, 0 failed` (on bbab030, before the
+two proof steps, 28 minutes on a free machine and `ci: 8 passed, 0
+failed`).
 
 `make signoff` builds the whole flow to GDS and the production revision,
 runs the project's own checks on the final database (clock insertion and
