@@ -103,14 +103,30 @@ the wrong copy of mutant 1 was a different one (context 1 without
 ``pair_room``) and was not rejected within 1,800 s, so it was replaced by
 the one above.
 
-The proof of mutant 1 did not end within its 1,800 s limit
-(``formal: mutant_01: TIME-OUT``). PDR had passed frame 100 at the end of
-the limit. It is being run again with a limit of three hours (section 4).
+The proof of mutant 1 did not end within its 1,800 s limit, nor within
+three hours in a second run (``tests/formal/run --timeout 10800
+mutant_01``)::
+
+    formal: mutant_01: TIME-OUT (expected PASS), over 10800 s -> FAIL
+
+PDR had passed frame 100 in the first hour and was still at frame 104 when
+the limit ended it. A k-induction of the same model (``smtbmc``, depth 12)
+was tried beside it, by hand, to find the lemmas that the property needs.
+Its first counterexample to induction was a state with both contexts free
+and two ready bits set; with the lemma that a ready bit implies its
+context, the next was a write-back entry owned by a free context; with a
+lemma for that and one for the estimator's next result, the next was an
+estimator result with no job in flight, which needs an invariant over the
+estimator's own stages. That invariant was not written, and the lemmas
+were not kept, since they would have to be proved as well. Mutant 1
+therefore rests on the argument of run bench-02 (section 2.1 there).
 
 4 Open items
 ============
 
-- Mutant 1: undecided at 1,800 s; see the last paragraph of section 3.
+- Mutant 1: undecided after three hours of PDR; ``make proofs`` with all
+  three proofs fails on it (time-out at 1,800 s), and CI runs only the
+  proofs of mutants 4 and 22. Its argument is not proved.
 - Mutant 22's proof stops at ``s_q``; that ``cpf_output`` reads
   ``result_var`` only under ``result_valid`` rests on reading the RTL.
 - The proofs hold the test inputs low and start from all zeros; they say

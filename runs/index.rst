@@ -93,6 +93,7 @@ prod-03        e5b4941   sign-off   +0.072     0           +0.031     --        
 eco-02 (eco3)  e5b4941   ECO        +0.052     0           +0.050     --        24      --
 eco-02         e5b4941   patch      --         --          --         --        0       --
 eco-02         e5b4941   sign-off   +0.053     0           +0.050     --        0       698,098
+clean-01       e5b4941   sign-off   +0.053     0           +0.050     --        0       698,098
 =============  ========  =========  =========  ==========  =========  ========  ======  ==============
 
 The records are:
@@ -144,6 +145,9 @@ The records are:
 * ``eco-02.rst``: the sample's third ECO round, which buffers the SRAM
   outputs at their capacitance limit, then the metal patch; signed off
   with SIGNOFF PASS.
+* ``clean-01.rst``: ``make signoff`` from an empty build folder; the
+  sample's databases identical to the signed-off ones and signed off again
+  with SIGNOFF PASS; the production rounds differ from round 1 on.
 * ``formal-01.rst``: proofs that the surviving mutants 4 and 22 change no
   output (``make proofs``), each seen to fail with a wrongly loaded copy;
   mutant 1 undecided.

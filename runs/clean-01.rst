@@ -1,0 +1,92 @@
+.. ---------------------------------------------------------------------------
+.. clean-01.rst  make signoff from an empty build folder
+.. ---------------------------------------------------------------------------
+
+=====================================================
+Run clean-01: ``make signoff`` from an empty build folder
+=====================================================
+
+1 Run
+=====
+
+``make signoff`` was started on commit f003f0c (the flow of c46510d, less a
+repeated picture command in ``eco/production.mk``) in an empty build
+folder, with one thread count for every stage::
+
+    make signoff FLOW_BUILD=build/clean THREADS=12 PRODUCTION_THREADS=12
+
+The target builds the sample from synthesis to GDS, then the production
+revision, then runs the project's own checks and both sign-offs with
+``--record``. Stages are redone only when their inputs' content changes,
+so a later ``make`` with the same command goes on from the last finished
+stage.
+
+2 The sample: the same databases as the signed-off ones
+=======================================================
+
+Every stage of the sample ran without a stop. The following table gives
+each stage's time and compares its result with that of the build folder
+from which the signed-off databases came (run eco-02; its stages had been
+made stage by stage, the route at eleven threads, the ECO rounds at twelve,
+the third round at seven and the patch at four). DEF and SPEF files were
+compared without their date lines (``md5sum``), and the GDS files by
+KLayout's ``LayoutDiff``, since the GDS header holds the time of writing.
+
+================  ========  ==============================================
+Stage             Time (s)  Result against the signed-off build
+================  ========  ==============================================
+synth             90        netlist identical
+floorplan, pdn    14        --
+place             1,357     DEF identical
+cts               339       DEF identical
+grt, grt_route    906       DEF identical
+route             4,038     DEF identical
+route extraction  73        --
+eco               1,409     DEF identical
+eco2              1,175     DEF identical, extraction identical
+eco3              1,328     DEF identical
+patch             155       DEF identical (four sessions)
+final             --        DEF, both extractions identical
+gds               9         geometry and 334 cells identical
+================  ========  ==============================================
+
+The detailed router and the repair gave the same result at twelve threads as
+at eleven and seven. The sample's final database from ``make`` is thus the
+one that run eco-02 signed off. It was signed off again in this folder, by
+hand with the command of ``make signoff`` at three threads while the
+production rounds ran (``signoff run signoff/risley_cpf.toml -D
+flow=build/clean -j 3 --out build/signoff/clean_sample --record``)::
+
+    figures: ... setup_slack_ns=0.052832 hold_slack_ns=0.050166 ...
+    SIGNOFF PASS risley_cpf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The figures equal those of run eco-02.
+
+3 The production revision
+=========================
+
+The production rounds started at the end of the sample's GDS, from the
+sample's second round, which is the same database as before. They do not
+repeat the signed-off rounds: rounds 1 to 3 of run prod-02 ran before the
+fix of the size search (run prod-03), which now applies from round 1, so
+that size-0 drivers are resized there rather than replaced by themselves.
+The script's own lines after round 1:
+
+==============================  ===================  ===================
+Figure                          prod-02, round 1     clean-01, round 1
+==============================  ===================  ===================
+cells added / resized / moved   695 / 298 / 182      695 / 303 / 185
+nets routed again               2,115                2,135
+antenna nets, diode rounds      56, 5, 2             58, 7, 2
+setup WNS / TNS at ss           -0.086 / -0.1 ns     -0.250 / -0.8 ns
+hold WNS at ff                  0.028 ns             0.026 ns
+slew / capacitance pins         111 / 4              134 / 7
+round time                      3,714 s              3,615 s
+==============================  ===================  ===================
+
+Round 1 took 3,615 s.
+
+4 Open items
+============
+
+- ``make signoff`` has not reached its end in this run: see section 3.

@@ -153,7 +153,14 @@ passed (212 port bits); on the final databases of runs patch-01 and
 eco-02 all seven passed again. `make production-views` builds the same set for the
 production revision (`build/flow/production/views_handoff`), with the
 production constraints; on run prod-03 all seven passed. `make signoff`
-itself has not been run end to end.
+was started from an empty build folder at twelve threads (run clean-01,
+runs/clean-01.rst): every stage of the sample from synthesis to GDS gave
+databases identical to the signed-off ones (DEF, both extractions, GDS
+geometry), and that sample, signed off in the new folder with the command
+of `make signoff`, read SIGNOFF PASS with 29 passed. Its production rounds
+differ from the signed-off ones, since a fix of the size search made in
+run prod-03 now applies from round 1; `make signoff` has not reached its
+end (section "Open items" of the record).
 The final database of run eco-01 was built stage by stage in one build
 folder (route at eleven threads, the ECO rounds at twelve), and its own
 checks and sign-off were run by hand with the same commands
@@ -167,8 +174,8 @@ comment was corrected and the constraint settings for the sample's third
 round were added, changes that keep the production revision's steps), and
 signed off and checked by
 hand with the commands of `make signoff`. A clean `make` runs every round
-with today's scripts at one thread count and will not repeat these
-databases exactly; such a rebuild has not been run or signed off.
+with today's scripts and does not repeat the production databases; the
+production revision so rebuilt has not been signed off.
 
 ## Layout of the repository
 
