@@ -75,16 +75,16 @@ on the build machine while the flow ran at twelve threads beside them.
 
 ::
 
-    formal: mutant_04: PASS (expected PASS), 22 s -> pass
-    formal: mutant_22: PASS (expected PASS), 35 s -> pass
+    $ tests/formal/run mutant_04 mutant_22
+    formal: mutant_04: PASS (expected PASS), 12 s -> pass
+    formal: mutant_22: PASS (expected PASS), 25 s -> pass
     formal: 2 of 2 as expected
 
-    formal: mutant_04: FAIL (expected FAIL), 44 s -> pass
-    formal: mutant_22: FAIL (expected FAIL), 61 s -> pass
-    formal: 2 of 2 as expected
-
+    $ tests/formal/run --bad
     formal: mutant_01: FAIL (expected FAIL), 3 s -> pass
-    formal: 1 of 1 as expected
+    formal: mutant_04: FAIL (expected FAIL), 66 s -> pass
+    formal: mutant_22: FAIL (expected FAIL), 57 s -> pass
+    formal: 3 of 3 as expected
 
 The first form of the proof of mutant 4 failed: with the reciprocal's
 black-boxed requesters free, PDR found a trace in which an answer under

@@ -13,7 +13,7 @@ module mutant_04_check
 (
   input logic               gclk,
   input logic               accept,
-  input logic [1:0]         moment_state_sum,
+  input logic               moment_sum,
   input logic               ratio_load,
   input logic               ratio_operands,
   input logic signed [11:0] operand_exp,
@@ -26,12 +26,12 @@ module mutant_04_check
   logic signed [11:0] mutant_product_exp;
 
   // The load of operand_exp as written in cpf_estimator, with the mutant's
-  // hold path under accept
-  // FORMAL_BAD: bit 4 cleared at ratio loads, which the proof must reject
+  // hold path under accept (FORMAL_BAD: bit 4 also cleared at ratio loads,
+  // which the proof must reject)
   always_ff @(posedge gclk)
     if (accept)
       mutant_operand_exp[5] <= 1'b0;
-    else if (moment_state_sum[0]) begin
+    else if (moment_sum) begin
     end else if (ratio_load)
 `ifdef FORMAL_BAD
       mutant_operand_exp <= (12'(window_numerator[23:18]) + 12'(reciprocal[23:18]) - 12'sd31) & ~12'h010;
@@ -50,7 +50,7 @@ endmodule
 bind cpf_estimator mutant_04_check u_mutant_04 (
   .gclk             (gclk),
   .accept           (accept),
-  .moment_state_sum ({1'b0, moment_state == MOMENT_SUM}),
+  .moment_sum       (moment_state == MOMENT_SUM),
   .ratio_load       (ratio_load),
   .ratio_operands   (ratio_operands),
   .operand_exp      (operand_exp),
