@@ -84,6 +84,36 @@ slew / capacitance pins         111 / 4              134 / 7
 round time                      3,714 s              3,615 s
 ==============================  ===================  ===================
 
+In round 2 the global router's antenna repair put a diode on the clock
+trunk net ``clk_core_trunk17020``, which is ``dont_touch``; OpenDB refused
+the connection::
+
+    [ERROR ODB-0373] Attempt to connect iterm to dont_touch net clk_core_trunk17020
+    production: diode round 1 taken back (ODB-0373), 2 diodes removed
+    production: 1 open nets after the route: clk_core_trunk17020
+    production: 0 open nets after routing them again:
+    production: after        setup WNS -0.679 ns, TNS -1.0 ns at ss; hold WNS 0.028 ns at ff; 61 slew and 6 capacitance violations
+
+The script took the diode round back and went on without diodes, and the
+trunk, which the router had left open between its root buffer and its tap,
+was routed again as the script routes any open net. The new trunk route
+moved the clock's arrival, and setup fell to -0.679 ns at ss (prod-02's
+round 2: -0.003 ns, no open net, three diode rounds). The script does not
+keep clock nets out of the antenna repair, and does not stop when a
+clock net is found open; both are open items.
+
+==============================  ===================  ===================
+Figure                          prod-02, round 2     clean-01, round 2
+==============================  ===================  ===================
+cells added / resized / moved   98 / 22 / 17         99 / 21 / 16
+diode rounds                    3                    1, taken back
+open nets after the route       0                    1 (the clock trunk)
+setup WNS / TNS at ss           -0.003 / -0.0 ns     -0.679 / -1.0 ns
+hold WNS at ff                  0.030 ns             0.028 ns
+slew / capacitance pins         51 / 1               61 / 6
+round time                      3,928 s (6 threads)  1,733 s
+==============================  ===================  ===================
+
 Round 1 took 3,615 s.
 
 4 Open items

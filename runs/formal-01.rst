@@ -51,13 +51,17 @@ clocks free (``multiclock on``). The RTL's concurrent assertions, which the
 front end does not read, are removed from a copy of the RTL with the line
 numbers kept (``tests/formal/strip_assertions.py``).
 
-========  ====================================  ===============================
-Proof     Units kept (others black boxes)        Wires cut as well
-========  ====================================  ===============================
-01        scheduler, estimator, reciprocal       ``recip_out_y``, ``recip_early_y``
-04        estimator, reciprocal                  ``recip_out_y``, ``recip_early_y``
-22        scheduler, Kalman engine (lanes boxed)   --
-========  ====================================  ===============================
+==========  ====================================  ===============================
+Proof       Units kept (others black boxes)        Wires cut as well
+==========  ====================================  ===============================
+01 (first)  scheduler, estimator, reciprocal       ``recip_out_y``, ``recip_early_y``
+01          scheduler (estimator's contract        --
+            assumed)
+04          estimator, reciprocal                  ``recip_out_y``, ``recip_early_y``
+22          scheduler, Kalman engine (lanes        --
+            boxed)
+contract    estimator, reciprocal                  ``recip_out_y``, ``recip_early_y``
+==========  ====================================  ===============================
 
 ``--bad`` reads every checker with ``FORMAL_BAD``, which loads the copy
 wrongly (mutant 4: bit 4 cleared at ratio loads; mutant 22: a load at offset
@@ -75,16 +79,22 @@ on the build machine while the flow ran at twelve threads beside them.
 
 ::
 
-    $ tests/formal/run mutant_04 mutant_22
+    $ tests/formal/run mutant_04 mutant_22 estimator_contract
     formal: mutant_04: PASS (expected PASS), 12 s -> pass
-    formal: mutant_22: PASS (expected PASS), 25 s -> pass
-    formal: 2 of 2 as expected
+    formal: mutant_22: PASS (expected PASS), 26 s -> pass
+    formal: estimator_contract: PASS (expected PASS), 11 s -> pass
+    formal: 3 of 3 as expected
 
     $ tests/formal/run --bad
-    formal: mutant_01: FAIL (expected FAIL), 3 s -> pass
-    formal: mutant_04: FAIL (expected FAIL), 66 s -> pass
-    formal: mutant_22: FAIL (expected FAIL), 57 s -> pass
-    formal: 3 of 3 as expected
+    formal: estimator_contract: FAIL (expected FAIL), 1 s -> pass
+    formal: mutant_01: FAIL (expected FAIL), 0 s -> pass
+    formal: mutant_04: FAIL (expected FAIL), 26 s -> pass
+    formal: mutant_22: FAIL (expected FAIL), 36 s -> pass
+    formal: 4 of 4 as expected
+
+The proof of mutant 1 in the last block is the split one (section 3, last
+paragraphs), whose wrong copy is the same as that of the first model, where
+it failed in 3 s.
 
 The first form of the proof of mutant 4 failed: with the reciprocal's
 black-boxed requesters free, PDR found a trace in which an answer under
@@ -118,15 +128,30 @@ context, the next was a write-back entry owned by a free context; with a
 lemma for that and one for the estimator's next result, the next was an
 estimator result with no job in flight, which needs an invariant over the
 estimator's own stages. That invariant was not written, and the lemmas
-were not kept, since they would have to be proved as well. Mutant 1
-therefore rests on the argument of run bench-02 (section 2.1 there).
+were not kept, since they would have to be proved as well.
+
+The proof was then split. The proof ``estimator_contract``
+(``estimator_contract.sv``) keeps a count at the top, on the core clock and
+cleared by the core reset, of the jobs that the estimator has accepted and
+not answered, and asserts that the estimator answers only a job that it
+owes and owes at most two. It runs with the estimator and the reciprocal
+in the design and the scheduler a black box, so that the estimator's
+inputs take any value, and it passed in 6 s in its first run (its wrong
+form, an answer only with two jobs owed, failed in 2 s). The proof of mutant 1 now keeps
+the scheduler alone and assumes the same contract over the same top-level
+nets (``CONTRACT_ASSUME``); the estimator is a black box. That proof did
+not end either: a run with a limit of 1,500 s timed out past frame 450, and
+a second one with a limit of 4,500 s was still running when this record
+was written. Mutant 1 therefore still rests on the argument of run
+bench-02 (section 2.1 there).
 
 4 Open items
 ============
 
-- Mutant 1: undecided after three hours of PDR; ``make proofs`` with all
-  three proofs fails on it (time-out at 1,800 s), and CI runs only the
-  proofs of mutants 4 and 22. Its argument is not proved.
+- Mutant 1: undecided, after three hours of PDR on the first model and
+  1,500 s on the split one; ``make proofs`` with every proof fails on it
+  (time-out at 1,800 s), and CI runs only the proofs of mutants 4 and 22
+  and of the estimator's contract. Its argument is not proved.
 - Mutant 22's proof stops at ``s_q``; that ``cpf_output`` reads
   ``result_var`` only under ``result_valid`` rests on reading the RTL.
 - The proofs hold the test inputs low and start from all zeros; they say

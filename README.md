@@ -123,9 +123,9 @@ RC settings only).
 It runs the reference model's unit tests, the unit benches (`make unit`:
 the output FIFO over clock ratios and the reciprocal over every normalized
 mantissa), the proofs that the surviving mutants 4 and 22 change no output
-and the same proofs with wrongly loaded copies, which must fail
-(`make proofs PROOFS="mutant_04 mutant_22"`, `make proofs-bad`;
-runs/formal-01.rst), `signoff run signoff/risley_cpf.toml --only
+and of the estimator's contract, and every proof with a wrong copy or
+contract, which must fail (`make proofs PROOFS="mutant_04 mutant_22
+estimator_contract"`, `make proofs-bad`; runs/formal-01.rst), `signoff run signoff/risley_cpf.toml --only
 lock,design,bench,coverage,mutants` (with the gating bench as an extra
 bench; coverage since RTL freeze), the testbench with the RTL's assertions
 compiled in (`checks/bench_assert`), the four-state reset check
