@@ -2,9 +2,9 @@
 .. clean-01.rst  make signoff from an empty build folder
 .. ---------------------------------------------------------------------------
 
-=====================================================
+=========================================================
 Run clean-01: ``make signoff`` from an empty build folder
-=====================================================
+=========================================================
 
 1 Run
 =====
@@ -114,9 +114,35 @@ slew / capacitance pins         51 / 1               61 / 6
 round time                      3,928 s (6 threads)  1,733 s
 ==============================  ===================  ===================
 
-Round 1 took 3,615 s.
+Round 3 stopped in legalization, and with it ``make signoff``::
+
+    [WARNING DPL-0005] Overlap check failed (11).
+     production_slew_buffer_1_321216 (sky130_fd_sc_hd__buf_16) overlaps TAP_TAPCELL_ROW_296_8316 (sky130_fd_sc_hd__tapvpwrvgnd_1)
+     ...
+    [ERROR DPL-0033] detailed placement checks failed.
+    Error: production.tcl, 504 DPL-0033
+    flow: production_round3 failed, see build/clean/production_round3.log
+
+The round's repairs had left setup at +0.063 ns, hold at +0.030 ns and 16
+slew and 5 capacitance pins ahead of placement. ``detailed_placement
+-max_displacement {100 100}``, with every unchanged cell locked, could not
+place 11 cells, among them a new ``buf_16`` beside a tap cell and a
+``conb_1`` with its padding, and the script's own ``check_placement``
+stopped the round. Rounds 4 to 7, the patch, the own checks and both
+sign-offs of ``make signoff`` were therefore not reached.
+
+Round 1 took 3,615 s and round 2 1,733 s.
 
 4 Open items
 ============
 
-- ``make signoff`` has not reached its end in this run: see section 3.
+- ``make signoff`` stopped at production round 3 (DPL-0033) and has not
+  reached its end; the production revision rebuilt by ``make`` is not
+  signed off.
+- ``eco/production.tcl`` lets the global router's antenna repair reach a
+  ``dont_touch`` clock net, and goes on when a clock net is found open and
+  routes it again (round 2).
+- Its legalization has no way out when locked neighbours leave no room
+  within 100 um (round 3).
+- A change of the script changes every round's hash, so the production
+  rounds then run again from round 1; the sample's stages are kept.

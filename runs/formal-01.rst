@@ -2,9 +2,9 @@
 .. formal-01.rst  Proofs of the surviving mutants 1, 4 and 22
 .. ---------------------------------------------------------------------------
 
-=====================================================
+=======================================================
 Run formal-01: proofs of the surviving mutants 1, 4, 22
-=====================================================
+=======================================================
 
 1 Purpose
 =========
@@ -141,15 +141,16 @@ form, an answer only with two jobs owed, failed in 2 s). The proof of mutant 1 n
 the scheduler alone and assumes the same contract over the same top-level
 nets (``CONTRACT_ASSUME``); the estimator is a black box. That proof did
 not end either: a run with a limit of 1,500 s timed out past frame 450, and
-a second one with a limit of 4,500 s was still running when this record
-was written. Mutant 1 therefore still rests on the argument of run
+a second one with a limit of 4,500 s was stopped by hand after 3,900 s,
+when the build machine's session ended, with PDR restarted and at frame
+86. Mutant 1 therefore still rests on the argument of run
 bench-02 (section 2.1 there).
 
 4 Open items
 ============
 
 - Mutant 1: undecided, after three hours of PDR on the first model and
-  1,500 s on the split one; ``make proofs`` with every proof fails on it
+  1,500 s and 3,900 s on the split one; ``make proofs`` with every proof fails on it
   (time-out at 1,800 s), and CI runs only the proofs of mutants 4 and 22
   and of the estimator's contract. Its argument is not proved.
 - Mutant 22's proof stops at ``s_q``; that ``cpf_output`` reads

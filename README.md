@@ -135,9 +135,11 @@ checks of the production revision's configuration. It ends with one line
 `ci: N passed, M failed`. CI (`.ci/run`) calls it. A rehearsal from an
 empty checkout, an empty HOME and an empty environment on commit 3c37739,
 held to three cores while the flow ran on the others, took 37 minutes with
-eight threads and ended `ci: 10 passed, 0 failed` (on bbab030, before the
-two proof steps, 28 minutes on a free machine and `ci: 8 passed, 0
-failed`).
+eight threads and ended `ci: 10 passed, 0 failed`, and one on commit
+8ec20d2 (with the estimator's contract in the proof step), held the same
+way, took 31 minutes and ended `ci: 10 passed, 0 failed` (on bbab030,
+before the two proof steps, 28 minutes on a free machine and `ci: 8
+passed, 0 failed`).
 
 `make signoff` builds the whole flow to GDS and the production revision,
 runs the project's own checks on the final database (clock insertion and
@@ -159,8 +161,11 @@ databases identical to the signed-off ones (DEF, both extractions, GDS
 geometry), and that sample, signed off in the new folder with the command
 of `make signoff`, read SIGNOFF PASS with 29 passed. Its production rounds
 differ from the signed-off ones, since a fix of the size search made in
-run prod-03 now applies from round 1; `make signoff` has not reached its
-end (section "Open items" of the record).
+run prod-03 now applies from round 1. In round 2 the antenna repair reached
+the `dont_touch` clock trunk and the trunk was routed again (setup -0.679
+ns after the round), and round 3 stopped in legalization (DPL-0033, 11
+cells). `make signoff` has therefore not reached its end, and the
+production revision rebuilt by `make` is not signed off.
 The final database of run eco-01 was built stage by stage in one build
 folder (route at eleven threads, the ECO rounds at twelve), and its own
 checks and sign-off were run by hand with the same commands
