@@ -151,6 +151,24 @@ set fill_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_
                 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2
                 sky130_fd_sc_hd__fill_1}
 remove_fill $fill_cells
+
+# A repair_antennas that stops with an error leaves every cell FIRM (run
+# clean-01, round 2: all 99,037 cells of its database), and the detailed
+# placer of the next round then takes a FIRM cell that is resized as fixed
+# and leaves it overlapping its neighbours (round 3: DPL-0033, 11 cells).
+# Standard cells are therefore set PLACED at the start and after each
+# antenna repair; the SRAMs and the tap cells keep their status.
+proc release_firm_cells {block label} {
+    set released 0
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+            $inst setPlacementStatus PLACED
+            incr released
+        }
+    }
+    puts "production: $released FIRM standard cells set PLACED $label"
+}
+release_firm_cells $block "at the start"
 set state_before [cell_state $block]
 set existing [dict size $state_before]
 
@@ -497,6 +515,12 @@ dict for {name value} [cell_state $block] {
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement -max_displacement {100 100}
+# Should locked neighbours leave no room within 100 um, the cells that are
+# left over are placed once more within 400 um by 200 um
+if {[catch {check_placement -verbose} message]} {
+    puts "production: legalisation within 100 um left cells unplaced ($message); once more within 400 um"
+    detailed_placement -max_displacement {400 200}
+}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
@@ -639,8 +663,21 @@ for {set diode_round 1} {$diode_round <= 3} {incr diode_round} {
         dict set before_diodes [$inst getName] 1
     }
     set margin_obstructions [block_margins]
+    # A net that the detailed router took up and routed again can break the
+    # rule, clock nets too, and a dont_touch net refuses the diode: in run
+    # clean-01, round 2, the repair stopped on clk_core_trunk17020
+    # (ODB-0373), left it open, and the trunk was routed again from
+    # nothing. The clock nets are released for the repair alone, so that
+    # a diode may join them; their cells stay frozen.
+    foreach net $tree_nets {
+        $net setDoNotTouch 0
+    }
     set failed [catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -allow_congestion} message]
+    foreach net $tree_nets {
+        $net setDoNotTouch 1
+    }
     open_margins $margin_obstructions
+    release_firm_cells $block "after diode round $diode_round"
     if {$failed} {
         puts "production: diode round $diode_round taken back ($message), [remove_new_diodes $block $before_diodes] diodes removed"
         break
@@ -652,7 +689,23 @@ for {set diode_round 1} {$diode_round <= 3} {incr diode_round} {
     }
 }
 check_antennas -report_file $out/${to}_antenna.rpt
-filler_placement $fill_cells
+# Fill: the count is checked, since the placer of this version can place
+# none without an error (run clean-01, round 2, after the failed diode
+# round: "Placed 0 filler instances", and the round's database had no fill)
+proc place_fill {block fill_cells} {
+    filler_placement $fill_cells
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] in $fill_cells} {
+            incr count
+        }
+    }
+    if {$count == 0} {
+        error "production: no decap or fill cell placed"
+    }
+    puts "production: $count decap and fill cells placed"
+}
+place_fill $block $fill_cells
 global_connect
 check_placement -verbose
 
@@ -709,18 +762,28 @@ proc open_nets {block} {
 extract_all $to
 set opens [open_nets $block]
 puts "production: [llength $opens] open nets after the route: [lmap net $opens {$net getName}]"
+# A clock net found open is routed again like any other, which moves its
+# arrival; the count stands in the round's figures
+set tree_names [lmap tree $tree_nets {$tree getName}]
+set open_clock_nets 0
+foreach net $opens {
+    if {[$net getName] in $tree_names} {
+        incr open_clock_nets
+    }
+}
+puts "production: $open_clock_nets of them clock nets"
 if {[llength $opens] > 0} {
     remove_fill $fill_cells
     puts "production: [free_nets $opens] open nets lose their wires"
     route_unwired "the open nets"
     detailed_route -output_drc $out/${to}_drc.rpt -droute_end_iter 16 -verbose 1
-    filler_placement $fill_cells
+    place_fill $block $fill_cells
     global_connect
     check_placement -verbose
     set violations [detailed_route_num_drvs]
+    check_antennas -report_file $out/${to}_antenna.rpt
     set antenna_nets [ant::antenna_violation_count]
     checkpoint $to
-    check_antennas -report_file $out/${to}_antenna.rpt
     extract_all $to
     set opens [open_nets $block]
     puts "production: [llength $opens] open nets after routing them again: [lmap net $opens {$net getName}]"
@@ -744,5 +807,6 @@ puts $metrics [format "nets_rerouted    %d" [dict size $touched]]
 puts $metrics [format "drc_violations   %d" $violations]
 puts $metrics [format "antenna_nets     %d" $antenna_nets]
 puts $metrics [format "open_nets        %d" [llength $opens]]
+puts $metrics [format "open_clock_nets  %d" $open_clock_nets]
 close $metrics
 puts [exec cat $out/${to}_metrics.txt]
