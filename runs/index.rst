@@ -151,6 +151,8 @@ The records are:
 * ``formal-01.rst``: proofs that the surviving mutants 4 and 22 change no
   output (``make proofs``), each seen to fail with a wrongly loaded copy;
   mutant 1 undecided.
+* ``formal-02.rst``: mutant 1 proved by k-induction with the ingest kept
+  and the scheduler's invariants asserted beside the property.
 * ``prod-03.rst``: the production revision's closing rounds 4 to 7 on
   prod-02's third round (weak drivers resized, the size-0 fix, late loads
   and SRAM outputs buffered) and the metal patch; signed off with SIGNOFF

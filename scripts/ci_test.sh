@@ -50,10 +50,9 @@ step prod-config signoff_ok build/ci/prod.log signoff/risley_cpf_prod.toml \
 # Unit benches
 step unit make unit
 
-# Proofs of two surviving mutants and of the estimator's contract (the
-# proof of mutant 1 is undecided after an hour and runs only in 'make
-# proofs'), and every proof with a wrong copy or contract, which must fail
-step proofs make proofs PROOFS="mutant_04 mutant_22 estimator_contract"
+# Proofs of the surviving mutants and of the estimator's contract, and
+# every proof with a wrong copy or contract, which must fail
+step proofs make proofs
 step proofs-bad make proofs-bad
 
 # Testbench with the RTL's assertions, and the four-state reset check

@@ -74,7 +74,7 @@ with the run or commit that gave each.
 | update interval | at most 32 core cycles | 32.00 | sign-off run of eco-01 (bench figure) |
 | testbench runs on RTL | all pass | pass (15 of 15 items) | sign-off run of eco-01 |
 | line / branch coverage | 90% / 90% | 99.76% / 99.27% | sign-off run of eco-01 |
-| mutants caught (all / control) | 26 of 30 / 14 of 20 | 26 of 30 / 20 of 20 (83.3% and 95.0% by the main bench alone, under the release bar of 85% for all); survivors 4 and 22 proved to change no output, 1 undecided | sign-off run of eco-01, runs/bench-03.rst, runs/formal-01.rst |
+| mutants caught (all / control) | 26 of 30 / 14 of 20 | 26 of 30 / 20 of 20 (83.3% and 95.0% by the main bench alone, under the release bar of 85% for all); survivors 1, 4 and 22 proved to change no output | sign-off run of eco-01, runs/bench-03.rst, runs/formal-01.rst, runs/formal-02.rst |
 | MAC lane equal to its previous form | proved | three-stage lane against the two-stage lane: four SAT miters proved for every state and input (normalized multiply operands; the half-product identity is checked by co-simulation only), 10 M random issues agree | `make -C tests/lane` on commit e5b4941 |
 | gate-level runs on synthesized and final netlists | all pass | pass (11 runs, three random starts and all ones) | sign-off run of eco-01 |
 | final netlist equal to the synthesized one | proved | proved, 8,028 registers (scan held at 0) | sign-off run of eco-01 |
@@ -122,10 +122,10 @@ RC settings only).
 
 It runs the reference model's unit tests, the unit benches (`make unit`:
 the output FIFO over clock ratios and the reciprocal over every normalized
-mantissa), the proofs that the surviving mutants 4 and 22 change no output
-and of the estimator's contract, and every proof with a wrong copy or
-contract, which must fail (`make proofs PROOFS="mutant_04 mutant_22
-estimator_contract"`, `make proofs-bad`; runs/formal-01.rst), `signoff run signoff/risley_cpf.toml --only
+mantissa), the proofs that the surviving mutants 1, 4 and 22 change no
+output and of the estimator's contract, and every proof with a wrong copy
+or contract, which must fail (`make proofs`, `make proofs-bad`;
+runs/formal-01.rst, runs/formal-02.rst), `signoff run signoff/risley_cpf.toml --only
 lock,design,bench,coverage,mutants` (with the gating bench as an extra
 bench; coverage since RTL freeze), the testbench with the RTL's assertions
 compiled in (`checks/bench_assert`), the four-state reset check
