@@ -45,11 +45,13 @@ function:
 
 # Whole flow to GDS, both revisions, the project's own checks, then every
 # sign-off check of each revision. A miss of an own check is listed in
-# signoff/pending and does not stop the sign-off runs.
+# signoff/pending and does not stop the sign-off runs. The checks run with
+# -k, since a sub-make stops at its first failing target, and run clean-02's
+# make left the checks after the clock check's known miss unrun.
 PRODUCTION_CONFIG := signoff/risley_cpf_prod.toml
 
 signoff: final production
-	-$(MAKE) clock-check gating-check scan-check hold-check power-check section-check CLOCK_DB=$(FLOW_BUILD)/final.odb \
+	-$(MAKE) -k clock-check gating-check scan-check hold-check power-check section-check CLOCK_DB=$(FLOW_BUILD)/final.odb \
 		CHECK_DATABASE=$(FLOW_BUILD)/final.odb POWER_DATABASE=$(FLOW_BUILD)/final.odb FLOW_BUILD=$(FLOW_BUILD)
 	-$(MAKE) power-check POWER_DATABASE=$(PRODUCTION_BUILD)/final.odb POWER_OUT=build/power/production FLOW_BUILD=$(FLOW_BUILD)
 	signoff run $(CONFIG) -D flow=$(FLOW_BUILD) -j $(THREADS) --out build/signoff/full --record
