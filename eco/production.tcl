@@ -516,15 +516,20 @@ dict for {name value} [cell_state $block] {
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement -max_displacement {100 100}
 # Should locked neighbours leave no room within 100 um, the cells that are
-# left over are placed once more within 400 um by 200 um
+# left over are placed once more within 400 um by 200 um. The check runs
+# without the tie cells' padding, which locked tie cells beside their
+# neighbours break (run clean-02, round 3: 27 padding failures, all of
+# locked cells).
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 if {[catch {check_placement -verbose} message]} {
     puts "production: legalisation within 100 um left cells unplaced ($message); once more within 400 um"
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
     detailed_placement -max_displacement {400 200}
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 }
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 check_placement -verbose
 
 # Changes against the start: at most 2% of the existing cells may move, and
@@ -620,20 +625,23 @@ route_unwired "the changed nets"
 # under a non-default rule (DRT-0206), those nets lose their wires and the
 # route runs once more. The diode round allows congestion, and is taken back
 # if the router stops on it.
-if {[catch {detailed_route -output_drc $out/${to}_drc.rpt -droute_end_iter 16 -verbose 1} message]} {
-    set rule_nets {}
-    foreach net [$block getNets] {
-        if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
-            lappend rule_nets $net
+proc route_detailed {block report} {
+    if {[catch {detailed_route -output_drc $report -droute_end_iter 16 -verbose 1} message]} {
+        set rule_nets {}
+        foreach net [$block getNets] {
+            if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+                lappend rule_nets $net
+            }
         }
+        puts "production: route stopped ($message); [free_nets $rule_nets] nets under a non-default rule routed again"
+        if {[llength $rule_nets] == 0} {
+            error "production: route stopped ($message)"
+        }
+        route_unwired "the nets under a non-default rule"
+        detailed_route -output_drc $report -droute_end_iter 16 -verbose 1
     }
-    puts "production: route stopped ($message); [free_nets $rule_nets] nets under a non-default rule routed again"
-    if {[llength $rule_nets] == 0} {
-        error "production: route stopped ($message)"
-    }
-    route_unwired "the nets under a non-default rule"
-    detailed_route -output_drc $out/${to}_drc.rpt -droute_end_iter 16 -verbose 1
 }
+route_detailed $block $out/${to}_drc.rpt
 
 write_db $out/${to}_drt.odb
 proc remove_new_diodes {block before_diodes} {
@@ -772,12 +780,13 @@ foreach net $opens {
     }
 }
 puts "production: $open_clock_nets of them clock nets"
+# The fill stays in place: once this session's fill was removed, the
+# placer placed none again (run clean-02, round 3, "no decap or fill cell
+# placed" after the open net _000164_ was routed again).
 if {[llength $opens] > 0} {
-    remove_fill $fill_cells
     puts "production: [free_nets $opens] open nets lose their wires"
     route_unwired "the open nets"
-    detailed_route -output_drc $out/${to}_drc.rpt -droute_end_iter 16 -verbose 1
-    place_fill $block $fill_cells
+    route_detailed $block $out/${to}_drc.rpt
     global_connect
     check_placement -verbose
     set violations [detailed_route_num_drvs]
