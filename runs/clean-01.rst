@@ -96,9 +96,12 @@ the connection::
 
 The script took the diode round back and went on without diodes, and the
 trunk, which the router had left open between its root buffer and its tap,
-was routed again as the script routes any open net. The new trunk route
-moved the clock's arrival, and setup fell to -0.679 ns at ss (prod-02's
-round 2: -0.003 ns, no open net, three diode rounds). The script does not
+was routed again as the script routes any open net. Setup fell to
+-0.679 ns at ss (prod-02's round 2: -0.003 ns, no open net, three diode
+rounds). This was first put down to the new trunk route. Run clean-02
+showed it to be wrong: its round 2 gave -0.679 ns with the diode in place
+and no open net, on a path through a ``nand3_1`` that drives a long net
+(1.81 ns of slew), which round 3 resizes. The script does not
 keep clock nets out of the antenna repair, and does not stop when a
 clock net is found open; both are open items.
 

@@ -94,6 +94,14 @@ eco-02 (eco3)  e5b4941   ECO        +0.052     0           +0.050     --        
 eco-02         e5b4941   patch      --         --          --         --        0       --
 eco-02         e5b4941   sign-off   +0.053     0           +0.050     --        0       698,098
 clean-01       e5b4941   sign-off   +0.053     0           +0.050     --        0       698,098
+clean-02 (1st) e5b4941   ECO        -0.250     -0.8        +0.026     --        24      --
+clean-02 (2nd) e5b4941   ECO        -0.679     -1.0        +0.028     --        24      --
+clean-02 (3rd) e5b4941   ECO        +0.066     0           +0.030     --        60      --
+clean-02 (4th) e5b4941   ECO        +0.066     0           +0.030     --        24      --
+clean-02 (5th) e5b4941   ECO        +0.066     0           +0.030     --        25      --
+clean-02 (6th) e5b4941   ECO        +0.075     0           +0.030     --        24      --
+clean-02 (7th) e5b4941   ECO        +0.075     0           +0.030     --        24      --
+clean-02       e5b4941   sign-off   +0.075     0           +0.030     --        0       712,557
 =============  ========  =========  =========  ==========  =========  ========  ======  ==============
 
 The records are:
@@ -148,6 +156,10 @@ The records are:
 * ``clean-01.rst``: ``make signoff`` from an empty build folder; the
   sample's databases identical to the signed-off ones and signed off again
   with SIGNOFF PASS; the production rounds differ from round 1 on.
+* ``clean-02.rst``: the production ECO mended (antenna repair on clock
+  nets, FIRM cells, fill after an open net); production rounds 1 to 5 of
+  ``make`` equal to those by hand, and the rebuilt production revision
+  signed off with SIGNOFF PASS.
 * ``formal-01.rst``: proofs that the surviving mutants 4 and 22 change no
   output (``make proofs``), each seen to fail with a wrongly loaded copy;
   mutant 1 undecided.

@@ -14,16 +14,16 @@ risley_cpf,synth_cells,78330
 risley_cpf,timed_endpoints,50574
 risley_cpf,wire_length_um,3.85506e+06
 risley_cpf_prod,bench_update_cycles,32
-risley_cpf_prod,cell_area_um2,712585
+risley_cpf_prod,cell_area_um2,712557
 risley_cpf_prod,core_area_um2,3.10322e+06
 risley_cpf_prod,die_area_um2,3.17855e+06
 risley_cpf_prod,excepted_endpoints,436
 risley_cpf_prod,exceptions,14
-risley_cpf_prod,hold_slack_ns,0.031205
+risley_cpf_prod,hold_slack_ns,0.030006
 risley_cpf_prod,max_delays_ns,12
 risley_cpf_prod,period_ns,12.219
-risley_cpf_prod,power_mw,102.009
-risley_cpf_prod,setup_slack_ns,0.071731
+risley_cpf_prod,power_mw,102.004
+risley_cpf_prod,setup_slack_ns,0.075181
 risley_cpf_prod,synth_cells,78330
 risley_cpf_prod,timed_endpoints,50574
-risley_cpf_prod,wire_length_um,3.95764e+06
+risley_cpf_prod,wire_length_um,3.95475e+06

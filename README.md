@@ -16,7 +16,8 @@ Both revisions are **signed off**: the machine's `signoff` reads
 **SIGNOFF PASS** on the sample `risley_cpf` (29 checks passed, run eco-02)
 and on the production revision `risley_cpf_prod` (30 checks passed, run
 prod-03), both run in full in every mode and corner and recorded
-(runs/signoff.csv). On the sample, setup and hold pass in every mode at
+(runs/signoff.csv). The production revision as today's scripts rebuild it
+also reads SIGNOFF PASS with 30 passed (run clean-02). On the sample, setup and hold pass in every mode at
 every corner (setup +0.053 ns in `func` at ss, hold +0.050 ns), and
 electrical rules, routing rules, antennas, DRC and LVS are clean. Three of
 the project's own targets are missed, each listed in `signoff/pending` with
@@ -104,7 +105,7 @@ with the run or commit that gave each.
 | production: clock trees, SRAMs, pins, flops frozen; logic equal to the base | unchanged, proved | frozen 6 of 6 and equiv pass | sign-off run of prod-03 |
 | production: cells moved | at most 1,566 (2%) | 213 (826 added, 335 resized) against the sample's final database | sign-off run of prod-03 (second) |
 | production: routing, antennas, DRC, LVS | clean | clean | sign-off run of prod-03 |
-| production: idle power / full load | at most 15% | 17.62% (8.296 of 47.085 mW) | `checks/idle_power` on prod-03 |
+| production: idle power / full load | at most 15% | 17.62% (8.296 of 47.085 mW); 17.63% on the rebuilt revision | `checks/idle_power` on prod-03 and clean-02 |
 | production: hand-off views | built and checked | 7 of 7 pass (212 port bits) | `make views` with the settings of `make production-views`, on prod-03 |
 
 ## Tools
@@ -160,12 +161,16 @@ runs/clean-01.rst): every stage of the sample from synthesis to GDS gave
 databases identical to the signed-off ones (DEF, both extractions, GDS
 geometry), and that sample, signed off in the new folder with the command
 of `make signoff`, read SIGNOFF PASS with 29 passed. Its production rounds
-differ from the signed-off ones, since a fix of the size search made in
-run prod-03 now applies from round 1. In round 2 the antenna repair reached
-the `dont_touch` clock trunk and the trunk was routed again (setup -0.679
-ns after the round), and round 3 stopped in legalization (DPL-0033, 11
-cells). `make signoff` has therefore not reached its end, and the
-production revision rebuilt by `make` is not signed off.
+stopped in round 3, after a failed antenna repair on the `dont_touch`
+clock trunk had left every cell FIRM. With the production ECO mended (run
+clean-02, runs/clean-02.rst), `make signoff` built production rounds 1 to
+5, and rounds 3 to 7, the patch and the GDS were run by hand beside it with
+the commands of `eco/production.mk`. Rounds 1 to 5 of make and by hand have
+the same DEF and extractions. The production revision so rebuilt reads
+SIGNOFF PASS with 30 passed (setup +0.075 ns, hold +0.030 ns, recorded).
+`make signoff` itself has still not run to its end in one go: the make
+run was stopped in round 6 when the session had to land, and its own
+checks and sign-offs were run by hand.
 The final database of run eco-01 was built stage by stage in one build
 folder (route at eleven threads, the ECO rounds at twelve), and its own
 checks and sign-off were run by hand with the same commands
@@ -179,8 +184,9 @@ comment was corrected and the constraint settings for the sample's third
 round were added, changes that keep the production revision's steps), and
 signed off and checked by
 hand with the commands of `make signoff`. A clean `make` runs every round
-with today's scripts and does not repeat the production databases; the
-production revision so rebuilt has not been signed off.
+with today's scripts and does not repeat prod-03's databases; the
+production revision that today's scripts build was signed off in run
+clean-02.
 
 ## Layout of the repository
 
