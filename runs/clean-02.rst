@@ -198,15 +198,16 @@ Idle power was measured on the new database by hand
 ============
 
 - ``make signoff`` has still not run to its end in one go. The second
-  make run had finished production rounds 1 to 5, each with the same DEF
-  and extractions as the rounds by hand, and was in round 6 when the
-  session had to land, and it was stopped there. The sample's own checks
+  make run had finished production rounds 1 to 6, each with the same DEF
+  and extractions as the rounds by hand, and was in round 7 when the
+  session had to land, and it was stopped there (no round-7 database was
+  written, so a later make runs round 7 again). The sample's own checks
   and the production sign-off of its recipe were run by hand, on
   databases equal to those of make (the sample's sign-off of run
   clean-01 stands for the sample). The production revision signed off
   here is thus the one that today's scripts build, shown for rounds 1 to
-  5 by equal files, and for rounds 6 and 7 by the same script at another
-  thread count.
+  6 by equal files, and for round 7 and the patch by the same script at
+  another thread count.
 - From round 5 on, every diode round puts a diode on
   ``clk_core_trunk17020``, the router leaves the trunk open, and the trunk
   is routed again from nothing. Each time costs about ten minutes and

@@ -157,7 +157,7 @@ The records are:
   sample's databases identical to the signed-off ones and signed off again
   with SIGNOFF PASS; the production rounds differ from round 1 on.
 * ``clean-02.rst``: the production ECO mended (antenna repair on clock
-  nets, FIRM cells, fill after an open net); production rounds 1 to 5 of
+  nets, FIRM cells, fill after an open net); production rounds 1 to 6 of
   ``make`` equal to those by hand, and the rebuilt production revision
   signed off with SIGNOFF PASS.
 * ``formal-01.rst``: proofs that the surviving mutants 4 and 22 change no

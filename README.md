@@ -164,12 +164,12 @@ of `make signoff`, read SIGNOFF PASS with 29 passed. Its production rounds
 stopped in round 3, after a failed antenna repair on the `dont_touch`
 clock trunk had left every cell FIRM. With the production ECO mended (run
 clean-02, runs/clean-02.rst), `make signoff` built production rounds 1 to
-5, and rounds 3 to 7, the patch and the GDS were run by hand beside it with
-the commands of `eco/production.mk`. Rounds 1 to 5 of make and by hand have
+6, and rounds 3 to 7, the patch and the GDS were run by hand beside it with
+the commands of `eco/production.mk`. Rounds 1 to 6 of make and by hand have
 the same DEF and extractions. The production revision so rebuilt reads
 SIGNOFF PASS with 30 passed (setup +0.075 ns, hold +0.030 ns, recorded).
 `make signoff` itself has still not run to its end in one go: the make
-run was stopped in round 6 when the session had to land, and its own
+run was stopped in round 7 when the session had to land, and its own
 checks and sign-offs were run by hand.
 The final database of run eco-01 was built stage by stage in one build
 folder (route at eleven threads, the ECO rounds at twelve), and its own
