@@ -455,8 +455,8 @@ section 4).
 ----------
 
 The revision's database is that of the seventh round with the metal patch
-(run prod-03). It was signed off in full: **SIGNOFF PASS**, 30 checks
-passed. The frozen check (ports, logic, clock trees, pins, pin order,
+(run prod-03). Its sign-off, run in full, read **SIGNOFF PASS** with 30
+checks passed. The frozen check (ports, logic, clock trees, pins, pin order,
 outline), equivalence with the synthesized netlist, the RTL proof, the
 testbench on the netlists, crossings, constraints, electrical rules at
 every corner, routing rules, antennas, DRC, LVS, the grid and IR drop pass.

@@ -18,7 +18,7 @@ a four-state Kalman prefilter whose gains are computed at every update. It
 returns innovations, their variances, C/N0 and lock flags.
 
 The block is built in sky130 with the sky130_fd_sc_hd cells and eight
-``sky130_sram_1kbyte_1rw1r_32x256_8`` macros. It is signed off at
+``sky130_sram_1kbyte_1rw1r_32x256_8`` macros. Its sign-off corner is
 ss_100C_1v60 at 81.84 MHz, with hold also at ff_n40C_1v95. The ports, packet
 and record formats are given in the block interface document. This document
 gives the function bit-exactly and the structure that implements it.

@@ -144,8 +144,10 @@ markers at the turned banks' pin stubs, which the patch clears, and round
 3's also 36 more, from the route of its open net; round 4 left only the
 24 again.
 
-In round 5 the diode round put a diode on ``clk_core_trunk17020`` and the
-router then left the trunk open. The trunk was routed again, and the round
+In round 5 the router left ``clk_core_trunk17020`` open. (This record
+first said that round 5's diode round had put a diode on the trunk; run
+clean-03 found the trunk's one diode in the DEFs from round 2 on, and the
+trunk open again in round 7, where no diode was added.) The trunk was routed again, and the round
 ended at the same slack. The slew pins of rounds 4 and 5 lie on one chain
 of small drivers (``_089742_`` to ``_089744_``): each round resizes the
 last driver, and the larger input then loads the driver before it. In
@@ -208,9 +210,9 @@ Idle power was measured on the new database by hand
   here is thus the one that today's scripts build, shown for rounds 1 to
   6 by equal files, and for round 7 and the patch by the same script at
   another thread count.
-- From round 5 on, every diode round puts a diode on
-  ``clk_core_trunk17020``, the router leaves the trunk open, and the trunk
-  is routed again from nothing. Each time costs about ten minutes and
+- From round 5 on, the router leaves ``clk_core_trunk17020`` open, and
+  the trunk is routed again from nothing (corrected in run clean-03: its
+  diode dates from round 2, and no new diode is needed for the open). Each time costs about ten minutes and
   moves the clock's arrival slightly. Why the router leaves the trunk
   open after its diode was not traced.
 - The second legalization within 400 um was never needed in this run.

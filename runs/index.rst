@@ -102,6 +102,9 @@ clean-02 (5th) e5b4941   ECO        +0.066     0           +0.030     --        
 clean-02 (6th) e5b4941   ECO        +0.075     0           +0.030     --        24      --
 clean-02 (7th) e5b4941   ECO        +0.075     0           +0.030     --        24      --
 clean-02       e5b4941   sign-off   +0.075     0           +0.030     --        0       712,557
+clean-03 (7th) e5b4941   ECO        +0.075     0           +0.030     --        24      --
+clean-03       e5b4941   sign-off   +0.053     0           +0.050     --        0       698,098
+clean-03       e5b4941   sign-off   +0.075     0           +0.030     --        0       712,557
 =============  ========  =========  =========  ==========  =========  ========  ======  ==============
 
 The records are:
@@ -160,6 +163,12 @@ The records are:
   nets, FIRM cells, fill after an open net); production rounds 1 to 6 of
   ``make`` equal to those by hand, and the rebuilt production revision
   signed off with SIGNOFF PASS.
+* ``clean-03.rst``: ``make signoff`` resumed and run to its end (round 7,
+  patch, GDS, own checks, both sign-offs with SIGNOFF PASS), the open trunk
+  traced to its diode of round 2, and a release run of the sample that
+  fails on mutants alone.
+* ``power-01.rst``: the idle power by class; three quarters of it in the
+  clock network in front of the gates.
 * ``formal-01.rst``: proofs that the surviving mutants 4 and 22 change no
   output (``make proofs``), each seen to fail with a wrongly loaded copy;
   mutant 1 undecided.

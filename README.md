@@ -12,19 +12,35 @@ asynchronous FIFO. It is built in sky130 (sky130_fd_sc_hd cells and eight
 
 ![Final layout of the sample (run eco-01; the later rounds change too little to show at this scale)](runs/eco-01.png)
 
-Both revisions are **signed off**: the machine's `signoff` reads
-**SIGNOFF PASS** on the sample `risley_cpf` (29 checks passed, run eco-02)
-and on the production revision `risley_cpf_prod` (30 checks passed, run
-prod-03), both run in full in every mode and corner and recorded
-(runs/signoff.csv). The production revision as today's scripts rebuild it
-also reads SIGNOFF PASS with 30 passed (run clean-02). On the sample, setup and hold pass in every mode at
-every corner (setup +0.053 ns in `func` at ss, hold +0.050 ns), and
-electrical rules, routing rules, antennas, DRC and LVS are clean. Three of
-the project's own targets are missed, each listed in `signoff/pending` with
-its figure: clock insertion (4.407 ns against 3.5 ns), the east band
+The machine's `signoff` reads **SIGNOFF PASS** on both revisions: on the
+sample `risley_cpf` (29 checks passed; runs eco-02 and clean-03) and on the
+production revision `risley_cpf_prod` (30 passed; runs prod-03 and
+clean-03), each run in full in every mode and corner and recorded
+(runs/signoff.csv). In run clean-03 `make signoff` came to its end in the
+build folder that run clean-01 had started empty, four invocations in all
+(every kept stage's hash equals that of the committed files): it built
+both revisions to GDS, ran the project's own checks, and both sign-offs
+read SIGNOFF PASS. On the sample, setup and hold
+pass in every mode at every corner (setup +0.053 ns in `func` at ss, hold
++0.050 ns), and electrical rules, routing rules, antennas, DRC and LVS are
+clean.
+
+The design is **not signed off** as the specification (Risley-CPF block
+implementation specification, Verification and sign-off) defines it,
+which asks that the project's own scripts pass in the same `make signoff`
+run. Three of them miss their targets, each listed in `signoff/pending`
+with its figure: clock insertion (4.407 ns against 3.5 ns), the east band
 section (65.6% after routing against 62%) and idle power (17.86% of full
-load against 15%); scan_en's budget in the flow's constraints (-1.85 ns on
-eco-01's database, which sign-off does not time) is listed there too.
+load against 15%, 17.63% on the production revision; three quarters of
+the idle figure is the clock network in front of the clock gates, run
+power-01). scan_en's budget in the flow's constraints (-1.85 ns on
+eco-01's database, which sign-off does not time) is listed there too. A
+release run of the sample (`signoff run --release`, run clean-03) reads
+SIGNOFF FAIL on the mutant check alone: at a release only the design's own
+bench counts, and it catches 25 of 30 (83.3%) against 26. The gating
+bench's catch of mutant 14 does not count there; of the other four
+survivors, 1, 4 and 22 are proved to change no output and 34 is shown so
+by the reciprocal's unit bench (listed in `signoff/pending`).
 
 The sample's final database (pictured) is RTL e5b4941 (the MAC lane in
 three stages, with 1/S taken from the reciprocal's last stage so that the
@@ -49,7 +65,7 @@ from a report, a review or a failing test, given in its commit.
 The production revision `risley_cpf_prod` (hold uncertainty 60 ps, maximum
 transition 1.0 ns) is an ECO on the sample's second ECO round in seven
 rounds and the same metal patch (`eco/production.tcl`, `make production`,
-runs/prod-02.rst and runs/prod-03.rst). It is **signed off**: its sign-off
+runs/prod-02.rst and runs/prod-03.rst). Its sign-off
 reads **SIGNOFF PASS** with 30 checks passed (run prod-03, recorded in
 runs/signoff.csv): setup +0.072 ns at ss, hold +0.031 ns with 60 ps of
 uncertainty, electrical rules at every corner, the frozen check and
@@ -76,6 +92,7 @@ with the run or commit that gave each.
 | testbench runs on RTL | all pass | pass (15 of 15 items) | sign-off run of eco-01 |
 | line / branch coverage | 90% / 90% | 99.76% / 99.27% | sign-off run of eco-01 |
 | mutants caught (all / control) | 26 of 30 / 14 of 20 | 26 of 30 / 20 of 20 (83.3% and 95.0% by the main bench alone, under the release bar of 85% for all); survivors 1, 4 and 22 proved to change no output | sign-off run of eco-01, runs/bench-03.rst, runs/formal-01.rst, runs/formal-02.rst |
+| release run of the sample | SIGNOFF PASS | SIGNOFF FAIL on mutants alone (25 of 30 by the main bench); every other check passed | run clean-03 |
 | MAC lane equal to its previous form | proved | three-stage lane against the two-stage lane: four SAT miters proved for every state and input (normalized multiply operands; the half-product identity is checked by co-simulation only), 10 M random issues agree | `make -C tests/lane` on commit e5b4941 |
 | gate-level runs on synthesized and final netlists | all pass | pass (11 runs, three random starts and all ones) | sign-off run of eco-01 |
 | final netlist equal to the synthesized one | proved | proved, 8,028 registers (scan held at 0) | sign-off run of eco-01 |
@@ -96,7 +113,7 @@ with the run or commit that gave each.
 | routing rules, antennas, DRC, LVS | clean | clean (24 met4 spacing markers at the turned banks' pins before the patch) | sign-off runs of patch-01 and eco-02 |
 | clock-pin slew at tt, sign-off | 150 ps | 119.8 ps (0 pins over) | sign-off run of eco-01 |
 | static IR drop per rail | 3% | 0.036% (VDD), 0.024% (VSS) | sign-off run of eco-01 |
-| idle power / full load | at most 15% | 17.86% (8.284 of 46.381 mW, extracted parasitics) | `checks/idle_power` on the final database of eco-02 |
+| idle power / full load | at most 15% | 17.86% (8.284 of 46.381 mW, extracted parasitics); 6.32 mW of idle in the clock network in front of the gates | `checks/idle_power` on the final database of eco-02 and in run clean-03; `scripts/idle_power_breakdown.py`, run power-01 |
 | production: sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | sign-off run of prod-03 |
 | production: hold, 60 ps uncertainty, every mode and corner | met | +0.031 ns | sign-off run of prod-03 |
 | production: transition at most 1.0 ns, every corner | met | met (1,667 pins over at the start, 30 after prod-02) | sign-off run of prod-03 |
@@ -159,7 +176,7 @@ production constraints; on run prod-03 all seven passed. `make signoff`
 was started from an empty build folder at twelve threads (run clean-01,
 runs/clean-01.rst): every stage of the sample from synthesis to GDS gave
 databases identical to the signed-off ones (DEF, both extractions, GDS
-geometry), and that sample, signed off in the new folder with the command
+geometry), and that sample's sign-off in the new folder, with the command
 of `make signoff`, read SIGNOFF PASS with 29 passed. Its production rounds
 stopped in round 3, after a failed antenna repair on the `dont_touch`
 clock trunk had left every cell FIRM. With the production ECO mended (run
@@ -168,9 +185,14 @@ clean-02, runs/clean-02.rst), `make signoff` built production rounds 1 to
 the commands of `eco/production.mk`. Rounds 1 to 6 of make and by hand have
 the same DEF and extractions. The production revision so rebuilt reads
 SIGNOFF PASS with 30 passed (setup +0.075 ns, hold +0.030 ns, recorded).
-`make signoff` itself has still not run to its end in one go: the make
-run was stopped in round 7 when the session had to land, and its own
-checks and sign-offs were run by hand.
+The make run was stopped in round 7. Resumed in run clean-03
+(runs/clean-03.rst), it built round 7, the patch and the GDS, equal to
+those by hand apart from the GDS's date records, ran the own checks with
+the figures above, and both sign-offs read SIGNOFF PASS (29 and 30
+passed). `make signoff` has so run to its end in one build folder, over
+four invocations; it has not run from an empty folder in one go, which
+takes about seven hours of flow (three for the sample, four for the
+production rounds) and the sign-offs after it.
 The final database of run eco-01 was built stage by stage in one build
 folder (route at eleven threads, the ECO rounds at twelve), and its own
 checks and sign-off were run by hand with the same commands
@@ -182,11 +204,11 @@ round 1 at twelve threads and rounds 2 and 3 at six, and rounds 4 to 7 at
 eight, each by the script as it then stood (round 7 before its header
 comment was corrected and the constraint settings for the sample's third
 round were added, changes that keep the production revision's steps), and
-signed off and checked by
+its sign-off and checks were run by
 hand with the commands of `make signoff`. A clean `make` runs every round
 with today's scripts and does not repeat prod-03's databases; the
-production revision that today's scripts build was signed off in run
-clean-02.
+production revision that today's scripts build read SIGNOFF PASS in runs
+clean-02 and clean-03.
 
 ## Layout of the repository
 
@@ -203,6 +225,7 @@ clean-02.
 | `signoff/` | sign-off configurations of both revisions, their shared settings, locked limits and the pending list |
 | `doc/` | specification, interface, micro-architecture, physical design, review |
 | `runs/` | run table and records |
+| `scripts/` | the test command's driver (`ci_test.sh`), the MAC lane's stage timing (`lane_stages.sh`) and the idle power breakdown (`idle_power_breakdown.py`, an analysis that judges nothing) |
 
 Stages are redone when the content of their inputs changes. `make synth`,
 `make floorplan`, `make pdn`, `make place`, `make cts`, `make grt`,
