@@ -3,7 +3,7 @@
 # idle_power_breakdown.py  Where the idle and workload power of
 #                          checks/idle_power goes
 # -----------------------------------------------------------------------------
-# Usage: scripts/idle_power_breakdown.py DATABASE [--power FOLDER] [--out FOLDER]
+# Usage: scripts/idle_power_breakdown.py DATABASE [--power FOLDER] [--out FOLDER] [--placement]
 #
 # An analysis for the idle-power target, not a check: it judges nothing. It
 # reads the extraction and the two activity files that checks/idle_power left
@@ -12,7 +12,9 @@
 # for each run, the standard-cell power by class: the clock network in front
 # of the clock gates (from clk_core to each gate's CLK), the gates, the
 # network behind them, clk_nav's network, flops, and other logic, with the
-# largest masters of each class. It stops on a missing input, a line of a
+# largest masters of each class. With --placement it estimates the wires
+# of a tree-stage trial database from its placement instead (run cts-13).
+# It stops on a missing input, a line of a
 # report that it cannot read, or a sum that differs from the report's total
 # by more than 0.1%.
 
@@ -82,6 +84,9 @@ def main():
     parser.add_argument('--power', default='build/power/idle_power')
     parser.add_argument('--out', default='build/power/breakdown')
     parser.add_argument('--masters', type=int, default=3, help='largest masters shown for each class')
+    parser.add_argument('--placement', action='store_true',
+                        help='estimate the wires from the placement (a tree-stage trial database), with the '
+                             'activity of the netlist that the check simulated')
     options = parser.parse_args()
 
     database = pathlib.Path(options.database).resolve()
@@ -91,7 +96,8 @@ def main():
         fail(f'{database} not found')
     out.mkdir(parents=True, exist_ok=True)
 
-    env = dict(os.environ, BREAKDOWN_DB=str(database), BREAKDOWN_POWER=str(power), BREAKDOWN_OUT=str(out))
+    env = dict(os.environ, BREAKDOWN_DB=str(database), BREAKDOWN_POWER=str(power), BREAKDOWN_OUT=str(out),
+               BREAKDOWN_PLACEMENT='1' if options.placement else '0')
     with open(out / 'openroad.log', 'w') as log:
         result = subprocess.run(['openroad', '-no_init', '-exit', str(ROOT / 'scripts/idle_power_breakdown.tcl')],
                                 cwd=ROOT, env=env, stdout=log, stderr=subprocess.STDOUT)
@@ -114,7 +120,10 @@ def main():
         masters[fields[0].replace('\\', '')] = fields[1]
 
     print(f'breakdown: {database}')
-    print(f'breakdown: activity and extraction from {power}')
+    if options.placement:
+        print(f'breakdown: activity from {power}, wires estimated from the placement')
+    else:
+        print(f'breakdown: activity and extraction from {power}')
     counts = collections.Counter(clock.values())
     print('breakdown: clock cells: ' + ', '.join(f'{counts[k]} {k}' for k in ('ahead', 'gate', 'behind', 'nav')))
     order = ['clock in front of the gates', 'clock gates', 'clock behind the gates', 'clk_nav network',

@@ -15,7 +15,12 @@ set sram sky130_sram_1kbyte_1rw1r_32x256_8
 set in   $::env(BREAKDOWN_POWER)
 set out  $::env(BREAKDOWN_OUT)
 
-foreach file [list $in/extracted.spef $in/idle.saif $in/workload.saif] {
+set placement [expr {[info exists ::env(BREAKDOWN_PLACEMENT)] && $::env(BREAKDOWN_PLACEMENT)}]
+set inputs [list $in/idle.saif $in/workload.saif]
+if {!$placement} {
+    lappend inputs $in/extracted.spef
+}
+foreach file $inputs {
     if {![file exists $file]} {
         error "breakdown: $file not found (run checks/idle_power on the database first)"
     }
@@ -25,8 +30,21 @@ set_thread_count 1
 read_db $::env(BREAKDOWN_DB)
 read_liberty $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 read_liberty $kit/sky130_sram_macros/lib/${sram}_TT_1p8V_25C.lib
+# A trial tree's database has no routing and other buffers than the netlist
+# that was simulated: its wires are estimated from the placement, and only
+# the nets that it shares with that netlist take simulated activity
+if {$placement} {
+    set ::clock_tree_built 1
+}
 read_sdc constraints/func.sdc
-read_spef $in/extracted.spef
+if {$placement} {
+    source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+    source flow/wire_rc.tcl
+    estimate_parasitics -placement
+    puts "breakdown: parasitics estimated from the placement"
+} else {
+    read_spef $in/extracted.spef
+}
 
 # =============================================================================
 # Clock network: each buffer or gate reached from a clock port

@@ -33,7 +33,9 @@ with its figure: clock insertion (4.407 ns against 3.5 ns), the east band
 section (65.6% after routing against 62%) and idle power (17.86% of full
 load against 15%, 17.63% on the production revision; three quarters of
 the idle figure is the clock network in front of the clock gates, run
-power-01). scan_en's budget in the flow's constraints (-1.85 ns on
+power-01; a trial tree with coarser gate clones and small balancing
+stages read 13.56% on its routed database, with 5.0 ns of insertion,
+trial cts-13, and is not yet adopted in the flow). scan_en's budget in the flow's constraints (-1.85 ns on
 eco-01's database, which sign-off does not time) is listed there too. A
 release run of the sample (`signoff run --release`, run clean-03) reads
 SIGNOFF FAIL on the mutant check alone: at a release only the design's own
@@ -225,7 +227,7 @@ clean-02 and clean-03.
 | `signoff/` | sign-off configurations of both revisions, their shared settings, locked limits and the pending list |
 | `doc/` | specification, interface, micro-architecture, physical design, review |
 | `runs/` | run table and records |
-| `scripts/` | the test command's driver (`ci_test.sh`), the MAC lane's stage timing (`lane_stages.sh`) and the idle power breakdown (`idle_power_breakdown.py`, an analysis that judges nothing) |
+| `scripts/` | the test command's driver (`ci_test.sh`), the MAC lane's stage timing (`lane_stages.sh`), the idle power breakdown (`idle_power_breakdown.py`) and the clock tree trials (`tree_trial.sh`), analyses that judge nothing |
 
 Stages are redone when the content of their inputs changes. `make synth`,
 `make floorplan`, `make pdn`, `make place`, `make cts`, `make grt`,
