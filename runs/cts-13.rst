@@ -153,6 +153,48 @@ and its setup at the route stage is better than the sample's. Its
 insertion is 0.6 ns longer, against a limit of 3.5 ns that both miss, and
 the east section stays over 62 %.
 
+The trial's route stage was then taken through the sample's ECO stages
+with make's commands in the trial's folder at twelve threads (its
+extractions, ``flow/eco.tcl`` twice, the third round of
+``eco/production.tcl`` with the sample's settings, the metal patch, its
+extractions and the GDS), and signed off there without ``--record``
+(``signoff run signoff/risley_cpf.toml -D flow=build/trial/r_d -j 12``).
+
+=====================  ================  ================
+ECO round              sample (eco-01,   trial d
+                       eco-02)
+=====================  ================  ================
+eco: setup / hold      -0.357 / +0.045   -0.212 / -0.120
+eco2: setup / hold     +0.052 / +0.050   +0.051 / +0.050
+eco3: setup / hold     +0.052 / +0.050   +0.010 / +0.050
+eco3: slew / cap pins  0 / 0             2 / 1
+=====================  ================  ================
+
+The sign-off of the trial's final database failed on electrical rules
+alone, on one driver that the third round left over its limits in every
+mode::
+
+    FAIL  electrical   22 of 28 items passed, 233 s
+            fail slew/func/ss_100C_1v60: 2 pins over; worst _093338_/Y 1.589 ns (at most 1.485), place11901/A 1.59 ns (at most 1.5)
+            fail capacitance/func/ss_100C_1v60: 1 pins over; worst _093338_/Y 94.26 fF (at most 86.99)
+
+Every other check passed except ``record``, which compares the figures
+with those recorded for the sample and found the sign-off's power estimate
+2.2 mW lower (98.962 mW against 101.15 mW, within 2.02 allowed); that is
+the trial's change, not a fault::
+
+    figures: ... cell_area_um2=6.9428e+05 wire_length_um=3.7929e+06 power_mw=98.962 ... setup_slack_ns=0.009908 hold_slack_ns=0.050495 ...
+    SIGNOFF FAIL risley_cpf (not signed off): 28 passed; failed: electrical, record; not applicable: frozen, rebuilt, levels, faults
+
+Setup is met at +0.010 ns and hold at +0.050 ns in every mode and corner,
+and routing, antennas, DRC and LVS are clean; the cell area is 3,800 um2
+under the sample's and the wire 62 mm shorter.
+
+``checks/idle_power`` on the trial's final database read 13.88 %
+(6.143 of 44.269 mW), IDLE POWER PASS. A further closing round for
+``_093338_``, as the production revision's rounds 4 to 7 do for such
+drivers, was not run.
+
 4 Proposal
 ==========
 
@@ -168,9 +210,8 @@ hours of flow, more than this run had.
 5 What was not done
 ===================
 
-- Only trial d was routed, and only through the route stage: no ECO
-  round, patch or sign-off ran on it, and its antenna nets and router
-  markers were left as the stage left them. The other trials' idle ratios
+- Only trial d was routed and signed off, in a folder of its own; its
+  one driver over the limits was not mended. The other trials' idle ratios
   are estimates (placement wires, the final netlist's activity on a
   netlist with other clock buffers).
 - Why coarser clones lengthen the latest branch was not traced beyond the

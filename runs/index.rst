@@ -105,6 +105,8 @@ clean-02       e5b4941   sign-off   +0.075     0           +0.030     --        
 cts-13 base    e5b4941   tree       +0.017     0           +0.047     --        --      663,281
 cts-13 d       e5b4941   tree       -0.074     -0.1        +0.041     --        --      663,120
 cts-13 d       e5b4941   glob. rte  -0.193     -2.6        -0.022     0         --      --
+cts-13 d       e5b4941   det. rte   +0.139     0           -0.043     --        86      --
+cts-13 d       e5b4941   sign-off   +0.010     0           +0.050     --        0       694,280
 clean-03 (7th) e5b4941   ECO        +0.075     0           +0.030     --        24      --
 clean-03       e5b4941   sign-off   +0.053     0           +0.050     --        0       698,098
 clean-03       e5b4941   sign-off   +0.075     0           +0.030     --        0       712,557
@@ -174,8 +176,9 @@ The records are:
   clock network in front of the gates.
 * ``cts-13.rst``: tree trials for idle power on the sample's placement
   (coarser gate clones, small balancing stages), judged at the tree stage;
-  trial d estimated at 14.2 % idle and 5.0 ns of insertion, and taken on
-  through global and detailed routing.
+  trial d estimated at 14.2 % idle and 5.0 ns of insertion, routed, taken
+  through the sample's ECO rounds (13.88 % idle) and signed off with one
+  driver over its limits.
 * ``formal-01.rst``: proofs that the surviving mutants 4 and 22 change no
   output (``make proofs``), each seen to fail with a wrongly loaded copy;
   mutant 1 undecided.

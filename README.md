@@ -34,8 +34,10 @@ section (65.6% after routing against 62%) and idle power (17.86% of full
 load against 15%, 17.63% on the production revision; three quarters of
 the idle figure is the clock network in front of the clock gates, run
 power-01; a trial tree with coarser gate clones and small balancing
-stages read 13.56% on its routed database, with 5.0 ns of insertion,
-trial cts-13, and is not yet adopted in the flow). scan_en's budget in the flow's constraints (-1.85 ns on
+stages, taken through the sample's ECO rounds in a folder of its own, read
+13.88% with 5.0 ns of insertion, and its sign-off failed only on one
+driver's slew and capacitance; trial cts-13, not yet adopted in the
+flow). scan_en's budget in the flow's constraints (-1.85 ns on
 eco-01's database, which sign-off does not time) is listed there too. A
 release run of the sample (`signoff run --release`, run clean-03) reads
 SIGNOFF FAIL on the mutant check alone: at a release only the design's own
