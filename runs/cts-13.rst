@@ -19,8 +19,9 @@ follow from choices of the tree scripts:
   CLK pin, and the leaves and nodes that reach it, toggle in idle.
 * the class balancing stages. ``flow/clock_tree.tcl`` pads each class
   buffer towards its clock's latest driver with ``clkbuf_16`` stages in
-  series. The 68 stages take 1.14 mW of the idle figure, though a stage
-  only adds delay and drives one input.
+  series. The 68 stages (the ``clkstage_*`` instances of run power-01's
+  instance report) take 1.14 mW of the idle figure, though a stage only
+  adds delay and drives one input.
 
 2 Trials
 ========
