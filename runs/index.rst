@@ -184,6 +184,8 @@ The records are:
   mutant 1 undecided.
 * ``formal-02.rst``: mutant 1 proved by k-induction with the ingest kept
   and the scheduler's invariants asserted beside the property.
+* ``formal-03.rst``: the wrong copy of mutant 4, on which PDR did not end
+  in a CI run, found by a bounded search in frame 59.
 * ``prod-03.rst``: the production revision's closing rounds 4 to 7 on
   prod-02's third round (weak drivers resized, the size-0 fix, late loads
   and SRAM outputs buffered) and the metal patch; signed off with SIGNOFF

@@ -147,7 +147,7 @@ the output FIFO over clock ratios and the reciprocal over every normalized
 mantissa), the proofs that the surviving mutants 1, 4 and 22 change no
 output and of the estimator's contract, and every proof with a wrong copy
 or contract, which must fail (`make proofs`, `make proofs-bad`;
-runs/formal-01.rst, runs/formal-02.rst), `signoff run signoff/risley_cpf.toml --only
+runs/formal-01.rst, runs/formal-02.rst, runs/formal-03.rst), `signoff run signoff/risley_cpf.toml --only
 lock,design,bench,coverage,mutants` (with the gating bench as an extra
 bench; coverage since RTL freeze), the testbench with the RTL's assertions
 compiled in (`checks/bench_assert`), the four-state reset check
