@@ -161,7 +161,11 @@ eight threads and ended `ci: 10 passed, 0 failed`, and one on commit
 8ec20d2 (with the estimator's contract in the proof step), held the same
 way, took 31 minutes and ended `ci: 10 passed, 0 failed` (on bbab030,
 before the two proof steps, 28 minutes on a free machine and `ci: 8
-passed, 0 failed`).
+passed, 0 failed`). The CI run of 875c18d failed in `proofs-bad`, where
+PDR did not end on the wrong copy of mutant 4 in 1,800 s (run
+formal-03). A rehearsal on b8d9cf0, which searches for that
+counterexample by a bounded search, held to six cores while the flow ran
+on the others, took 37 minutes and ended `ci: 10 passed, 0 failed`.
 
 `make signoff` builds the whole flow to GDS and the production revision,
 runs the project's own checks on the final database (clock insertion and
