@@ -3,13 +3,16 @@
 # -----------------------------------------------------------------------------
 # Sourced by cts.tcl on the placed database. Synthesis gives each enable one
 # gate, whose registers can spread over half the band. Each gate is cloned
-# until its sinks fit a box of 64 registers in 150 um, which it drives
-# through its own clkbuf_8 leaves, or of 8 gates in 200 um, which it drives
+# until its sinks fit a box of 128 registers in 250 um, which it drives
+# through its own clkbuf_8 leaves, or of 16 gates in 300 um, which it drives
 # directly. Every clone sits at the centre of its own sinks with the
 # original's enable and test enable. A gate drives no register directly,
 # because sdlclkp_4 gives over 120 ps of slew at tt into 16 registers, and
-# each clone adds a clock pin that toggles while the block is idle. Leaf
-# gates are split first, so that a unit gate then sees their clones.
+# each clone adds a clock pin that toggles while the block is idle. The
+# boxes are large for that reason: with 64 registers in 150 um and 8 gates
+# in 200 um the network in front of the gates took three quarters of the
+# idle power (runs power-01, cts-13). Leaf gates are split first, so that a
+# unit gate then sees their clones.
 
 proc gate_sinks {gate} {
     set sinks {}
@@ -110,7 +113,7 @@ proc clone_gate {block gate span count} {
 # Leaf gates first, then the unit gates that drive them
 set gates_before 0
 set gates_after 0
-foreach level {leaf unit} span {150 200} count {64 8} {
+foreach level {leaf unit} span {250 300} count {128 16} {
     foreach inst [$block getInsts] {
         if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
             continue

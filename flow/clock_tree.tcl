@@ -15,6 +15,7 @@
 set leaf_master [$db findMaster sky130_fd_sc_hd__clkbuf_8]
 set node_master [$db findMaster sky130_fd_sc_hd__clkbuf_16]
 set pad_master  [$db findMaster sky130_fd_sc_hd__clkbuf_2]
+set stage_master [$db findMaster sky130_fd_sc_hd__clkbuf_4]
 set leaf_count  16
 set leaf_span   [ord::microns_to_dbu 60]
 set node_count  6
@@ -361,8 +362,10 @@ proc class_of {inst} {
     return ""
 }
 
-# Whole depths first: each class buffer is padded with clkbuf_16 stages
-# (about 0.3 ns each) towards the latest driver of its clock, never past it
+# Whole depths first: each class buffer is padded with clkbuf_4 stages
+# (about 0.3 ns each) towards the latest driver of its clock, never past it.
+# A stage drives one class buffer, and as clkbuf_16 the stages took 1.1 mW
+# of the idle power (run cts-13).
 set class_delay 0.3
 for {set round 0} {$round < 2} {incr round} {
     set class_late {}
@@ -392,7 +395,7 @@ for {set round 0} {$round < 2} {incr round} {
         set count [expr {int(($class_target - $late) / $class_delay)}]
         lassign [item_xy $class] x y
         for {set i 0} {$i < $count} {incr i} {
-            insert_buffer -buffer_cell [$node_master getName] -load_pins [get_pins $key/A] \
+            insert_buffer -buffer_cell [$stage_master getName] -load_pins [get_pins $key/A] \
                 -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
                 -buffer_name clkstage_${round}_$added -net_name clkstage_${round}_$added
             incr added
