@@ -236,22 +236,6 @@ proc electrical_pins {} {
     return $pins
 }
 
-proc find_iterm {block name} {
-    set slash [string last / $name]
-    if {$slash < 0} {
-        return NULL
-    }
-    set inst_name [string range $name 0 [expr {$slash - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-        set inst [$block findInst [string map [list {[} {\[} {]} {\]}] $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-        error "production: no instance for pin $name"
-    }
-    return [$inst findITerm [string range $name [expr {$slash + 1}] end]]
-}
-
 # The next size of the same function with at least ratio times the drive.
 # A size-0 cell (o21ai_0, o311ai_0) counts as size 1 here: taken as 0, any
 # size passed, and rounds 1 to 4 of run prod-02 and prod-03 replaced such
@@ -734,37 +718,6 @@ proc extract_all {to} {
     rc_extract max $out/${to}_max.spef
     rc_extract min $out/${to}_min.spef
     read_parasitics $to $func_sdc
-}
-
-# Opens: a net whose driver reaches only part of its loads in the
-# extraction. The router may rip up and route again any net near the
-# changed ones, clock trunks too (prod-01 left clk_core_trunk17020 open
-# between its root buffer and its tap). Such nets lose their wires and are
-# routed once more; drivers with no wire at all (tie cells) are not opens.
-proc open_nets {block} {
-    sta::redirect_string_begin
-    report_parasitic_annotation -report_unannotated
-    set text [sta::redirect_string_end]
-    set start [string first "partially unannotated drivers." $text]
-    if {![regexp {Found ([0-9]+) partially unannotated drivers\.} $text - count] || $start < 0} {
-        error "production: no count of partly annotated drivers in the annotation report"
-    }
-    set nets {}
-    foreach line [lrange [split [string range $text $start end] \n] 1 end] {
-        if {[regexp {^ (\S+)$} $line - pin]} {
-            set iterm [find_iterm $block $pin]
-            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-                error "production: no net for the partly annotated driver $pin"
-            }
-            dict set nets [[$iterm getNet] getName] [$iterm getNet]
-        } elseif {$line ne "" && ![regexp {^  \S+$} $line]} {
-            error "production: unread line in the annotation report: $line"
-        }
-    }
-    if {[dict size $nets] != $count} {
-        error "production: $count partly annotated drivers counted, [dict size $nets] nets read"
-    }
-    return [dict values $nets]
 }
 
 extract_all $to

@@ -433,6 +433,47 @@ write_spef $out/$to.spef
 rc_extract max $out/${to}_max.spef
 rc_extract min $out/${to}_min.spef
 read_parasitics $to constraints/func.sdc
+
+# Opens
+# A net left open by the route (flow/rc.tcl, open_nets) is routed again
+# from nothing, against the wires that stay, as in the production rounds.
+# Without this the round's database kept a broken trunk, and the next round
+# repaired against a clock tap 0.23 ns early (trial cts-13 d, run clean-04).
+# The router here runs after an extraction in the same session; from a
+# database read without a route first it stopped on wires that the
+# extraction had rewritten (DRT-1010, non-orthogonal wire), so a stop
+# leaves the written database as it is.
+set opens [open_nets $block]
+puts "eco: [llength $opens] open nets after the route: [lmap net $opens {$net getName}]"
+if {[llength $opens] > 0} {
+    foreach net $opens {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        $net clearGuides
+    }
+    if {[catch {
+        global_route -allow_congestion -verbose
+        detailed_route -output_drc $out/${to}_drc.rpt -droute_end_iter 16 -verbose 1
+    } message]} {
+        puts "eco: route of the open nets stopped ($message); the round's database keeps them"
+        set opens [open_nets $block]
+    } else {
+        global_connect
+        check_placement -verbose
+        set violations [detailed_route_num_drvs]
+        check_antennas -report_file $out/${to}_antenna.rpt
+        set antenna_nets [ant::antenna_violation_count]
+        checkpoint $to
+        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+        write_spef $out/$to.spef
+        rc_extract max $out/${to}_max.spef
+        rc_extract min $out/${to}_min.spef
+        read_parasitics $to constraints/func.sdc
+        set opens [open_nets $block]
+        puts "eco: [llength $opens] open nets after routing them again: [lmap net $opens {$net getName}]"
+    }
+}
 set after_func [report_slack "after, func"]
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} > $out/${to}_func_setup.rpt
 read_parasitics $to
@@ -449,6 +490,7 @@ puts $metrics [format "cells_changed    %d" $changed]
 puts $metrics [format "nets_rerouted    %d" [dict size $touched]]
 puts $metrics [format "drc_violations   %d" $violations]
 puts $metrics [format "antenna_nets     %d" $antenna_nets]
+puts $metrics [format "open_nets        %d" [llength $opens]]
 close $metrics
 puts [exec cat $out/${to}_metrics.txt]
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} > $out/${to}_setup.rpt
