@@ -439,10 +439,13 @@ read_parasitics $to constraints/func.sdc
 # from nothing, against the wires that stay, as in the production rounds.
 # Without this the round's database kept a broken trunk, and the next round
 # repaired against a clock tap 0.23 ns early (trial cts-13 d, run clean-04).
-# The router here runs after an extraction in the same session; from a
-# database read without a route first it stopped on wires that the
-# extraction had rewritten (DRT-1010, non-orthogonal wire), so a stop
-# leaves the written database as it is.
+# The global route sees the wires that stay as blockages, so the layers
+# keep their full capacity, and the die margins are blocked again for it
+# alone. Without them the trunk's first reroute took 25 minutes of overflow
+# iterations and 4,595 um of guide for its 777 um (run clean-04). The router here runs after an
+# extraction in the same session; from a database read without a route
+# first it stopped on wires that the extraction had rewritten (DRT-1010,
+# non-orthogonal wire), so a stop leaves the written database as it is.
 set opens [open_nets $block]
 puts "eco: [llength $opens] open nets after the route: [lmap net $opens {$net getName}]"
 if {[llength $opens] > 0} {
@@ -452,10 +455,22 @@ if {[llength $opens] > 0} {
         }
         $net clearGuides
     }
-    if {[catch {
-        global_route -allow_congestion -verbose
-        detailed_route -output_drc $out/${to}_drc.rpt -droute_end_iter 16 -verbose 1
-    } message]} {
+    foreach layer {met1 met2 met3 met4} {
+        set_global_routing_layer_adjustment $layer 0
+    }
+    source flow/margins.tcl
+    set failed [catch {global_route -allow_congestion -verbose} message]
+    set margins 0
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[$box xMax] <= [$core xMin] || [$box xMin] >= [$core xMax] ||
+            [$box yMax] <= [$core yMin] || [$box yMin] >= [$core yMax]} {
+            odb::dbObstruction_destroy $obstruction
+            incr margins
+        }
+    }
+    puts "eco: $margins margin obstructions removed again"
+    if {$failed || [catch {detailed_route -output_drc $out/${to}_drc.rpt -droute_end_iter 16 -verbose 1} message]} {
         puts "eco: route of the open nets stopped ($message); the round's database keeps them"
         set opens [open_nets $block]
     } else {

@@ -179,14 +179,14 @@ $(FLOW_BUILD)/route_max.spef $(FLOW_BUILD)/route_min.spef &: $(FLOW_BUILD)/route
 
 # Two ECO rounds: the second repairs what the first round's new routes cost
 $(FLOW_BUILD)/eco.hash: flow-always
-	$(call flow_hash,flow/eco.tcl flow/antennas.tcl flow/rc.tcl flow/setup.tcl $(FLOW_SDC) constraints/func.sdc,$(ROUTE_THREADS))
+	$(call flow_hash,flow/eco.tcl flow/antennas.tcl flow/margins.tcl flow/rc.tcl flow/setup.tcl $(FLOW_SDC) constraints/func.sdc,$(ROUTE_THREADS))
 
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route_max.spef $(FLOW_BUILD)/route_min.spef $(FLOW_BUILD)/eco.hash
 	$(call flow_run,eco,env FLOW_THREADS=$(ROUTE_THREADS) ECO_FROM=route ECO_TO=eco $(FLOW_OPENROAD) flow/eco.tcl)
 	$(call flow_image,eco)
 
 $(FLOW_BUILD)/eco2.hash: flow-always
-	$(call flow_hash,flow/eco.tcl flow/antennas.tcl flow/rc.tcl flow/setup.tcl $(FLOW_SDC) constraints/func.sdc,$(ROUTE_THREADS))
+	$(call flow_hash,flow/eco.tcl flow/antennas.tcl flow/margins.tcl flow/rc.tcl flow/setup.tcl $(FLOW_SDC) constraints/func.sdc,$(ROUTE_THREADS))
 
 $(FLOW_BUILD)/eco2.odb: $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco2.hash
 	$(call flow_run,eco2,env FLOW_THREADS=$(ROUTE_THREADS) ECO_FROM=eco ECO_TO=eco2 $(FLOW_OPENROAD) flow/eco.tcl)
