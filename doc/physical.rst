@@ -145,13 +145,16 @@ and 3.07 ns of skew at ss in run cts-01).
 
 Synthesis gives each enable one gate, so a gate's registers can be spread
 over half the band. Every gate is therefore cloned by the location of its
-sinks (``flow/clock_gates.tcl``) until each clone drives at most 64
-registers within 150 um, or at most 8 gates within 200 um. A clone never
+sinks (``flow/clock_gates.tcl``) until each clone drives at most 128
+registers within 250 um, or at most 16 gates within 300 um. A clone never
 drives both gates and registers, and keeps the enable and the test enable of
 its original. Each clone that drives registers drives them through its own
 ``clkbuf_8`` leaves, over boxes of at most 16 registers and 60 um, which idle
 with the gate. Few clones keep the part of the tree that toggles while the
-block is idle small.
+block is idle small. With boxes of 64 registers in 150 um and 8 gates in
+200 um, 752 clones were fed by 265 buffers that drew 6.3 of the 8.3 mW of
+idle power (run power-01); the larger boxes give 427 clones and add about
+0.6 ns of insertion delay (run cts-13).
 
 The root nets get a clustered tree (``flow/clock_tree.tcl``). Their sinks are
 split into sectors no wider than 300 um across the band. In each sector the
@@ -161,7 +164,7 @@ depths (registers and SRAMs, gates of registers) each get a tree of
 ``clkbuf_8`` leaves and ``clkbuf_16`` nodes, each node driving at most six of
 the level below, under a class buffer that the sector's depths share. An
 SRAM's leaf is placed at its clock pin. Latency is then balanced at ss in two
-steps: ``clkbuf_16`` stages ahead of the early class buffers, aimed at the
+steps: ``clkbuf_4`` stages ahead of the early class buffers, aimed at the
 latest driver of the clock, then chains of ``clkbuf_2`` ahead of every
 driver whose sinks are more than 0.3 ns earlier than the 95th percentile of
 all drivers' latencies. The few drivers above that percentile are left as
