@@ -24,93 +24,96 @@ report repeats them once for each detailed route of the session). The
 patch rows give the router's markers on the strips along the turned banks
 after the patch (24 before). A dash marks a figure that the stage does not produce.
 
-=============  ========  =========  =========  ==========  =========  ========  ======  ==============
-Run            RTL       Stage      WNS (ns)   TNS (ns)    Hold (ns)  Overflow  DRC     Cell area um2
-=============  ========  =========  =========  ==========  =========  ========  ======  ==============
-synth-01       47d1d71   synthesis  --         --          --         --        --      446,167
-place-01       47d1d71   placement  -7.625     -3,157      +0.012     --        --      476,170
-place-02       d75cd0b   placement  -4.089     -1,054      +0.013     --        --      --
-place-03       56ac835   placement  -2.777     -949        +0.012     --        --      496,853
-place-04       56ac835   placement  -1.958     -354        +0.012     --        --      506,134
-cts-01         47d1d71   glob. rte  -7.64      --          +0.037     3,473     --      601,248
-place-05       2abd398   placement  -1.163     -167        +0.012     --        --      --
-place-06       8b5d6d4   placement  -1.252     -246        +0.012     --        --      --
-cts-03         8b5d6d4   glob. rte  -1.496     -402        +0.038     5,474     --      654,579
-place-07       8b5d6d4   glob. rte  -0.732     -108        +0.046     3,492     --      --
-place-08       c6f2729   placement  -0.727     -57         +0.012     --        --      --
-cts-04         331b917   glob. rte  -3.574     -1,524      -0.110     0         --      658,525
-route-01       14a8f2f   det. rte   --         --          --         0         50,827  --
-route-02       abe9595   det. rte   -7.114     -2,822      -1.086     0         1,119   683,440
-place-09       7694461   placement  -0.628     -33         +0.012     --        --      --
-cts-05         7694461   tree       -0.704     -68         +0.039     --        --      644,865
-cts-05         7694461   glob. rte  -1.825     -866        -0.871     6         --      --
-cts-05         6dee2d4   glob. rte  -2.337     -1,095      -0.632     0         --      --
-route-03       6dee2d4   det. rte   --         --          --         0         462     --
-place-11       66179be   placement  -0.071     -1.0        +0.012     --        --      --
-cts-06         66179be   tree       -0.288     -11         +0.047     --        --      645,418
-cts-06         66179be   glob. rte  -2.160     -711        -0.005     0         --      --
-cts-07         99cd41a   tree       -0.485     -40         +0.047     --        --      639,510
-cts-07         99cd41a   glob. rte  -2.480     -551        -0.039     0         --      --
-route-04       b65a1ab   det. rte   -1.437     -314        -0.031     0         490     --
-route-04       b65a1ab   sign-off   -1.668     -432        -0.015     0         490     697,554
-place-10       ff207dd   placement  -0.103     -0.7        +0.012     --        --      --
-place-12       e042c7a   placement  -0.084     -0.7        +0.012     --        --      --
-cts-08         e042c7a   tree       -0.428     -60         +0.047     --        --      635,292
-cts-08         e042c7a   glob. rte  -2.186     -890        -0.002     0         --      --
-route-05       e042c7a   det. rte   -2.150     -443        +0.006     0         340     --
-route-05       e042c7a   sign-off   -2.375     -591        +0.002     0         146     686,045
-place-13       86819d4   placement  -1.813     -415        +0.013     --        --      --
-cts-09         86819d4   tree       -1.690     -550        +0.049     --        --      656,732
-cts-09         86819d4   glob. rte  -2.426     -737        -0.066     0         --      --
-place-14       b004ac1   placement  -1.486     -371        +0.013     --        --      --
-cts-10         b004ac1   tree       -1.803     -462        +0.049     --        --      655,653
-cts-10         b004ac1   glob. rte  -2.272     -762        -0.027     0         --      --
-place-15       7ba2c7c   placement  -1.125     -243        +0.013     --        --      --
-cts-11         7ba2c7c   tree       -1.657     -434        +0.033     --        --      668,128
-place-16       e5b4941   placement  +0.004     0           +0.014     --        --      --
-cts-12         e5b4941   tree       +0.017     0           +0.047     --        --      663,281
-cts-12         e5b4941   glob. rte  -0.640     -23         -0.012     0         --      --
-route-06       e5b4941   det. rte   -1.370     -15         -0.059     0         80      --
-route-06       e5b4941   sign-off   -0.519     -4.1        -0.047     0         46      695,870
-eco-01 (eco)   e5b4941   ECO        -0.357     -3.1        +0.045     0         54      --
-eco-01 (eco2)  e5b4941   ECO        +0.052     0           +0.050     0         78      --
-eco-01         e5b4941   sign-off   +0.053     0           +0.050     0         24      697,961
-prod-01 (1st)  e5b4941   ECO        -3.624     -82.7       +0.021     --        48      --
-prod-01 (3rd)  e5b4941   ECO        -1.347     -3.1        +0.028     --        49      --
-prod-01        e5b4941   sign-off   -1.366     -3.5        +0.028     --        24      705,712
-prod-02 (1st)  e5b4941   ECO        -0.086     -0.1        +0.028     23        24      --
-prod-02 (2nd)  e5b4941   ECO        -0.003     0           +0.030     29        24      --
-prod-02 (3rd)  e5b4941   ECO        +0.073     0           +0.030     4         24      --
-prod-02        e5b4941   sign-off   +0.072     0           +0.030     --        24      712,300
-patch-01       e5b4941   patch      --         --          --         --        0       --
-patch-01       e5b4941   sign-off   +0.053     0           +0.050     --        0       697,961
-prod-03 (4th)  e5b4941   ECO        +0.073     0           +0.030     --        24      --
-prod-03 (5th)  e5b4941   ECO        +0.073     0           +0.031     --        24      --
-prod-03 (6th)  e5b4941   ECO        +0.073     0           +0.031     --        24      --
-prod-03 (7th)  e5b4941   ECO        +0.073     0           +0.031     --        24      --
-prod-03        e5b4941   patch      --         --          --         --        0       --
-prod-03        e5b4941   sign-off   +0.072     0           +0.031     --        0       712,585
-eco-02 (eco3)  e5b4941   ECO        +0.052     0           +0.050     --        24      --
-eco-02         e5b4941   patch      --         --          --         --        0       --
-eco-02         e5b4941   sign-off   +0.053     0           +0.050     --        0       698,098
-clean-01       e5b4941   sign-off   +0.053     0           +0.050     --        0       698,098
-clean-02 (1st) e5b4941   ECO        -0.250     -0.8        +0.026     --        24      --
-clean-02 (2nd) e5b4941   ECO        -0.679     -1.0        +0.028     --        24      --
-clean-02 (3rd) e5b4941   ECO        +0.066     0           +0.030     --        60      --
-clean-02 (4th) e5b4941   ECO        +0.066     0           +0.030     --        24      --
-clean-02 (5th) e5b4941   ECO        +0.066     0           +0.030     --        25      --
-clean-02 (6th) e5b4941   ECO        +0.075     0           +0.030     --        24      --
-clean-02 (7th) e5b4941   ECO        +0.075     0           +0.030     --        24      --
-clean-02       e5b4941   sign-off   +0.075     0           +0.030     --        0       712,557
-cts-13 base    e5b4941   tree       +0.017     0           +0.047     --        --      663,281
-cts-13 d       e5b4941   tree       -0.074     -0.1        +0.041     --        --      663,120
-cts-13 d       e5b4941   glob. rte  -0.193     -2.6        -0.022     0         --      --
-cts-13 d       e5b4941   det. rte   +0.139     0           -0.043     --        86      --
-cts-13 d       e5b4941   sign-off   +0.010     0           +0.050     --        0       694,280
-clean-03 (7th) e5b4941   ECO        +0.075     0           +0.030     --        24      --
-clean-03       e5b4941   sign-off   +0.053     0           +0.050     --        0       698,098
-clean-03       e5b4941   sign-off   +0.075     0           +0.030     --        0       712,557
-=============  ========  =========  =========  ==========  =========  ========  ======  ==============
+===============  ========  =========  =========  ==========  =========  ========  ======  ==============
+Run              RTL       Stage      WNS (ns)   TNS (ns)    Hold (ns)  Overflow  DRC     Cell area um2
+===============  ========  =========  =========  ==========  =========  ========  ======  ==============
+synth-01         47d1d71   synthesis  --         --          --         --        --      446,167
+place-01         47d1d71   placement  -7.625     -3,157      +0.012     --        --      476,170
+place-02         d75cd0b   placement  -4.089     -1,054      +0.013     --        --      --
+place-03         56ac835   placement  -2.777     -949        +0.012     --        --      496,853
+place-04         56ac835   placement  -1.958     -354        +0.012     --        --      506,134
+cts-01           47d1d71   glob. rte  -7.64      --          +0.037     3,473     --      601,248
+place-05         2abd398   placement  -1.163     -167        +0.012     --        --      --
+place-06         8b5d6d4   placement  -1.252     -246        +0.012     --        --      --
+cts-03           8b5d6d4   glob. rte  -1.496     -402        +0.038     5,474     --      654,579
+place-07         8b5d6d4   glob. rte  -0.732     -108        +0.046     3,492     --      --
+place-08         c6f2729   placement  -0.727     -57         +0.012     --        --      --
+cts-04           331b917   glob. rte  -3.574     -1,524      -0.110     0         --      658,525
+route-01         14a8f2f   det. rte   --         --          --         0         50,827  --
+route-02         abe9595   det. rte   -7.114     -2,822      -1.086     0         1,119   683,440
+place-09         7694461   placement  -0.628     -33         +0.012     --        --      --
+cts-05           7694461   tree       -0.704     -68         +0.039     --        --      644,865
+cts-05           7694461   glob. rte  -1.825     -866        -0.871     6         --      --
+cts-05           6dee2d4   glob. rte  -2.337     -1,095      -0.632     0         --      --
+route-03         6dee2d4   det. rte   --         --          --         0         462     --
+place-11         66179be   placement  -0.071     -1.0        +0.012     --        --      --
+cts-06           66179be   tree       -0.288     -11         +0.047     --        --      645,418
+cts-06           66179be   glob. rte  -2.160     -711        -0.005     0         --      --
+cts-07           99cd41a   tree       -0.485     -40         +0.047     --        --      639,510
+cts-07           99cd41a   glob. rte  -2.480     -551        -0.039     0         --      --
+route-04         b65a1ab   det. rte   -1.437     -314        -0.031     0         490     --
+route-04         b65a1ab   sign-off   -1.668     -432        -0.015     0         490     697,554
+place-10         ff207dd   placement  -0.103     -0.7        +0.012     --        --      --
+place-12         e042c7a   placement  -0.084     -0.7        +0.012     --        --      --
+cts-08           e042c7a   tree       -0.428     -60         +0.047     --        --      635,292
+cts-08           e042c7a   glob. rte  -2.186     -890        -0.002     0         --      --
+route-05         e042c7a   det. rte   -2.150     -443        +0.006     0         340     --
+route-05         e042c7a   sign-off   -2.375     -591        +0.002     0         146     686,045
+place-13         86819d4   placement  -1.813     -415        +0.013     --        --      --
+cts-09           86819d4   tree       -1.690     -550        +0.049     --        --      656,732
+cts-09           86819d4   glob. rte  -2.426     -737        -0.066     0         --      --
+place-14         b004ac1   placement  -1.486     -371        +0.013     --        --      --
+cts-10           b004ac1   tree       -1.803     -462        +0.049     --        --      655,653
+cts-10           b004ac1   glob. rte  -2.272     -762        -0.027     0         --      --
+place-15         7ba2c7c   placement  -1.125     -243        +0.013     --        --      --
+cts-11           7ba2c7c   tree       -1.657     -434        +0.033     --        --      668,128
+place-16         e5b4941   placement  +0.004     0           +0.014     --        --      --
+cts-12           e5b4941   tree       +0.017     0           +0.047     --        --      663,281
+cts-12           e5b4941   glob. rte  -0.640     -23         -0.012     0         --      --
+route-06         e5b4941   det. rte   -1.370     -15         -0.059     0         80      --
+route-06         e5b4941   sign-off   -0.519     -4.1        -0.047     0         46      695,870
+eco-01 (eco)     e5b4941   ECO        -0.357     -3.1        +0.045     0         54      --
+eco-01 (eco2)    e5b4941   ECO        +0.052     0           +0.050     0         78      --
+eco-01           e5b4941   sign-off   +0.053     0           +0.050     0         24      697,961
+prod-01 (1st)    e5b4941   ECO        -3.624     -82.7       +0.021     --        48      --
+prod-01 (3rd)    e5b4941   ECO        -1.347     -3.1        +0.028     --        49      --
+prod-01          e5b4941   sign-off   -1.366     -3.5        +0.028     --        24      705,712
+prod-02 (1st)    e5b4941   ECO        -0.086     -0.1        +0.028     23        24      --
+prod-02 (2nd)    e5b4941   ECO        -0.003     0           +0.030     29        24      --
+prod-02 (3rd)    e5b4941   ECO        +0.073     0           +0.030     4         24      --
+prod-02          e5b4941   sign-off   +0.072     0           +0.030     --        24      712,300
+patch-01         e5b4941   patch      --         --          --         --        0       --
+patch-01         e5b4941   sign-off   +0.053     0           +0.050     --        0       697,961
+prod-03 (4th)    e5b4941   ECO        +0.073     0           +0.030     --        24      --
+prod-03 (5th)    e5b4941   ECO        +0.073     0           +0.031     --        24      --
+prod-03 (6th)    e5b4941   ECO        +0.073     0           +0.031     --        24      --
+prod-03 (7th)    e5b4941   ECO        +0.073     0           +0.031     --        24      --
+prod-03          e5b4941   patch      --         --          --         --        0       --
+prod-03          e5b4941   sign-off   +0.072     0           +0.031     --        0       712,585
+eco-02 (eco3)    e5b4941   ECO        +0.052     0           +0.050     --        24      --
+eco-02           e5b4941   patch      --         --          --         --        0       --
+eco-02           e5b4941   sign-off   +0.053     0           +0.050     --        0       698,098
+clean-01         e5b4941   sign-off   +0.053     0           +0.050     --        0       698,098
+clean-02 (1st)   e5b4941   ECO        -0.250     -0.8        +0.026     --        24      --
+clean-02 (2nd)   e5b4941   ECO        -0.679     -1.0        +0.028     --        24      --
+clean-02 (3rd)   e5b4941   ECO        +0.066     0           +0.030     --        60      --
+clean-02 (4th)   e5b4941   ECO        +0.066     0           +0.030     --        24      --
+clean-02 (5th)   e5b4941   ECO        +0.066     0           +0.030     --        25      --
+clean-02 (6th)   e5b4941   ECO        +0.075     0           +0.030     --        24      --
+clean-02 (7th)   e5b4941   ECO        +0.075     0           +0.030     --        24      --
+clean-02         e5b4941   sign-off   +0.075     0           +0.030     --        0       712,557
+cts-13 base      e5b4941   tree       +0.017     0           +0.047     --        --      663,281
+cts-13 d         e5b4941   tree       -0.074     -0.1        +0.041     --        --      663,120
+cts-13 d         e5b4941   glob. rte  -0.193     -2.6        -0.022     0         --      --
+cts-13 d         e5b4941   det. rte   +0.139     0           -0.043     --        86      --
+cts-13 d         e5b4941   sign-off   +0.010     0           +0.050     --        0       694,280
+clean-03 (7th)   e5b4941   ECO        +0.075     0           +0.030     --        24      --
+clean-03         e5b4941   sign-off   +0.053     0           +0.050     --        0       698,098
+clean-03         e5b4941   sign-off   +0.075     0           +0.030     --        0       712,557
+clean-04         e5b4941   det. rte   +0.139     0           -0.043     --        86      --
+clean-04 (3rd)   e5b4941   ECO        +0.009     0           +0.050     --        42      --
+clean-04         e5b4941   sign-off   +0.009     0           +0.050     --        0       694,277
+===============  ========  =========  =========  ==========  =========  ========  ======  ==============
 
 The records are:
 
@@ -184,6 +187,9 @@ The records are:
   mutant 1 undecided.
 * ``formal-02.rst``: mutant 1 proved by k-induction with the ingest kept
   and the scheduler's invariants asserted beside the property.
+* ``clean-04.rst``: the sample rebuilt by make with the coarser gate
+  clones of trial cts-13 d and the sample ECO rounds' open nets routed
+  again; SIGNOFF PASS, idle power 13.88 %; production rounds started.
 * ``formal-03.rst``: the wrong copy of mutant 4, on which PDR did not end
   in a CI run, found by a bounded search in frame 59.
 * ``prod-03.rst``: the production revision's closing rounds 4 to 7 on

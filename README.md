@@ -10,13 +10,23 @@ variances, C/N0 and lock flags go to the navigation processor through an
 asynchronous FIFO. It is built in sky130 (sky130_fd_sc_hd cells and eight
 `sky130_sram_1kbyte_1rw1r_32x256_8` macros) for 81.84 MHz at ss_100C_1v60.
 
-![Final layout of the sample (run eco-01; the later rounds change too little to show at this scale)](runs/eco-01.png)
+![Final layout of the sample (run clean-04)](runs/clean-04.png)
 
-The machine's `signoff` reads **SIGNOFF PASS** on both revisions: on the
-sample `risley_cpf` (29 checks passed; runs eco-02 and clean-03) and on the
-production revision `risley_cpf_prod` (30 passed; runs prod-03 and
-clean-03), each run in full in every mode and corner and recorded
-(runs/signoff.csv). In run clean-03 `make signoff` came to its end in the
+The committed flow builds the clock tree with coarser gate clones (128
+registers in 250 um, 16 gates in 300 um) and small balancing stages, and
+its sample `risley_cpf` reads **SIGNOFF PASS** with 29 checks passed (run
+clean-04, recorded in runs/signoff.csv): setup +0.009 ns at ss, hold
++0.050 ns at ff, and idle power 13.88% of full load, which meets the 15%
+target. The production revision has not yet been built on that sample:
+its seven rounds were started in run clean-04 and had not ended. Its
+recorded sign-off, **SIGNOFF PASS** with 30 passed (runs prod-03 and
+clean-03), is of the revision built on the previous tree, which the
+committed flow no longer builds (listed as `production_rebuild` in
+`signoff/pending`). The rest of this section and the paragraphs on `make
+signoff` below describe the previous tree's databases (runs eco-02,
+prod-03, clean-01 to clean-03), on which the machine's `signoff` read
+SIGNOFF PASS on both revisions, each run in full in every mode and corner
+and recorded. In run clean-03 `make signoff` came to its end in the
 build folder that run clean-01 had started empty, four invocations in all
 (every kept stage's hash equals that of the committed files): it built
 both revisions to GDS, ran the project's own checks, and both sign-offs
@@ -28,16 +38,16 @@ clean.
 The design is **not signed off** as the specification (Risley-CPF block
 implementation specification, Verification and sign-off) defines it,
 which asks that the project's own scripts pass in the same `make signoff`
-run. Three of them miss their targets, each listed in `signoff/pending`
-with its figure: clock insertion (4.407 ns against 3.5 ns), the east band
-section (65.6% after routing against 62%) and idle power (17.86% of full
-load against 15%, 17.63% on the production revision; three quarters of
-the idle figure is the clock network in front of the clock gates, run
-power-01; a trial tree with coarser gate clones and small balancing
-stages, taken through the sample's ECO rounds in a folder of its own, read
-13.88% with 5.0 ns of insertion, and its sign-off failed only on one
-driver's slew and capacitance; trial cts-13, not yet adopted in the
-flow). scan_en's budget in the flow's constraints (-1.85 ns on
+run. On the sample of run clean-04 two of them miss their targets, each
+listed in `signoff/pending` with its figure: clock insertion (5.032 ns
+against 3.5 ns; 4.407 ns with the finer clones of the previous tree, whose
+idle power read 17.86%) and the east band section (66.0% after routing
+against 62%). Three quarters of the previous tree's idle power was the
+clock network in front of its 752 gate clones (run power-01); the coarser
+clones (427) and `clkbuf_4` balancing stages of trial cts-13 d cut it, and
+the flow builds them since run clean-04. The production revision's idle
+figure on the new tree is not yet measured (17.63% on the previous one).
+scan_en's budget in the flow's constraints (-1.85 ns on
 eco-01's database, which sign-off does not time) is listed there too. A
 release run of the sample (`signoff run --release`, run clean-03) reads
 SIGNOFF FAIL on the mutant check alone: at a release only the design's own
@@ -46,7 +56,7 @@ bench's catch of mutant 14 does not count there; of the other four
 survivors, 1, 4 and 22 are proved to change no output and 34 is shown so
 by the reciprocal's unit bench (listed in `signoff/pending`).
 
-The sample's final database (pictured) is RTL e5b4941 (the MAC lane in
+The previous tree's sample database is RTL e5b4941 (the MAC lane in
 three stages, with 1/S taken from the reciprocal's last stage so that the
 covariance loop stays at 14 cycles) through the flow of runs place-16,
 cts-12 and route-06, then the ECO stage (`flow/eco.tcl`): port and antenna
@@ -59,7 +69,11 @@ which the flow's violator list had missed (one was at 28.15 fF against
 swaps the two legs of the router's turn at 20 met4 pin stubs so that no
 wire runs beside the macro's obstruction, which cleared the 24 routing
 markers that every earlier sign-off reported. The testbench, coverage,
-mutants, gate-level runs, equivalence and the RTL proof pass on it.
+mutants, gate-level runs, equivalence and the RTL proof pass on it. The sample of
+run clean-04 (pictured) is the same RTL and placement with the coarser
+tree and the same ECO rounds, in which a net that a round's route leaves
+open is now routed again: the route broke the clock trunk in each of the
+first two rounds, which had been timed against a broken trunk before.
 
 RTL freeze is declared at commit e5b4941. The full pass calls for no RTL
 change: the open items are in the layout, the clock tree and the test
@@ -104,21 +118,21 @@ with the run or commit that gave each.
 | scan shift through every chain | all chains, no SRAM write | 9 of 9, no word changed | `checks/scan_shift` on the final databases of eco-01 and eco-02 |
 | cells at synthesis | at most 1.5 x 72,000 | 75,146 without buffers and ties (78,330 in all) | sign-off run of eco-01 |
 | utilization at placement | 45% over usable area | 44.2% | run place-16 |
-| band section density after the tree | at most 62% | 54.6 / 50.6 / 63.3% | `checks/floorplan_check.tcl` on run cts-12 |
-| band section density after routing | at most 62% | 57.0 / 53.7 / 65.6% | `checks/floorplan_check.tcl` on the final databases of eco-01 and eco-02 |
+| band section density after the tree | at most 62% | 54.9 / 50.3 / 63.7% (54.6 / 50.6 / 63.3% on the previous tree) | `checks/floorplan_check.tcl` on run clean-04 (cts-12) |
+| band section density after routing | at most 62% | 57.2 / 53.0 / 66.0% (57.0 / 53.7 / 65.6% on the previous tree) | `checks/floorplan_check.tcl` on the final database of clean-04 (eco-01, eco-02) |
 | setup at placement, func, ss | WNS at least -0.61 ns | +0.004 ns | run place-16 |
-| flops behind clock gates | at least 90% | 96.6% | `checks/clock_gating` on the final databases of eco-01 and eco-02 |
-| clock insertion, clk_core, ss | 3.5 ns | 4.407 ns | `checks/clock_check.tcl` on the final databases of eco-01 and eco-02 |
-| clock skew, clk_core, ss / ff | 0.7 ns | 0.484 / 0.201 ns | `checks/clock_check.tcl` on the final databases of eco-01 and eco-02 |
-| hold buffers | under 8% of cell area | 0.28% (188 buffers) | `checks/hold_buffers.tcl` on the final databases of eco-01 and eco-02 |
-| setup, every mode, ss, sign-off | met | +0.053 ns (route stage of route-06: -0.519 ns) | sign-off run of eco-02 |
-| hold, every mode and corner, sign-off | met | +0.050 ns at ff (route stage: -0.047 ns) | sign-off run of eco-02 |
+| flops behind clock gates | at least 90% | 96.6% (427 gates; 752 on the previous tree) | `checks/clock_gating` on the final database of clean-04 (eco-01, eco-02) |
+| clock insertion, clk_core, ss | 3.5 ns | 5.032 ns (4.407 ns on the previous tree) | `checks/clock_check.tcl` on the final database of clean-04 (eco-01, eco-02) |
+| clock skew, clk_core, ss / ff | 0.7 ns | 0.544 / 0.216 ns (0.484 / 0.201 ns on the previous tree) | `checks/clock_check.tcl` on the final database of clean-04 (eco-01, eco-02) |
+| hold buffers | under 8% of cell area | 0.39% (261 buffers; 0.28% on the previous tree) | `checks/hold_buffers.tcl` on the final database of clean-04 (eco-01, eco-02) |
+| setup, every mode, ss, sign-off | met | +0.009 ns (+0.053 ns on the previous tree; route stage of route-06: -0.519 ns) | sign-off runs of clean-04 and eco-02 |
+| hold, every mode and corner, sign-off | met | +0.050 ns at ff (route stage: -0.043 ns; -0.047 ns on the previous tree) | sign-off runs of clean-04 and eco-02 |
 | slew, capacitance, fanout, port buffers | met | met (one SRAM output at 28.15 fF against 27.56 fF before run eco-02) | sign-off run of eco-02 |
 | routing rules, antennas, DRC, LVS | clean | clean (24 met4 spacing markers at the turned banks' pins before the patch) | sign-off runs of patch-01 and eco-02 |
 | clock-pin slew at tt, sign-off | 150 ps | 119.8 ps (0 pins over) | sign-off run of eco-01 |
 | static IR drop per rail | 3% | 0.036% (VDD), 0.024% (VSS) | sign-off run of eco-01 |
-| idle power / full load | at most 15% | 17.86% (8.284 of 46.381 mW, extracted parasitics); 6.32 mW of idle in the clock network in front of the gates | `checks/idle_power` on the final database of eco-02 and in run clean-03; `scripts/idle_power_breakdown.py`, run power-01 |
-| production: sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | sign-off run of prod-03 |
+| idle power / full load | at most 15% | 13.88% (6.143 of 44.268 mW, extracted parasitics); 17.86% (8.284 of 46.381 mW) on the previous tree, 6.32 mW of it in the clock network in front of the gates | `checks/idle_power` on the final database of clean-04; on the previous tree in eco-02 and clean-03, `scripts/idle_power_breakdown.py`, run power-01 |
+| production: sign-off | SIGNOFF PASS | not yet built on the committed flow's sample; SIGNOFF PASS, 30 checks passed, on the previous tree | sign-off runs of prod-03 and clean-03 |
 | production: hold, 60 ps uncertainty, every mode and corner | met | +0.031 ns | sign-off run of prod-03 |
 | production: transition at most 1.0 ns, every corner | met | met (1,667 pins over at the start, 30 after prod-02) | sign-off run of prod-03 |
 | production: capacitance | met | met | sign-off run of prod-03 |
@@ -126,7 +140,7 @@ with the run or commit that gave each.
 | production: clock trees, SRAMs, pins, flops frozen; logic equal to the base | unchanged, proved | frozen 6 of 6 and equiv pass | sign-off run of prod-03 |
 | production: cells moved | at most 1,566 (2%) | 213 (826 added, 335 resized) against the sample's final database | sign-off run of prod-03 (second) |
 | production: routing, antennas, DRC, LVS | clean | clean | sign-off run of prod-03 |
-| production: idle power / full load | at most 15% | 17.62% (8.296 of 47.085 mW); 17.63% on the rebuilt revision | `checks/idle_power` on prod-03 and clean-02 |
+| production: idle power / full load | at most 15% | not yet measured on the committed flow; 17.62% (8.296 of 47.085 mW) on the previous tree, 17.63% on its rebuilt revision | `checks/idle_power` on prod-03 and clean-02 |
 | production: hand-off views | built and checked | 7 of 7 pass (212 port bits) | `make views` with the settings of `make production-views`, on prod-03 |
 
 ## Tools
@@ -196,8 +210,11 @@ SIGNOFF PASS with 30 passed (setup +0.075 ns, hold +0.030 ns, recorded).
 The make run was stopped in round 7. Resumed in run clean-03
 (runs/clean-03.rst), it built round 7, the patch and the GDS, equal to
 those by hand apart from the GDS's date records, ran the own checks with
-the figures above, and both sign-offs read SIGNOFF PASS (29 and 30
-passed). `make signoff` has so run to its end in one build folder, over
+the previous tree's figures, and both sign-offs read SIGNOFF PASS (29 and 30
+passed). With the coarser gate clones (run clean-04, runs/clean-04.rst),
+make built the sample from the tree stage to GDS in a folder of its own,
+from run clean-03's placement, and its own checks and sign-off were run by
+hand with the commands of `make signoff`. `make signoff` has so run to its end in one build folder, over
 four invocations; it has not run from an empty folder in one go, which
 takes about seven hours of flow (three for the sample, four for the
 production rounds) and the sign-offs after it.
