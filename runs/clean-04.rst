@@ -102,6 +102,10 @@ east section after routing       65.6 %        66.0 %        62 %     miss
 setup at sign-off                +0.053 ns     +0.009 ns     met      pass
 ===============================  ============  ============  =======  ======
 
+``make views FLOW_BUILD=build/coarse`` then built the hand-off views
+of the final database, and ``checks/views_check`` passed all seven (212
+port bits).
+
 The idle target is met on the sample. The insertion delay is 0.63 ns
 longer, because a larger box has longer leaf nets, and the east section
 gains 0.4 points.

@@ -141,6 +141,7 @@ with the run or commit that gave each.
 | production: cells moved | at most 1,566 (2%) | 213 (826 added, 335 resized) against the sample's final database | sign-off run of prod-03 (second) |
 | production: routing, antennas, DRC, LVS | clean | clean | sign-off run of prod-03 |
 | production: idle power / full load | at most 15% | not yet measured on the committed flow; 17.62% (8.296 of 47.085 mW) on the previous tree, 17.63% on its rebuilt revision | `checks/idle_power` on prod-03 and clean-02 |
+| hand-off views | built and checked | 7 of 7 pass (212 port bits) | `make views` on the final database of clean-04 (eco-01, patch-01, eco-02) |
 | production: hand-off views | built and checked | 7 of 7 pass (212 port bits) | `make views` with the settings of `make production-views`, on prod-03 |
 
 ## Tools
@@ -194,7 +195,9 @@ with the extraction by the kit's rules for that corner, and all seven views
 passed (212 port bits); on the final databases of runs patch-01 and
 eco-02 all seven passed again. `make production-views` builds the same set for the
 production revision (`build/flow/production/views_handoff`), with the
-production constraints; on run prod-03 all seven passed. `make signoff`
+production constraints; on run prod-03 all seven passed. On the final database of run clean-04,
+`make views FLOW_BUILD=build/coarse` built the seven views and all passed
+(212 port bits). `make signoff`
 was started from an empty build folder at twelve threads (run clean-01,
 runs/clean-01.rst): every stage of the sample from synthesis to GDS gave
 databases identical to the signed-off ones (DEF, both extractions, GDS
