@@ -174,7 +174,9 @@ the percentile, cts-07 for this tree).
 The gate delays set the floor of the insertion delay. At ss the trunk takes
 about 1.0 ns, the upper tree about 2.0 ns and each gate level about 0.5 ns,
 so the deepest registers, behind a unit gate and a leaf gate, are clocked
-about 4.5 ns after the pin, over the 3.5 ns target.
+about 4.5 ns after the pin, over the 3.5 ns target. The larger clone boxes
+lengthen the leaf nets and add about 0.6 ns to that (5.03 ns on the final
+database of run clean-04, 4.41 ns with the smaller boxes).
 
 4 Routing
 =========
