@@ -22,9 +22,10 @@ its seven rounds were started in run clean-04 and had not ended. Its
 recorded sign-off, **SIGNOFF PASS** with 30 passed (runs prod-03 and
 clean-03), is of the revision built on the previous tree, which the
 committed flow no longer builds (listed as `production_rebuild` in
-`signoff/pending`). The rest of this section and the paragraphs on `make
-signoff` below describe the previous tree's databases (runs eco-02,
-prod-03, clean-01 to clean-03), on which the machine's `signoff` read
+`signoff/pending`). The rest of this paragraph, the paragraphs on the
+production revision and most of those on `make signoff` below describe the
+previous tree's databases (runs eco-02, prod-03, clean-01 to clean-03), on
+which the machine's `signoff` read
 SIGNOFF PASS on both revisions, each run in full in every mode and corner
 and recorded. In run clean-03 `make signoff` came to its end in the
 build folder that run clean-01 had started empty, four invocations in all
