@@ -114,8 +114,13 @@ gains 0.4 points.
 ==========
 
 - The production revision starts from the sample's second round and
-  must be built again on it: its rounds were started in this run and had
-  not ended when this record was written. Until they have, the production
+  must be built again on it. Make built rounds 1 (4,359 s, setup -4.024
+  ns, 304 slew pins over; the worst path runs through an ``xor2_1`` whose
+  net to a new slew buffer reads 0.21 pF) and 2 (2,640 s, setup -0.956
+  ns, TNS -2.6 ns, hold +0.030 ns, 310 slew and 2 capacitance pins over),
+  against -0.250 and -0.679 ns in those rounds on the previous tree (run
+  clean-02). It was stopped at the start of round 3, whose partial
+  outputs were removed; rounds 3 to 7 remain. Until they have, the production
   revision's sign-off and idle figures are those of run clean-03, on the
   previous tree, which the committed flow no longer builds.
 - Setup at sign-off is +0.009 ns, against +0.053 ns before.
