@@ -41,6 +41,7 @@
       "+test=reset_core",
       "+test=reset_nav",
       "+test=reset_both +verilator+rand+reset+2",
+      "+test=reset_adjacent",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

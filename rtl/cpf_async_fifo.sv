@@ -29,11 +29,9 @@ module cpf_async_fifo (
   logic [2:0]        read_gray;
   logic [2:0]        read_count;
   logic [2:0]        write_gray_r;
-  logic              write_running_r;
-  logic              starting;
-  logic              flushing;
-  logic              flush_step;
-  logic [2:0]        flush_target;
+  logic              read_running;
+  logic              read_seen_r;
+  logic              read_open;
   logic              word_select;
   logic              valid_q;
   logic              load;
@@ -53,12 +51,12 @@ module cpf_async_fifo (
   // Write side (wclk)
   // ---------------------------------------------------------------------------
 
-  // The peer reset and pointer synchronizers have no reset, because each
-  // pointer clears only while its side sees the other side in reset.
+  // The synchronizers have no reset, so that each side sees the other
+  // during its own reset.
   cpf_sync #(.WIDTH(1)) u_sync_read_reset (
     .clk   (wclk),
     .rst_n (1'b1),
-    .d     (rrst_n),
+    .d     (read_running),
     .q     (read_running_w)
   );
 
@@ -78,11 +76,12 @@ module cpf_async_fifo (
 
   assign write_ok = wrst_n && w_en && !w_peer_reset;
 
+  // The write pointer takes no core reset, so that queued records survive
+  // one. It clears whenever the read side's reset request is seen, and the
+  // read side opens only after that request has been answered.
   always_ff @(posedge wclk) begin
-    if (!wrst_n) begin
-      if (w_peer_reset) begin
-        write_gray <= '0;
-      end
+    if (w_peer_reset) begin
+      write_gray <= '0;
     end else if (write_ok) begin
       write_gray <= to_gray(write_count + 3'd1);
     end
@@ -119,13 +118,6 @@ module cpf_async_fifo (
   // Read side (rclk)
   // ---------------------------------------------------------------------------
 
-  cpf_sync #(.WIDTH(1)) u_sync_write_reset (
-    .clk   (rclk),
-    .rst_n (1'b1),
-    .d     (wrst_n),
-    .q     (write_running_r)
-  );
-
   cpf_sync #(.WIDTH(3)) u_sync_write_pointer (
     .clk   (rclk),
     .rst_n (1'b1),
@@ -133,38 +125,36 @@ module cpf_async_fifo (
     .q     (write_gray_r)
   );
 
+  cpf_sync #(.WIDTH(1)) u_sync_read_seen (
+    .clk   (rclk),
+    .rst_n (1'b1),
+    .d     (read_running_w),
+    .q     (read_seen_r)
+  );
+
   assign read_count = from_gray(read_gray);
 
-  // Flush after reset
+  // Reset handshake: read_running falls in the reset and rises once the write
+  // side is seen to have taken the request, which has then cleared the write
+  // pointer. Reading starts once the write side is seen to have taken the
+  // release, after which the write pointer only counts up.
   always_ff @(posedge rclk) begin
     if (!rrst_n) begin
-      starting <= 1'b1;
-      flushing <= 1'b0;
-    end else if (starting) begin
-      starting <= 1'b0;
-      flushing <= 1'b1;
-    end else if (!flush_step) begin
-      flushing <= 1'b0;
+      read_running <= 1'b0;
+    end else if (!read_seen_r) begin
+      read_running <= 1'b1;
     end
   end
 
-  always_ff @(posedge rclk) begin
-    if (rrst_n && starting) begin
-      flush_target <= from_gray(write_gray_r);
-    end
-  end
-
-  assign flush_step = flushing && read_count != flush_target;
+  assign read_open = read_running && read_seen_r;
 
   // Word sequencing
-  assign load    = rrst_n && !starting && !flush_step && (read_gray != write_gray_r) && (!valid_q || nav_ready);
-  assign advance = flush_step || (load && word_select);
+  assign load    = rrst_n && read_open && (read_gray != write_gray_r) && (!valid_q || nav_ready);
+  assign advance = load && word_select;
 
   always_ff @(posedge rclk) begin
     if (!rrst_n) begin
-      if (!write_running_r) begin
-        read_gray <= '0;
-      end
+      read_gray <= '0;
     end else if (advance) begin
       read_gray <= to_gray(read_count + 3'd1);
     end

@@ -144,8 +144,10 @@ module cpf_output (
   assign w_data    = {word1[write_ab][57:50], 6'd0, word1[write_ab][49:0], word0[write_ab]};
 
   // The beat leaves with its record, written or discarded, so the two stay
-  // in one order and a beat always marks a completed update
-  assign beat_valid   = write_q;
+  // in one order and a beat always marks a completed update. It is gated by
+  // the reset as the FIFO write is, and once out it is not cleared, so a
+  // record and its beat are both delivered or both lost.
+  assign beat_valid   = write_q && rst_n;
   assign beat_channel = w_data[63:58];
   assign beat_lock    = w_data[57:56];
   assign beat_cn0     = w_data[55:48];

@@ -30,13 +30,11 @@ module cpf_sideband (
     .gclk        (gclk)
   );
 
-  // Transport stage across the band
+  // Transport stage across the band. The valid stages take no reset, because
+  // a beat already under way belongs to a record already written. The input
+  // is low in reset, so they empty within two cycles.
   always_ff @(posedge gclk) begin
-    if (!rst_n) begin
-      transport_valid <= 1'b0;
-    end else begin
-      transport_valid <= in_valid;
-    end
+    transport_valid <= in_valid;
   end
 
   always_ff @(posedge gclk) begin
@@ -49,11 +47,7 @@ module cpf_sideband (
 
   // West-edge register
   always_ff @(posedge gclk) begin
-    if (!rst_n) begin
-      side_valid <= 1'b0;
-    end else begin
-      side_valid <= transport_valid;
-    end
+    side_valid <= transport_valid;
   end
 
   always_ff @(posedge gclk) begin

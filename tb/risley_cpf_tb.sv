@@ -65,6 +65,7 @@ module risley_cpf_tb;
   localparam int EV_READY_HIGH  = 16;
   localparam int EV_WAIT_READY  = 17;
   localparam int EV_TEST_MODE   = 18;
+  localparam int EV_QUIET       = 19;
 
   // ===========================================================================
   // Clocks
@@ -152,6 +153,7 @@ module risley_cpf_tb;
   logic [127:0] records [MAX_WORDS];
   int           record_seg [MAX_WORDS];
   real          beat_time [MAX_WORDS];
+  bit           record_taken [MAX_WORDS];
   int           seg_record_first [MAX_SEGMENTS];
   int           seg_record_count [MAX_SEGMENTS];
   int           record_count;
@@ -184,6 +186,8 @@ module risley_cpf_tb;
   int  seg_end_reset [MAX_SEGMENTS];
   int  accept_cycle [MAX_WORDS];
   int  total_words_accepted;
+  int  total_epochs_accepted;
+  int  seg_switch_cycle;
   int  total_beats;
   int  word0_count;
   int  mark_beats;
@@ -236,6 +240,9 @@ module risley_cpf_tb;
   real last_delivery_time;
   int  records_delivered;
   int  records_lost;
+  bit  quiet;
+  int  quiet_epochs;
+  real quiet_time;
 
   // ===========================================================================
   // Reporting
@@ -332,6 +339,7 @@ module risley_cpf_tb;
             seg_record_first[record_seg[record_count]] = record_count;
           seg_record_count[record_seg[record_count]]++;
           beat_time[record_count] = -1.0;
+          record_taken[record_count] = 1'b0;
           record_count++;
         end
         KIND_BEAT: begin
@@ -381,12 +389,37 @@ module risley_cpf_tb;
       if (mark < 0.0 || mark >= core_assert_time[c] - lag_ns())
         return 1;
     end
+    return record_nav_losable(g, horizon);
+  endfunction
+
+  function automatic bit record_nav_losable(int g, real horizon);
+    real mark;
+    mark = beat_time[g];
     for (int n = 1; n < nav_resets; n++)
       if (nav_act_time[n] >= last_delivery_time && nav_act_time[n] <= horizon)
         if (mark < 0.0 || mark < nav_release_time[n] + lag_ns())
           return 1;
     return 0;
   endfunction
+
+  // Away from a nav reset a record and its beat are kept or lost together,
+  // so a record lost with a core reset alone must have lost its beat too.
+  task automatic lose_record(int g, real horizon, string what);
+    int s;
+    s = record_seg[g];
+    if (!record_losable(g, horizon))
+      fail($sformatf("record %0d (segment %0d) %s: %s", g, s, what, record_text(records[g])));
+    else if (beat_time[g] >= 0.0 && !record_nav_losable(g, horizon) && !core_both[seg_end_reset[s]])
+      fail($sformatf("record %0d (segment %0d) lost with a core reset, but its beat came at %0.1f ns: %s",
+                     g, s, beat_time[g], record_text(records[g])));
+    records_lost++;
+  endtask
+
+  task automatic check_beat_given(int g);
+    if (beat_time[g] < 0.0)
+      fail($sformatf("record %0d (segment %0d) delivered without a sideband beat: %s",
+                     g, record_seg[g], record_text(records[g])));
+  endtask
 
   // A record delivered after a nav reset acted must have completed after its
   // release, and nothing of a segment survives a reset of both domains.
@@ -473,16 +506,17 @@ module risley_cpf_tb;
     end
 
     for (int k = next_record; k < g; k++)
-      if (record_accepted(k)) begin
-        if (!record_losable(k, at))
-          fail($sformatf("record %0d (segment %0d) lost outside a reset: %s",
-                         k, record_seg[k], record_text(records[k])));
-        records_lost++;
-      end
+      if (record_accepted(k))
+        lose_record(k, at, "lost outside a reset");
 
     reason = record_stale(g, at);
     if (reason != "")
       fail($sformatf("stale %s", reason));
+
+    // once its segment's beats are closed, a record must have had its beat
+    record_taken[g] = 1'b1;
+    if (record_seg[g] < beat_seg)
+      check_beat_given(g);
 
     next_record = g + 1;
     records_delivered++;
@@ -569,12 +603,15 @@ module risley_cpf_tb;
     seg_words_accepted[cur_seg] = 0;
     seg_epochs_accepted[cur_seg] = 0;
     seg_beats_seen[cur_seg] = 0;
+    seg_switch_cycle = core_cycle;
     drive_index = 0;
     drive_gap = (seg_word_count[cur_seg] > 0) ? int'(words[seg_word_first[cur_seg]][135:120]) : 0;
   endtask
 
-  // The sideband register may still show a beat in the edge after the reset
-  // acts, so beats switch segment one edge after the correlator stream.
+  // A record written in the edge at which the reset acts keeps its beat,
+  // which reaches the west-edge register at the third edge and is sampled
+  // at the fourth, so beats switch segment two edges after the correlator
+  // stream.
   task automatic switch_beats();
     int lost;
     if (beat_seg >= 0) begin
@@ -582,6 +619,9 @@ module risley_cpf_tb;
       if (lost > LOST_BEATS_MAX)
         fail($sformatf("core reset lost %0d sideband beats of segment %0d, at most %0d are in flight",
                        lost, beat_seg, LOST_BEATS_MAX));
+      for (int g = seg_record_first[beat_seg]; g < seg_record_first[beat_seg] + seg_record_count[beat_seg]; g++)
+        if (record_taken[g])
+          check_beat_given(g);
     end
     beat_seg = cur_seg;
   endtask
@@ -596,6 +636,7 @@ module risley_cpf_tb;
     if (!words[w][104]) begin
       accept_cycle[seg_epochs_accepted[cur_seg]] = core_cycle;
       seg_epochs_accepted[cur_seg]++;
+      total_epochs_accepted++;
     end
     seg_words_accepted[cur_seg]++;
     total_words_accepted++;
@@ -647,13 +688,17 @@ module risley_cpf_tb;
       if (cor_ready && core_in_reset && core_assert_edges > core_act_edges)
         fail($sformatf("cor_ready high %0d core edges after rst_core_n fell%s", core_assert_edges,
                        test_mode ? " in test mode" : ""));
+      if (side_valid && core_in_reset && core_assert_edges > core_act_edges + 2)
+        fail($sformatf("side_valid high %0d core edges after rst_core_n fell%s", core_assert_edges,
+                       test_mode ? " in test mode" : ""));
       if (cor_ready && !core_in_reset && core_release_edges <= SWEEP_CYCLES)
         fail($sformatf("cor_ready high %0d core edges after rst_core_n rose, inside the sweep",
                        core_release_edges));
       if (ready_rise_pending && !core_in_reset) begin
         if (cor_ready) begin
           ready_rise_pending = 1'b0;
-          if (!cor_valid && seg_word_count[cur_seg] > 0)
+          if (!cor_valid && seg_word_count[cur_seg] > 0
+              && core_cycle > seg_switch_cycle + int'(words[seg_word_first[cur_seg]][135:120]))
             fail("no word offered in the first cycle of cor_ready after reset");
         end else if (core_release_edges > READY_RISE_MAX) begin
           ready_rise_pending = 1'b0;
@@ -673,7 +718,7 @@ module risley_cpf_tb;
       core_live = 1'b1;
       switch_segment();
     end
-    if (core_in_reset && core_assert_edges == ACT_EDGES + 1 && !beat_switched) begin
+    if (core_in_reset && core_assert_edges == ACT_EDGES + 2 && !beat_switched) begin
       beat_switched = 1'b1;
       switch_beats();
     end
@@ -721,11 +766,8 @@ module risley_cpf_tb;
       g = match_record(word0_data, 64'h0, 1'b0);
       if (g >= 0) begin
         for (int k = next_record; k < g; k++)
-          if (record_accepted(k)) begin
-            if (!record_losable(k, word0_time))
-              fail($sformatf("record %0d lost outside a reset", k));
-            records_lost++;
-          end
+          if (record_accepted(k))
+            lose_record(k, word0_time, "lost outside a reset");
         next_record = g + 1;
         records_lost++;
       end else begin
@@ -750,6 +792,15 @@ module risley_cpf_tb;
         fail("nav_data unknown while nav_valid is high");
       if (nav_valid && nav_in_reset && nav_assert_edges > ACT_EDGES)
         fail($sformatf("nav_valid high %0d nav edges after rst_nav_n fell", nav_assert_edges));
+
+      // drained, so nothing may be offered before the next epoch
+      if (quiet && total_epochs_accepted != quiet_epochs)
+        quiet = 1'b0;
+      if (quiet && nav_valid) begin
+        fail($sformatf("nav_valid high with the FIFO drained and no epoch accepted since %0.1f ns, nav_data %h",
+                       quiet_time, nav_data));
+        quiet = 1'b0;
+      end
 
       // a waiting word is held until it transfers
       if (previous_waiting && !nav_in_reset && nav_release_edges > ACT_EDGES + 1) begin
@@ -831,7 +882,10 @@ module risley_cpf_tb;
         wait (total_words_accepted >= mark + a0);
       end
       EV_WAIT_CORE: wait_core(a0);
-      EV_WAIT_NAV: repeat (a0) @(posedge clk_nav);
+      EV_WAIT_NAV: begin
+        repeat (a0) @(posedge clk_nav);
+        #(a1 * 1.0e-3);
+      end
       EV_WAIT_WORD0: begin
         mark = word0_count;
         wait (word0_count != mark);
@@ -886,6 +940,13 @@ module risley_cpf_tb;
         @(negedge clk_core);
         test_mode = a0[0];
       end
+      EV_QUIET: begin
+        if (!drained())
+          fail("quiet window opened before the segment drained");
+        quiet = 1'b1;
+        quiet_epochs = total_epochs_accepted;
+        quiet_time = $realtime;
+      end
       default: fail($sformatf("unknown event code %0d", code));
     endcase
   endtask
@@ -935,6 +996,8 @@ module risley_cpf_tb;
     cur_seg = -1;
     beat_seg = -1;
     total_words_accepted = 0;
+    total_epochs_accepted = 0;
+    seg_switch_cycle = 0;
     total_beats = 0;
     word0_count = 0;
     mark_beats = 0;
@@ -978,6 +1041,9 @@ module risley_cpf_tb;
     last_delivery_time = 0.0;
     records_delivered = 0;
     records_lost = 0;
+    quiet = 1'b0;
+    quiet_epochs = 0;
+    quiet_time = 0.0;
 
     cor_valid = 1'b0;
     cor_config = 1'b0;
@@ -1014,9 +1080,12 @@ module risley_cpf_tb;
     // drain, then nothing more may appear
     wait_drain();
     for (int k = next_record; k < record_count; k++)
-      if (record_accepted(k) && !record_losable(k, $realtime))
-        fail($sformatf("record %0d (segment %0d) never delivered: %s",
-                       k, record_seg[k], record_text(records[k])));
+      if (record_accepted(k))
+        lose_record(k, $realtime, "never delivered");
+    if (beat_seg >= 0)
+      for (int g = seg_record_first[beat_seg]; g < seg_record_first[beat_seg] + seg_record_count[beat_seg]; g++)
+        if (record_taken[g])
+          check_beat_given(g);
     if (cur_seg != segments - 1)
       fail($sformatf("run ended in segment %0d of %0d", cur_seg, segments));
     repeat (QUIET_CYCLES) begin

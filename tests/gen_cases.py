@@ -32,7 +32,7 @@ KIND_END = 0xFF
 WAIT_WORDS = 1       # until the segment has accepted a0 words
 WAIT_MORE = 2        # until a0 more words are accepted
 WAIT_CORE = 3        # a0 core cycles
-WAIT_NAV = 4         # a0 nav cycles
+WAIT_NAV = 4         # a0 nav cycles, then a1 ps
 WAIT_WORD0 = 5       # next word-0 transfer, then a0 nav edges and a1 ps
 WAIT_BEAT = 6        # next sideband beat, then a0 core edges and a1 ps
 ASSERT = 7           # a0: 1 core, 2 nav, 3 both
@@ -47,6 +47,7 @@ CHECK_BEATS = 15     # at least a0 beats since the mark
 READY_HIGH = 16      # cor_ready high for the next a0 core cycles
 WAIT_READY = 17      # until cor_ready is high
 TEST_MODE = 18       # test_mode set to a0
+QUIET = 19           # drained, so nav_valid stays low until the next epoch
 
 CORE = 1
 NAV = 2
@@ -750,6 +751,25 @@ def build_reset_core():
     post_reset_segment(run, signals, 20, 60)
     run.event(WAIT_DRAIN)
     run.event(TEST_MODE, 0)
+
+    # A lone epoch of channel 7 is taken at the first edge of cor_ready
+    # (edge a). Its record is written to the FIFO at a + 103 and side_valid
+    # is high at a + 105. The reset falls between edges a + n and a + n + 1
+    # for n from 95 to 110, and the record and its beat must both be
+    # delivered or both be lost.
+    for delay in range(95, 111):
+        run.event(ASSERT, CORE)
+        run.event(WAIT_NS, 0)
+        run.event(RELEASE, CORE)
+        run.new_segment()
+        run.epoch(7, signals[7].next())
+        run.event(WAIT_WORDS, 1)
+        run.event(WAIT_CORE, delay)
+        run.event(WAIT_NS, 6)
+    run.event(ASSERT, CORE)
+    run.event(WAIT_NS, 0)
+    run.event(RELEASE, CORE)
+    post_reset_segment(run, signals, 12, 7)
     run.cycles = 60 * 20 * len(run.segments)
     return run
 
@@ -854,6 +874,54 @@ def build_reset_both():
     return run
 
 
+def build_reset_adjacent():
+    run = Run("reset_adjacent", 20, "nav and core resets back to back, each alone")
+    rng = run.rng
+    signals = make_signals(rng)
+
+    # The first epoch after the resets waits this many core cycles from the
+    # core reset acting, which leaves about 160 idle cycles after the sweep.
+    idle_gap = 450
+
+    # Nav reset first, the core reset falling d ns after its release, at
+    # three points of the nav cycle. Each segment sends 1 to 7 epochs, so
+    # both FIFO pointers stand at a different nonzero count when the nav
+    # reset comes.
+    steps = [(NAV, phase, delay) for phase in (0, 7300, 14600)
+             for delay in (1, 5, 9, 13, 17, 21, 25, 29, 33, 40)]
+
+    # core reset first, released d ns before the nav reset falls
+    steps += [(CORE, 3100, delay) for delay in (1, 4, 8, 12, 16, 20)]
+
+    channel = 0
+    for number, (first, phase, delay) in enumerate(steps):
+        for k in range(1 + (3 * number) % 7):
+            run.epoch(channel, signals[channel].next(), idle_gap if number and k == 0 else 0)
+            channel = (channel + 5) % 64
+        run.event(WAIT_DRAIN)
+        run.event(QUIET)
+        run.event(WAIT_NAV, 1, phase)
+        second = CORE if first == NAV else NAV
+        run.event(ASSERT, first)
+        run.event(WAIT_NS, 0)
+        run.event(RELEASE, first)
+        run.event(WAIT_NS, delay)
+        run.event(ASSERT, second)
+        run.event(WAIT_NS, 0)
+        run.event(RELEASE, second)
+        run.new_segment()
+
+    # traffic after the last pair
+    for k in range(24):
+        run.epoch(channel, signals[channel].next(), idle_gap if k == 0 else 0)
+        channel = (channel + 5) % 64
+    run.event(NAV_READY, READY_RANDOM_MODE, 160)
+    run.event(WAIT_WORDS, 24)
+    run.event(NAV_READY, READY_HIGH_MODE)
+    run.cycles = 1000 * len(run.segments)
+    return run
+
+
 # =============================================================================
 # random
 # =============================================================================
@@ -928,7 +996,7 @@ def build_random(seed):
 def main():
     os.makedirs(CASES, exist_ok=True)
     builders = [build_workload, build_idle, build_hazard, build_limits, build_backpressure,
-                build_reset_core, build_reset_nav, build_reset_both, build_cancellation,
+                build_reset_core, build_reset_nav, build_reset_both, build_reset_adjacent, build_cancellation,
                 lambda: build_random(1), lambda: build_random(2)]
     for builder in builders:
         builder().write()

@@ -221,8 +221,10 @@ module cpf_async_fifo_tb;
     logic [2:0] used;
 
     now = dut.write_gray;
-    if (pointers_known && now != last_write_gray) begin
-      if (write_clear && now == 3'd0) begin
+    if (pointers_known && write_clear && now != 3'd0) begin
+      fail($sformatf("write pointer %b kept while the read side's reset is seen", now));
+    end else if (pointers_known && now != last_write_gray) begin
+      if (write_clear) begin
         clears++;
       end else if (!write_expect) begin
         fail($sformatf("write pointer %b -> %b without a write", last_write_gray, now));
@@ -234,11 +236,12 @@ module cpf_async_fifo_tb;
     end
     last_write_gray = now;
     write_expect    = w_en && wrst_n && !w_peer_reset;
-    write_clear     = !wrst_n && w_peer_reset;
+    write_clear     = w_peer_reset;
 
-    // Occupancy and free count, while both sides run
+    // Occupancy and free count, also through a core reset, which moves
+    // neither pointer
     used = from_gray(dut.write_gray) - from_gray(dut.read_gray);
-    if (pointers_known && wrst_n && rrst_n && !w_peer_reset && dut.write_running_r) begin
+    if (pointers_known && rrst_n && !w_peer_reset) begin
       if (used > 3'd4) begin
         fail($sformatf("%0d records held in four entries", used));
       end
@@ -252,15 +255,17 @@ module cpf_async_fifo_tb;
     logic [2:0] now;
 
     now = dut.read_gray;
-    if (pointers_known && now != last_read_gray) begin
-      if (read_clear && now == 3'd0) begin
+    if (pointers_known && read_clear && now != 3'd0) begin
+      fail($sformatf("read pointer %b kept in a nav reset", now));
+    end else if (pointers_known && now != last_read_gray) begin
+      if (read_clear) begin
         clears++;
       end else if (!gray_step(last_read_gray, now)) begin
         fail($sformatf("read pointer %b -> %b, one step expected", last_read_gray, now));
       end
     end
     last_read_gray = now;
-    read_clear     = !rrst_n && !dut.write_running_r;
+    read_clear     = !rrst_n;
   end
 
   // ---------------------------------------------------------------------------
@@ -271,10 +276,54 @@ module cpf_async_fifo_tb;
     #(delay);
   endtask
 
-  // kind: 0 core alone, 1 nav alone, 2 both
+  // One reset, and the other asserted gap ns after its release. A negative
+  // gap overlaps the two by less than the minimum length, so each still acts
+  // as a reset alone.
+  task automatic adjacent_resets(input bit nav_first, input real length, input real gap);
+    if (verbose) begin
+      $display("%.1f ns: %s reset first, the other %.2f ns after its release",
+               $realtime, nav_first ? "nav" : "core", gap);
+    end
+    if (nav_first) begin
+      rst_nav_n = 1'b0;
+      if (gap < 0.0) begin
+        wait_ns(length + gap);
+        rst_core_n = 1'b0;
+        wait_ns(-gap);
+        rst_nav_n = 1'b1;
+        wait_ns(length + gap);
+      end else begin
+        wait_ns(length);
+        rst_nav_n = 1'b1;
+        wait_ns(gap);
+        rst_core_n = 1'b0;
+        wait_ns(length);
+      end
+      rst_core_n = 1'b1;
+    end else begin
+      rst_core_n = 1'b0;
+      if (gap < 0.0) begin
+        wait_ns(length + gap);
+        rst_nav_n = 1'b0;
+        wait_ns(-gap);
+        rst_core_n = 1'b1;
+        wait_ns(length + gap);
+      end else begin
+        wait_ns(length);
+        rst_core_n = 1'b1;
+        wait_ns(gap);
+        rst_nav_n = 1'b0;
+        wait_ns(length);
+      end
+      rst_nav_n = 1'b1;
+    end
+  endtask
+
+  // kind: 0 core alone, 1 nav alone, 2 both, 3 nav then core, 4 core then nav
   task automatic pulse_reset(input int kind, input real length);
     real stagger;
     real tail;
+    real gap;
 
     if (verbose) begin
       $display("%.1f ns: reset kind %0d for %.1f ns", $realtime, kind, length);
@@ -287,6 +336,9 @@ module cpf_async_fifo_tb;
       rst_nav_n = 1'b0;
       wait_ns(length);
       rst_nav_n = 1'b1;
+    end else if (kind >= 3) begin
+      gap = (real'($urandom_range(2000)) / 1000.0 - 1.0) * 3.0 * (wclk_ns > rclk_ns ? wclk_ns : rclk_ns);
+      adjacent_resets(kind == 3, length, gap);
     end else begin
       // Both low together for length, either one first, released in either order
       stagger = $urandom_range(3) == 0 ? 0.0 : real'($urandom_range(1000)) / 1000.0 * length;
@@ -370,6 +422,33 @@ module cpf_async_fifo_tb;
     end
   endtask
 
+  // Resets back to back over a few cycles of gap either way, each after
+  // records have passed, so that both pointers stand at the same count,
+  // mostly not zero. Nothing may be delivered until the next write.
+  task automatic adjacent_sweep(input bit nav_first);
+    real step;
+    real span;
+    real gap;
+
+    step = (wclk_ns < rclk_ns ? wclk_ns : rclk_ns) / 5.0;
+    span = 3.0 * (wclk_ns + rclk_ns);
+    gap = -span;
+    while (gap < span) begin
+      writer_mode = 2;
+      burst_left  = 1 + int'($urandom_range(6));
+      wait_ns(real'(burst_left + 1) * wclk_ns);
+      drain("adjacent traffic");
+      adjacent_resets(nav_first, min_reset, gap);
+      wait_ns(8.0 * (wclk_ns + rclk_ns));
+
+      writer_mode   = 1;
+      write_percent = 100;
+      wait_ns(6.0 * (wclk_ns + rclk_ns));
+      drain($sformatf("adjacent %s first, gap %.2f", nav_first ? "nav" : "core", gap));
+      gap += step;
+    end
+  endtask
+
   // ---------------------------------------------------------------------------
   // Main
   // ---------------------------------------------------------------------------
@@ -427,7 +506,7 @@ module cpf_async_fifo_tb;
     // Resets at random points of random traffic
     for (int round = 0; round < rounds; round++) begin
       int kind;
-      kind = $urandom_range(2);
+      kind = $urandom_range(4);
       random_traffic(real'($urandom_range(20, 400)) * wclk_ns);
       fork
         pulse_reset(kind, reset_length());
@@ -445,6 +524,8 @@ module cpf_async_fifo_tb;
       sweep(kind, min_reset);
     end
     sweep($urandom_range(2), 4.0 * min_reset);
+    adjacent_sweep(1'b1);
+    adjacent_sweep(1'b0);
 
     $display("records accepted %0d, delivered %0d, dropped by resets %0d, pointer clears %0d",
              accepted, delivered, dropped, clears);

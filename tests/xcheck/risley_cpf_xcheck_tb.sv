@@ -72,17 +72,22 @@ module risley_cpf_xcheck_tb;
   int ready_seen = 0;
 
   // Reset has acted once the synchronizer has passed it on (two edges) and
-  // the domain's flops have taken it (one more)
+  // the domain's flops have taken it (one more). The sideband valid stages
+  // take no reset and empty one edge later, so side_valid is judged from the
+  // falling edge after the fourth rising edge.
+  logic side_judged;
+
   always @(clk_core) begin
     if (clk_core) begin
       core_edges++;
     end
+    side_judged = core_edges > 4 || (core_edges == 4 && !clk_core);
     if (core_edges > 3) begin
       checks++;
-      if (unknown({cor_ready, side_valid})) begin
+      if (unknown(cor_ready) || (side_judged && unknown(side_valid))) begin
         unknowns++;
         $display("XCHECK %.3f ns: cor_ready %b side_valid %b", $realtime, cor_ready, side_valid);
-      end else if (side_valid && unknown({side_channel, side_cn0, side_lock})) begin
+      end else if (side_judged && side_valid && unknown({side_channel, side_cn0, side_lock})) begin
         unknowns++;
         $display("XCHECK %.3f ns: side_channel %b side_cn0 %b side_lock %b", $realtime, side_channel, side_cn0, side_lock);
       end
