@@ -30,8 +30,8 @@ specification, and the test or run that covers it.
    * - DR-2
      - A reset of one domain cleared the other side of the FIFO, so stale entries were delivered.
      - serious
-     - Pointers clear only when both domains are in reset; nav flush by single steps; ``nav_`` outputs from ``clk_nav`` registers.
-     - bench runs reset_core, reset_nav, reset_both; FIFO unit bench
+     - A core reset moves no FIFO pointer. A navigation reset empties the FIFO by a four-phase handshake with the core: the read side's request clears the write pointer while the core sees it, and reading starts once the core has seen the release. ``nav_`` outputs from ``clk_nav`` registers.
+     - bench runs reset_core, reset_nav, reset_both and reset_adjacent (a navigation reset followed closely by a core reset and the reverse, with the FIFO drained at several pointer values); FIFO unit bench
    * - DR-3
      - Divisors reach zero or go negative at legal inputs (one-epoch window, noise only, 90 degree prompt turn).
      - serious
@@ -85,12 +85,12 @@ was worked through the plan as written.
    * - R2-1
      - Records of two words in a FIFO that counts words: a reset between the two words leaves the stream offset by one word for good.
      - serious
-     - FIFO of four 128-bit records, pointers count records, word select in ``clk_nav`` cleared by the nav reset, flush by whole records.
+     - FIFO of four 128-bit records, pointers count records, word select in ``clk_nav`` cleared by the nav reset, emptied by whole records.
      - bench runs reset_core and reset_nav (first word after a reset is word 0), FIFO unit bench
    * - R2-2
      - An asynchronous reset assertion just before a clock edge leaves a retained FIFO pointer half-updated, and static timing does not see the path.
      - serious
-     - Both resets are synchronized on assertion as well as release, and every flop takes the domain's reset synchronously.
+     - Both resets are synchronized on assertion as well as release, and every flop with a reset takes the domain's reset synchronously.
      - sign-off timing (the paths are timed), bench reset runs at the minimum length
    * - R2-3
      - A new channel starts with the smallest R and a zero frequency measurement, so M3 accepts 0 Hz at the best variance.

@@ -9,7 +9,7 @@ Risley-CPF integration notes
 1 Placement in the chip
 =======================
 
-Risley-CPF is a hard block of about 2.01 mm by 1.45 mm (run place-01). The
+Risley-CPF is a hard block of 2.150 mm by 1.540 mm (run clean-05). The
 correlator stream and the sideband enter and leave on the west edge, the
 navigation stream on the east edge, and clocks, resets and test pins on the
 south edge. The correlator bank should therefore sit west of the block and the
@@ -57,13 +57,9 @@ The budgets are given in the following table for ``func`` and ``idle``.
      - Clock
      - Input delay
      - Output delay
-   * - ``cor_valid``, ``cor_config``, ``cor_channel``,
+   * - ``cor_valid``, ``cor_config``, ``cor_channel``, ``cor_data``
      - clk_core
      - 0 / 4.9 ns
-     - --
-   * - ``cor_data``
-     - --
-     - --
      - --
    * - ``cor_ready``, ``side_*``
      - clk_core
@@ -124,14 +120,14 @@ Each corner's Liberty model is written in a session of its own, with the
 extraction by the kit's rules for that corner, and carries the revision's
 functional constraints.
 
-==========================  ==========================================  =====================================================
-View                        Sample (``risley_cpf``)                     Production (``risley_cpf_prod``)
-==========================  ==========================================  =====================================================
-GDS                         ``build/flow/final.gds``                    ``build/flow/production/final.gds``
-abstract LEF, netlists,     ``build/flow/views_handoff/``               ``build/flow/production/views_handoff/``
+=============================  ==========================================  =====================================================
+View                           Sample (``risley_cpf``)                     Production (``risley_cpf_prod``)
+=============================  ==========================================  =====================================================
+GDS                            ``build/flow/final.gds``                    ``build/flow/production/final.gds``
+abstract LEF, netlists,        ``build/flow/views_handoff/``               ``build/flow/production/views_handoff/``
 Liberty (ss, ff), SDC, SPEF
-constraints                 ``constraints/func.sdc``                    ``constraints/production/func.sdc``
-==========================  ==========================================  =====================================================
+constraints                    ``constraints/func.sdc``                    ``constraints/production/func.sdc``
+=============================  ==========================================  =====================================================
 
 The production revision differs from the sample only by buffers and cell
 sizes. Its ports, pins, outline, clock trees, flops and SRAMs are those of

@@ -45,6 +45,9 @@ Port                  Dir    Width   Clock     Function
 ``scan_out``          out    9       --        scan chain outputs
 ====================  =====  ======  ========  ===========================================
 
+The two clocks may have any phase and any ratio, with neither above its rated
+frequency.
+
 Both streams use the usual valid/ready rule. A word transfers on a rising edge
 of its clock at which valid and ready are both high. Once valid is high, the
 word and its tag must be held until the transfer. ``cor_ready`` may fall
@@ -165,6 +168,10 @@ correlator stream, over all channels. Records can be lost only through
 ``rst_nav_n`` or ``rst_core_n`` (section 7). The sequence field lets the
 navigation processor see a loss.
 
+An epoch accepted into an empty block has ``side_valid`` high at the 105th
+rising edge of ``clk_core`` after its transfer for LANES = 4 to 6, and at the
+161st for LANES = 2 and 3. Latency under load is not specified.
+
 4 Sideband
 ==========
 
@@ -250,24 +257,40 @@ least 16 periods of ``clk_nav`` and 16 periods of ``clk_core`` (320 ns in
 such an interval at once. In test mode (``test_mode`` high) both synchronizers
 are bypassed and the resets act directly.
 
-The behaviour of each reset is given in the following table.
+The behaviour of each reset is given in the following table. Edges are
+rising edges of the domain's clock, counted from the assertion or release at
+the port.
 
 =======================  ===================================================================
 Reset                    Behaviour
 =======================  ===================================================================
 ``rst_core_n`` alone     the core domain stops. Epochs not yet written to the FIFO are lost,
                          with their sideband beats. Records already in the FIFO are
-                         delivered. ``cor_ready`` is low from the second rising edge after
-                         assertion until the initialization sweep (256 cycles) after
-                         release has ended. The configuration returns to its defaults and
-                         every channel starts afresh.
-``rst_nav_n`` alone      ``nav_valid`` is low from the second rising ``clk_nav`` edge after
+                         delivered, and a record written before the reset acts keeps its
+                         beat, so ``side_valid`` can rise at the third edge after assertion
+                         and is low from the fourth. ``cor_ready`` is low from
+                         the second edge after assertion. After release the synchronized
+                         reset clears at the second edge, the initialization sweep ends at
+                         the 258th and ``cor_ready`` is high from the 259th, so the first
+                         word can transfer at the 260th edge (the 258th in test mode). The
+                         configuration returns to its defaults and every channel starts
+                         afresh.
+``rst_nav_n`` alone      ``nav_valid`` is low from the second ``clk_nav`` edge after
                          assertion. Records queued in the FIFO, a record of which only word 0
                          was delivered, and records completing while the core sees the reset,
                          are discarded. The core keeps processing epochs and channel states
-                         advance. After release the read side steps over every queued record
-                         with ``nav_valid`` low, then delivers new records from word 0.
+                         advance. After release the FIFO opens once the core has seen the
+                         release. A record written later than three periods of ``clk_nav``
+                         plus three periods of ``clk_core`` after the release is delivered,
+                         from word 0, and an earlier one may be discarded.
 both together            both domains start afresh and the FIFO is emptied.
 =======================  ===================================================================
+
+A core reset never moves the FIFO pointers, and a navigation reset empties the
+FIFO through a handshake with the core that completes whatever the core is
+doing. Two resets that are low together for less than the minimum length
+therefore each act as a reset alone. Epochs in the core and records around
+the navigation reset may be lost, but no record is delivered twice and no
+FIFO entry is delivered that was not written after the navigation reset.
 
 The first word offered after any reset is always word 0 of a record.

@@ -400,7 +400,10 @@ The sideband beat leaves with the record, whether the record is written or
 discarded. Its channel, C/N0 and lock are taken from the record word 0 and
 pass through the transport register of ``cpf_sideband`` to its west-edge
 register. Beats and records therefore keep one order, the order of
-acceptance.
+acceptance. The beat, like the FIFO write, is gated by the core's synchronized
+reset, and the two valid stages of ``cpf_sideband`` have no reset, so a record
+written before a core reset acts keeps its beat, and a record not written
+has none.
 
 The reservation counter counts records between the start of their pair in the
 engine and their write. A pair enters the engine only when ``w_free`` is at
@@ -415,8 +418,8 @@ reservation at the engine rather than at the issue lets the front end of the
 next pair run while the records of the pair before are still in the FIFO,
 which keeps window-end rounds, where the estimator takes longer, at the full
 rate. A record is discarded when the FIFO reports the navigation side in
-reset, or when it has no free entry, which happens only while the FIFO is
-flushed after a navigation reset. While the navigation side is in reset,
+reset, or when it has no free entry, which can happen only in the cycles in
+which a navigation reset reaches the core. While the navigation side is in reset,
 pairs enter the engine without the room check, so channel states keep
 advancing.
 

@@ -18,8 +18,8 @@ OpenROAD scripts in ``flow/``, one script per stage, driven by ``make``.
 -----------
 
 The core width is fixed by the bank rows: two turned banks (397.5 um wide
-once turned), two upright banks (479.78 um), three 70 um gaps and two 15 um
-tie strips give 1,994.56 um on the 0.46 um site grid. The height follows from
+once turned), two upright banks (479.78 um), three 115 um gaps and two 15 um
+tie strips give 2,129.80 um on the 0.46 um site grid. The height follows from
 the measured standard-cell area A, taken after scan flop replacement and
 before any repair, so that utilization over the usable area is 45%.
 
@@ -28,28 +28,30 @@ the write channels and the routing channels of the three gaps. The outer gaps
 were first left to the turned banks' interface registers, but the placer then
 filled them with other logic, and global routing overflowed at their mouths
 (run cts-03), so they are soft-blocked like the centre gap and count as
-unusable. These keep-outs take X = 936,209 um2 in each row, independent of
+unusable. These keep-outs take X = 1,001,439 um2 in each row, independent of
 the band height, so the core height is
 
-   H = (A / 0.45 + 2 X) / 1,994.56 um
+   H = (A / 0.45 + 2 X) / 2,129.80 um
 
 rounded up to the 2.72 um row pitch. The die adds about 10 um on each side
-(10.12 um and 10.88 um on the site and row grids). The floorplan stage
-computes H from the netlist and prints a warning when the aspect leaves the
-planned range of 1.3 to 1.5. The following table gives the outline over the
-planned range of A.
+(10.12 um and 10.88 um on the site and row grids). The outline must have an
+aspect of about 1.4, and the gaps are sized for it, since the rows fix the
+width. At 115 um the netlist's area gives 1.40 at 45% utilization. The
+floorplan stage prints a warning when the core's aspect
+leaves 1.3 to 1.5, and the floorplan check judges the die's. The following
+table gives the outline over a range of A.
 
 =============  ===========  ========  ===========
 A (mm2)        H (um)       Aspect    Band (um)
 =============  ===========  ========  ===========
-0.40           1,384        1.44      375
-0.45           1,442        1.38      432
-0.50           1,496        1.33      486
+0.50           1,463        1.46      454
+0.55           1,515        1.41      505
+0.60           1,567        1.36      557
 =============  ===========  ========  ===========
 
-The netlist of commit 8b5d6d4 measures A = 510,002 um2 with its scan flops.
-The core is then 1,994.56 um by 1,509.60 um (aspect 1.32, band 500.0 um) and
-the die 2,014.80 um by 1,531.36 um.
+The netlist of run clean-05 measures A = 551,548 um2 with its scan flops.
+The core is then 2,129.80 um by 1,517.76 um (aspect 1.403, band 508.2 um)
+and the die 2,150.04 um by 1,539.52 um (aspect 1.397).
 
 1.2 Banks
 ---------

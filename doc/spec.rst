@@ -59,7 +59,7 @@ behind it waits too.
 
 The Kalman engine processes a pair in eight slots of eight cycles (A-M1,
 B-M1, A-M2, B-M2, A-M3, B-M3, A-T, B-T), so two channels take 64 cycles.
-With epochs of distinct channels arriving back to back, and ``nav_ready``
+With epochs of six or more channels in turn arriving back to back, and ``nav_ready``
 high, the block sustains one update every 32 core cycles.
 
 3 Units
@@ -433,7 +433,9 @@ records, in Gray code, and each crosses through a ``cpf_sync``. The read data
 is selected by the read pointer, which only moves up to the synchronized write
 pointer, so a word is read only after it has been held for at least two
 ``clk_nav`` edges. A word select bit in the ``clk_nav`` domain sends word 0,
-then word 1, and the read pointer advances after word 1.
+then word 1. The read pointer advances when word 1 is loaded into the output
+register, so word 1 of one record can wait on ``nav_data`` while four more are
+queued.
 
 When a pair enters the Kalman engine, the output unit reserves one entry for
 each of its epochs, and the pair waits until the FIFO's free count exceeds
@@ -464,8 +466,8 @@ Clock          Period func, idle  Period shift     Setup uncertainty   Hold unce
 The production revision raises hold uncertainty to 0.06 ns (section 15).
 
 The only crossing of data is the output FIFO. The other crossings are the
-FIFO pointers, the navigation reset state into the core, the core reset state
-into the navigation side, and the two reset inputs. Each goes through a
+FIFO pointers, the FIFO's reset request into the core and its answer back to
+the navigation side, and the two reset inputs. Each goes through a
 ``cpf_sync`` and is bounded in the constraints by ``set_max_delay
 -ignore_clock_latency`` of 12.0 ns with ``set_false_path -hold``.
 
@@ -474,30 +476,37 @@ into the navigation side, and the two reset inputs. Each goes through a
 
 Each domain's reset enters a ``cpf_reset_sync`` whose two flops are clocked by
 that domain and have no asynchronous clear, so both assertion and release are
-synchronous. All other flops of the domain take the synchronized reset as a
-synchronous reset. This times every path into the retained FIFO pointers and
-storage, so an assertion edge cannot leave a pointer half-updated. In test mode
+synchronous. The other flops of the domain that have a reset take the
+synchronized reset as a synchronous reset. This times every path into the
+retained FIFO pointers and storage, so an assertion edge cannot leave a
+pointer half-updated. In test mode
 the synchronizer is bypassed and the port drives the reset directly.
 ``cor_ready`` and ``nav_valid`` are gated by their domain's synchronized
 reset, so they fall on the second rising edge after assertion, one edge before
 the registers behind them clear.
 
-The FIFO write pointer is cleared only when the core domain is in reset and
-sees the navigation reset asserted through its synchronizer. The FIFO storage
-has no reset, because an entry is read only after it has been written. The
-synchronizers that carry each domain's pointer and reset state into the other
-have no reset, so that each side sees the other during its own reset.
-The read pointer is cleared only when the navigation domain is in reset and
-sees the core reset asserted. A reset of one domain alone therefore never
-moves the other domain's pointer. After a navigation reset alone the read side
-samples the synchronized write pointer in its first cycle out of reset and
-steps its read pointer one record per cycle up to that value, with
-``nav_valid`` low. Records written before that sample belong to the reset and
-are dropped. The core discards the records that complete while it sees the
-reset. The free count seen by the write side holds its last value during a
-navigation reset alone, which the discard rule makes harmless. The minimum reset length of the block interface document, section 7,
-covers two edges in the own domain, the synchronizer into the other domain and
-one further edge there.
+The FIFO storage has no reset, because an entry is read only after it has
+been written. The synchronizers between the two sides have no reset, so that
+each side sees the other during its own reset. A core reset does not move
+either FIFO pointer, so the records already in the FIFO are delivered. The
+output unit raises a record's sideband beat only with its FIFO write, both
+gated by the synchronized reset, and the sideband's two valid stages have no
+reset and empty within two cycles, so a record written before the reset acts
+keeps its beat.
+
+A navigation reset empties the FIFO through a four-phase handshake. The read
+side clears its pointer and a request flop (``read_running``) in the reset.
+The core sees the request through a ``cpf_sync`` as ``w_peer_reset``, clears
+the write pointer for as long as it sees it, and discards the records that
+complete meanwhile. The read side sees the core's copy of the request through
+a second ``cpf_sync``, and raises ``read_running`` after the release once that
+copy shows the request taken. The core then stops clearing and writes from
+entry zero. The read side starts reading once the copy shows the release
+taken, from which point the write pointer only counts up. Each side acts on
+the other's state only after the other has acted, so the order of the two
+resets and the phase of the clocks do not matter. The minimum reset length
+of the block interface document, section 7, covers the two synchronizers and
+two edges in each domain.
 
 11.3 Modes
 ----------
@@ -539,21 +548,24 @@ produces the expected records and sideband beats of every testbench case. The
 self-checking testbench (``tb/``) is written from this specification and the
 block interface document. Its runs are given in the following table.
 
-=============  ======================================================================
-Run            Content
-=============  ======================================================================
-workload       64 channels back to back; prints ``FIGURE update_cycles N``, the
-               mean core cycles per update; the power workload
-idle           no epochs, clocks running
-hazard         same channel back to back, configuration to a busy channel, starts
-limits         smallest window, noise-free input, noise only, 90 degree prompt turn,
-               strongly correlated covariance
-backpressure   ``nav_ready`` toggling and held low
-reset_core     core reset alone, in mid-traffic, at the minimum length
-reset_nav      navigation reset alone, short and long, under full traffic
-reset_both     both resets together
-random         random seeds of mixed traffic
-=============  ======================================================================
+==============  ======================================================================
+Run             Content
+==============  ======================================================================
+workload        64 channels back to back; prints ``FIGURE update_cycles N``, the
+                mean core cycles per update; the power workload
+idle            no epochs, clocks running
+hazard          same channel back to back, configuration to a busy channel, starts
+limits          smallest window, noise-free input, noise only, 90 degree prompt turn,
+                strongly correlated covariance
+backpressure    ``nav_ready`` toggling and held low
+reset_core      core reset alone, in mid-traffic, at the minimum length, and swept
+                over the edges around a record's FIFO write
+reset_nav       navigation reset alone, short and long, under full traffic
+reset_both      both resets together
+reset_adjacent  a navigation reset and a core reset that follow each other closely,
+                never low together, with the FIFO drained at several pointer values
+random          random seeds of mixed traffic
+==============  ======================================================================
 
 ``update_cycles`` is the number of core cycles from the first to the last
 epoch accepted in the sustained part of the workload, divided by the number
