@@ -43,25 +43,35 @@ proofs-bad:
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
 
-# Whole flow to GDS, both revisions, the project's own checks, then every
-# sign-off check of each revision. A miss of an own check is listed in
-# signoff/pending and does not stop the sign-off runs. The checks run with
-# -k, since a sub-make stops at its first failing target, and run clean-02's
-# make left the checks after the clock check's known miss unrun.
+# Whole flow to GDS, both revisions, every own check on each revision's
+# final database, then every sign-off check of each revision. A failed check
+# stops none of the others, and make signoff fails when any own check failed
+# or a sign-off run did not end in SIGNOFF PASS, listed in signoff/pending or
+# not. The band sections are a target of the sample alone, after the tree
+# and after routing.
 PRODUCTION_CONFIG := signoff/risley_cpf_prod.toml
+REVISION_CHECKS   := clock-check gating-check scan-check hold-check power-check sram-pin-check
 
 signoff: final production
-	-$(MAKE) -k clock-check gating-check scan-check hold-check power-check section-check CLOCK_DB=$(FLOW_BUILD)/final.odb \
-		CHECK_DATABASE=$(FLOW_BUILD)/final.odb POWER_DATABASE=$(FLOW_BUILD)/final.odb FLOW_BUILD=$(FLOW_BUILD)
-	-$(MAKE) power-check POWER_DATABASE=$(PRODUCTION_BUILD)/final.odb POWER_OUT=build/power/production FLOW_BUILD=$(FLOW_BUILD)
-	signoff run $(CONFIG) -D flow=$(FLOW_BUILD) -j $(THREADS) --out build/signoff/full --record
+	@status=0; \
+	$(MAKE) -k $(REVISION_CHECKS) section-check CHECK_DATABASE=$(FLOW_BUILD)/final.odb CHECK_OUT=build/checks/sample \
+		CLOCK_DB=$(FLOW_BUILD)/final.odb CLOCK_OUT=build/checks/sample FLOW_BUILD=$(FLOW_BUILD) || status=1; \
+	$(MAKE) -k $(REVISION_CHECKS) CHECK_DATABASE=$(PRODUCTION_BUILD)/final.odb CHECK_OUT=build/checks/production \
+		CLOCK_DB=$(PRODUCTION_BUILD)/final.odb CLOCK_OUT=build/checks/production FLOW_BUILD=$(FLOW_BUILD) || status=1; \
+	signoff run $(CONFIG) -D flow=$(FLOW_BUILD) -j $(THREADS) --out build/signoff/full --record \
+		| tee build/signoff_full.log; \
+	tail -n 1 build/signoff_full.log | grep -q '^SIGNOFF PASS' || status=1; \
 	signoff run $(PRODUCTION_CONFIG) -D flow=$(PRODUCTION_BUILD) -D base=$(FLOW_BUILD) -j $(THREADS) \
-		--out build/signoff/prod --record
+		--out build/signoff/prod --record | tee build/signoff_prod.log; \
+	tail -n 1 build/signoff_prod.log | grep -q '^SIGNOFF PASS' || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: a check failed or a verdict is not SIGNOFF PASS"; fi; \
+	exit $$status
 
-# Scan and clock gating checks
+# Own checks of one database
 CHECK_DATABASE ?= build/flow/place.odb
+CHECK_OUT      ?= build/checks/$(notdir $(basename $(CHECK_DATABASE)))
 
-.PHONY: scan-check gating-check hold-check power-check section-check
+.PHONY: scan-check gating-check hold-check power-check section-check sram-pin-check
 
 # Band sections after the tree and after routing
 section-check:
@@ -69,20 +79,29 @@ section-check:
 	FLOW_STAGE=tree FLOW_PLACED=$(FLOW_BUILD)/cts.odb openroad -no_init -exit checks/floorplan_check.tcl || status=1; \
 	FLOW_STAGE=route FLOW_PLACED=$(FLOW_BUILD)/final.odb openroad -no_init -exit checks/floorplan_check.tcl || status=1; \
 	exit $$status
-POWER_DATABASE ?= $(FLOW_BUILD)/final.odb
-POWER_OUT      ?= build/power/idle_power
 
 power-check:
-	checks/idle_power $(POWER_DATABASE) --threads $(THREADS) --out $(POWER_OUT)
+	checks/idle_power $(CHECK_DATABASE) --threads $(THREADS) --out $(CHECK_OUT)/idle_power
 
 hold-check:
 	CHECK_DATABASE=$(CHECK_DATABASE) openroad -no_init -exit checks/hold_buffers.tcl
 
 scan-check:
-	checks/scan_shift $(CHECK_DATABASE) --out build/checks/scan_shift
+	checks/scan_shift $(CHECK_DATABASE) --out $(CHECK_OUT)/scan_shift
 
 gating-check:
 	checks/clock_gating $(CHECK_DATABASE)
+
+# SRAM address and mask pin slew, at each corner in a session of its own
+sram-pin-check:
+	@mkdir -p $(CHECK_OUT)
+	status=0; \
+	for corner in slow fast; do \
+		CHECK_DATABASE=$(CHECK_DATABASE) CHECK_CORNER=$$corner CHECK_OUT=$(CHECK_OUT) FLOW_TOP=$(FLOW_TOP) \
+			FLOW_OUT=$(FLOW_BUILD) FLOW_VIEWS=$(FLOW_VIEWS) FLOW_THREADS=$(FLOW_THREADS) \
+			openroad -no_init -exit checks/sram_pins.tcl || status=1; \
+	done; \
+	exit $$status
 
 # Physical flow
 include flow/flow.mk

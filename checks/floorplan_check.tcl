@@ -95,7 +95,7 @@ set write_channel    [setting flow/floorplan.tcl write_channel]
 # =============================================================================
 result "flow utilization setting" $flow_utilization [expr {$flow_utilization == $target_utilization}]
 result "flow halo, gap, strip, channel" "$halo $macro_gap $tie_strip $write_channel" \
-    [expr {$halo == 10.0 && $macro_gap == 70.0 && $tie_strip == 15.0 && $write_channel == 30.0}]
+    [expr {$halo == 10.0 && $macro_gap == 115.0 && $tie_strip == 15.0 && $write_channel == 30.0}]
 
 set channel [open flow/place.tcl]
 set place_text [read $channel]
@@ -251,8 +251,11 @@ if {$stage eq "placement"} {
     puts [format "check: %-34s %-40s %s" "utilization over usable area" $figure "not judged after placement"]
 }
 puts [format "check: %-34s %.1f%% with repair buffers and ties" "utilization after repair" [expr {100 * $placed_area / $usable}]]
-set aspect [expr {($core_x1 - $core_x0) / ($core_y1 - $core_y0)}]
-puts [format "check: %-34s %.3f (plan 1.3 to 1.5, not judged here)" "core aspect" $aspect]
+set die [$block getDieArea]
+set die_aspect [expr {double([$die dx]) / [$die dy]}]
+result "outline aspect, 1.3 to 1.5" [format "%.3f (die %.2f x %.2f um, core %.3f)" $die_aspect \
+    [um [$die dx]] [um [$die dy]] [expr {($core_x1 - $core_x0) / ($core_y1 - $core_y0)}]] \
+    [expr {$die_aspect >= 1.3 && $die_aspect <= 1.5}]
 
 # Band sections: west end up to the middle of the west gap, centre up to the
 # middle of the east gap, east end beyond

@@ -238,7 +238,14 @@ foreach name [antenna_pins $out/${from}_antenna.rpt] {
     }
     lassign $location x y
     incr antenna_buffers
-    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -net [[$iterm getNet] getName] \
+
+    # The SRAM's address and mask pins are held to 0.10 ns of slew at ss,
+    # which only a strong buffer close by meets
+    set buffer_cell sky130_fd_sc_hd__buf_2
+    if {[regexp {u_macro/(addr[01]|wmask0)} $name]} {
+        set buffer_cell sky130_fd_sc_hd__buf_12
+    }
+    insert_buffer -buffer_cell $buffer_cell -net [[$iterm getNet] getName] \
         -load_pins [get_pins $name] \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name ${to}_antenna_buffer_$antenna_buffers -net_name ${to}_antenna_net_$antenna_buffers

@@ -30,7 +30,7 @@ scan_replace
 # Plan settings
 # =============================================================================
 set utilization  0.45
-set macro_gap    70.0
+set macro_gap    115.0
 set halo         10.0
 set tie_strip    15.0
 set write_channel 30.0
@@ -179,7 +179,7 @@ set usable [expr {$core_width * $core_height - 2 * $row_excluded}]
 puts [format "floorplan: cell area %.0f um2, usable %.0f um2, utilization %.1f%%" $cell_area $usable [expr {100.0 * $cell_area / $usable}]]
 puts [format "floorplan: core %.2f x %.2f um, aspect %.3f, band %.1f um" $core_width $core_height $aspect [expr {$core_height - 2 * $row_top}]]
 if {$aspect < 1.3 || $aspect > 1.5} {
-    puts [format "floorplan: WARNING aspect %.3f is outside 1.3 to 1.5, the bank arrangement needs review" $aspect]
+    puts [format "floorplan: WARNING aspect %.3f is outside 1.3 to 1.5, the gaps need review" $aspect]
 }
 
 # =============================================================================

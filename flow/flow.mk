@@ -89,11 +89,13 @@ flow-ci: place flow-check
 flow-check: $(FLOW_BUILD)/place.odb
 	FLOW_PLACED=$(FLOW_BUILD)/place.odb $(FLOW_OPENROAD) checks/floorplan_check.tcl
 
-CLOCK_DB ?= $(FLOW_BUILD)/cts.odb
+CLOCK_DB  ?= $(FLOW_BUILD)/cts.odb
+CLOCK_OUT ?= $(FLOW_BUILD)
 
 clock-check: $(FLOW_BUILD)/cts.odb
-	FLOW_CLOCK_DB=$(CLOCK_DB) $(FLOW_OPENROAD) checks/clock_check.tcl > $(FLOW_BUILD)/clock_check.rpt 2>&1; \
-		status=$$?; cat $(FLOW_BUILD)/clock_check.rpt; exit $$status
+	@mkdir -p $(CLOCK_OUT)
+	FLOW_CLOCK_DB=$(CLOCK_DB) $(FLOW_OPENROAD) checks/clock_check.tcl > $(CLOCK_OUT)/clock_check.rpt 2>&1; \
+		status=$$?; cat $(CLOCK_OUT)/clock_check.rpt; exit $$status
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)

@@ -106,6 +106,46 @@ report_slack "global route"
 set_max_transition 1.0 [current_design]
 set_max_fanout 24 [current_design]
 repair_design -slew_margin 10 -cap_margin 10
+
+# SRAM address and mask pins
+# repair_design leaves some of these pins near their 0.10 ns limit behind
+# small repeaters, and with 0.06 ns left 100 of them at up to 0.57 ns behind
+# a buf_1 (run clean-05). Each pin over 0.054 ns at ss gets a buf_12 of its
+# own, 4 um in front of the pin, which the legaliser places close by.
+set sram_pin_limit 0.054
+set sram_buffers 0
+foreach pin [get_pins {u_bank_*.u_macro/addr0* u_bank_*.u_macro/addr1* u_bank_*.u_macro/wmask0*}] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == output"]] == 0} {
+        continue
+    }
+    if {[get_property $pin slew_max] <= $sram_pin_limit} {
+        continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set macro [$iterm getInst]
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set box [$macro getBBox]
+    set gap [ord::microns_to_dbu 4.0]
+    set best ""
+    foreach {distance point} [list \
+        [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - $gap}] $y] \
+        [expr {[$box xMax] - $x}] [list [expr {[$box xMax] + $gap}] $y] \
+        [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - $gap}]] \
+        [expr {[$box yMax] - $y}] [list $x [expr {[$box yMax] + $gap}]]] {
+        if {$best eq "" || $distance < $best} {
+            set best $distance
+            set location $point
+        }
+    }
+    incr sram_buffers
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_12 -net [get_full_name $net] -load_pins $pin \
+        -location [lmap value $location {ord::dbu_to_microns $value}] \
+        -buffer_name sram_pin_buffer_$sram_buffers -net_name sram_pin_net_$sram_buffers
+}
+puts "grt: $sram_buffers SRAM address and mask pins buffered"
 incremental_route
 report_slack "after slew repair"
 

@@ -22,13 +22,17 @@ proc spill {path text} {
     file rename -force $path.tmp $path
 }
 
-# Liberty without the 0.04 ns pin slew limit
-# No sky130hd cell drives that fast at the slow corner, so repair_design stops
-# on it (RSZ-0090). The SDC's 1.5 ns limit holds these pins instead.
+# Liberty with the address and mask pins' slew limit at 0.10 ns
+# The kit gives these pins 0.04 ns, the top of the macro's characterized
+# input slew, which no sky130hd cell meets at the slow corner (buf_12 into one
+# pin alone gives 0.042 ns), so repair_design stops on it (RSZ-0090). A buf_12
+# in front of each pin gives 0.06 to 0.09 ns there once placed (run clean-05),
+# so the flow holds them to 0.10 ns.
+set pin_slew 0.10
 set liberty [slurp $kit/lib/${macro}_TT_1p8V_25C.lib]
-set removed [regsub -all {\n\s*max_transition\s*:\s*0\.04\s*;} $liberty "" liberty]
-if {$removed == 0} {
-    error "no 0.04 ns max_transition found in the kit's $macro Liberty"
+set replaced [regsub -all {(\n\s*max_transition\s*:\s*)0\.04(\s*;)} $liberty "\\1$pin_slew\\2" liberty]
+if {$replaced != 3} {
+    error "expected 3 max_transition limits of 0.04 ns in the kit's $macro Liberty, found $replaced"
 }
 spill $out/${macro}_TT_1p8V_25C.lib $liberty
 
@@ -41,4 +45,4 @@ if {$added == 0} {
     error "no input pins found in the kit's $macro LEF"
 }
 spill $out/$macro.lef $lef
-puts "sram_views: $removed slew limits removed, $added inputs given a gate area"
+puts "sram_views: $replaced slew limits set to $pin_slew ns, $added inputs given a gate area"

@@ -45,7 +45,7 @@ lef  = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[timing.macro_pin]]
 name   = ["u_bank_*.u_macro/addr0*", "u_bank_*.u_macro/addr1*", "u_bank_*.u_macro/wmask0*"]
-reason = "the kit's Liberty gives these pins a 0.04 ns slew limit that no sky130hd cell meets at any corner; they are held to the SDC's 1.5 ns"
+reason = "the kit's Liberty gives these pins a 0.04 ns slew limit, the top of the macro's characterized input slew, which no sky130hd cell meets at ss_100C_1v60 (buf_12 into one pin alone: 0.042 ns); the flow repairs them to 0.10 ns, and checks/sram_pins.tcl holds them to 0.10 ns at ss and to the kit's 0.04 ns at ff, since this list applies at every corner"
 
 # =============================================================================
 # Port budgets chosen by the project
@@ -98,8 +98,8 @@ reason = "FIFO record pointers in Gray code, each through a cpf_sync; a Gray cod
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core_reset.q2", "u_nav_reset.q2"]
-reason = "each domain's reset state, seen by the other domain through a cpf_sync"
+from   = ["u_fifo.read_running", "u_fifo.u_sync_read_reset.q"]
+reason = "the FIFO's reset handshake: the read side's request into the write side, and the write side's copy of it back into the read side, each through a cpf_sync"
 
 [[crossing]]
 scheme = "qualified"
