@@ -24,10 +24,12 @@ module risley_cpf_tb;
   localparam int  READY_RISE_MAX = SWEEP_CYCLES + 24;
   localparam int  RESET_PERIODS  = 16;
 
-  // Records and sideband beats leave the core in the same order, one each per
-  // update, but at different points of the pipeline. A beat is taken as a
-  // time mark of its record within this many core cycles either way.
-  localparam int  LAG_CYCLES     = 256;
+  // The beat of a record is sampled two core edges after its FIFO write and
+  // marks the write. A record written more than three periods of each clock
+  // after rst_nav_n rises must be delivered. No period is added for
+  // synchronizer resolution, because simulated synchronizers settle at once.
+  localparam int  BEAT_EDGES     = 2;
+  localparam int  OPEN_PERIODS   = 3;
 
   // skid buffer (2) + pair being formed (2) + two pairs holding reservations (4)
   localparam int  LOST_BEATS_MAX = 8;
@@ -273,8 +275,14 @@ module risley_cpf_tb;
     return (core_length > nav_length) ? core_length : nav_length;
   endfunction
 
-  function automatic real lag_ns();
-    return LAG_CYCLES * core_period;
+  // latest beat of a record that nav reset n may discard
+  function automatic real nav_open_ns(int n);
+    return nav_release_time[n] + OPEN_PERIODS * (NAV_PERIOD + core_period) + BEAT_EDGES * core_period;
+  endfunction
+
+  // earliest beat of a record written after the release of nav reset n
+  function automatic real nav_fresh_ns(int n);
+    return nav_release_time[n] + BEAT_EDGES * core_period;
   endfunction
 
   // ===========================================================================
@@ -372,47 +380,55 @@ module risley_cpf_tb;
     return s <= cur_seg && (g - seg_record_first[s]) < seg_epochs_accepted[s];
   endfunction
 
-  // A record may be missing only around a reset: the rest of a segment ended
-  // by a core reset unless its beat came well before the reset, or records up
-  // to shortly after the release of a nav reset that acted since the last
-  // delivery.
+  // A record may be missing only if its segment ended with both resets, if a
+  // core reset took its beat (it was never written), or if its beat came no
+  // later than the open bound of a nav reset that acted since the last
+  // delivery. A core reset alone keeps every record written to the FIFO.
   function automatic bit record_losable(int g, real horizon);
-    int  s;
-    int  c;
-    real mark;
+    int s;
     s = record_seg[g];
-    mark = beat_time[g];
-    if (s < cur_seg) begin
-      c = seg_end_reset[s];
-      if (core_both[c])
-        return 1;
-      if (mark < 0.0 || mark >= core_assert_time[c] - lag_ns())
-        return 1;
-    end
+    if (s < cur_seg && (core_both[seg_end_reset[s]] || beat_time[g] < 0.0))
+      return 1;
     return record_nav_losable(g, horizon);
   endfunction
 
   function automatic bit record_nav_losable(int g, real horizon);
-    real mark;
-    mark = beat_time[g];
     for (int n = 1; n < nav_resets; n++)
       if (nav_act_time[n] >= last_delivery_time && nav_act_time[n] <= horizon)
-        if (mark < 0.0 || mark < nav_release_time[n] + lag_ns())
+        if (beat_time[g] >= 0.0 && beat_time[g] <= nav_open_ns(n))
           return 1;
     return 0;
   endfunction
 
-  // Away from a nav reset a record and its beat are kept or lost together,
-  // so a record lost with a core reset alone must have lost its beat too.
+  // latest nav reset released before a time, 0 for none
+  function automatic int nav_reset_before(real at);
+    for (int n = nav_resets - 1; n >= 1; n--)
+      if (nav_release_time[n] < at)
+        return n;
+    return 0;
+  endfunction
+
   task automatic lose_record(int g, real horizon, string what);
-    int s;
+    int    s;
+    int    n;
+    string cause;
     s = record_seg[g];
-    if (!record_losable(g, horizon))
-      fail($sformatf("record %0d (segment %0d) %s: %s", g, s, what, record_text(records[g])));
-    else if (beat_time[g] >= 0.0 && !record_nav_losable(g, horizon) && !core_both[seg_end_reset[s]])
-      fail($sformatf("record %0d (segment %0d) lost with a core reset, but its beat came at %0.1f ns: %s",
-                     g, s, beat_time[g], record_text(records[g])));
     records_lost++;
+    if (record_losable(g, horizon))
+      return;
+
+    cause = "";
+    if (beat_time[g] >= 0.0) begin
+      if (s < cur_seg)
+        what = "lost with a core reset alone";
+      cause = $sformatf(", beat at %0.1f ns", beat_time[g]);
+      n = nav_reset_before(beat_time[g]);
+      if (n > 0)
+        cause = {cause, $sformatf(", written %0.1f ns after rst_nav_n rose at %0.1f ns",
+                                  beat_time[g] - BEAT_EDGES * core_period - nav_release_time[n],
+                                  nav_release_time[n])};
+    end
+    fail($sformatf("record %0d (segment %0d) %s%s: %s", g, s, what, cause, record_text(records[g])));
   endtask
 
   task automatic check_beat_given(int g);
@@ -421,8 +437,8 @@ module risley_cpf_tb;
                      g, record_seg[g], record_text(records[g])));
   endtask
 
-  // A record delivered after a nav reset acted must have completed after its
-  // release, and nothing of a segment survives a reset of both domains.
+  // A record delivered after a nav reset acted must have been written after
+  // its release, and nothing of a segment survives a reset of both domains.
   function automatic string record_stale(int g, real delivered);
     int  s;
     int  c;
@@ -436,8 +452,8 @@ module risley_cpf_tb;
     end
     for (int n = nav_resets - 1; n >= 1; n--)
       if (nav_act_time[n] < delivered) begin
-        if (mark >= 0.0 && mark < nav_release_time[n] - lag_ns())
-          return $sformatf("record %0d (beat at %0.1f ns) delivered after the nav reset released at %0.1f ns",
+        if (mark >= 0.0 && mark < nav_fresh_ns(n))
+          return $sformatf("record %0d (beat at %0.1f ns) written before the nav reset released at %0.1f ns",
                            g, mark, nav_release_time[n]);
         break;
       end

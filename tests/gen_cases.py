@@ -815,7 +815,34 @@ def build_reset_nav():
     run.event(RELEASE, NAV)
     run.event(WAIT_MORE, 6)
     run.event(RATE, 49, 32)
-    run.cycles = 40 * run.epochs()
+
+    # Release swept over the FIFO write of a lone epoch's record. The epoch is
+    # taken at edge a into an empty block and its record is written 103 or
+    # 104 edges later, so releasing at a + d edges + x ns places the write
+    # about (104 - d) x 12.219 - x ns after the release. Delivery is due from
+    # 3 x 20 + 3 x 12.219 = 96.7 ns, and d = 95 places the write 97 to 109 ns
+    # after the release. Each swept epoch is followed by a second one,
+    # delivered before the next reset, so that a lost record is judged
+    # against its own release and not excused by the next one.
+    run.event(WAIT_WORDS, run.words())
+    run.event(WAIT_CORE, 500)
+    steps = [(95, x) for x in (1, 3, 5, 7, 9, 11, 12, 13)]
+    steps += [(93, 4), (94, 8), (96, 2), (96, 6), (96, 10), (97, 5), (99, 7), (101, 3), (104, 2),
+              (105, 6)]
+    steps += [(95, x) for x in (13, 12, 11, 10, 13, 12)]
+    for number, (delay, offset) in enumerate(steps):
+        swept = (3 + 2 * number) % 64
+        follower = (swept + 1) % 64
+        run.epoch(swept, signals[swept].next(), 900 if number == 0 else 260)
+        run.epoch(follower, signals[follower].next(), 120)
+        run.event(ASSERT, NAV)
+        run.event(WAIT_MORE, 1)
+        run.event(WAIT_CORE, delay)
+        run.event(WAIT_NS, offset)
+        run.event(RELEASE, NAV)
+        run.event(WAIT_MORE, 1)
+        run.event(WAIT_CORE, 200)
+    run.cycles = 40 * run.epochs() + 400 * len(steps)
     return run
 
 
