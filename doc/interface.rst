@@ -168,9 +168,11 @@ correlator stream, over all channels. Records can be lost only through
 ``rst_nav_n`` or ``rst_core_n`` (section 7). The sequence field lets the
 navigation processor see a loss.
 
-An epoch accepted into an empty block has ``side_valid`` high at the 105th
-rising edge of ``clk_core`` after its transfer for LANES = 4 to 6, and at the
-161st for LANES = 2 and 3. Latency under load is not specified.
+An epoch accepted into an empty block has ``side_valid`` high when sampled at
+the 105th or 106th rising edge of ``clk_core`` after its transfer, as the
+engine's slot phase falls, for LANES = 4 to 6, and 56 edges later for
+LANES = 2 and 3. Its record is written to the FIFO two edges earlier.
+Latency under load is not specified.
 
 4 Sideband
 ==========
