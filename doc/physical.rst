@@ -207,6 +207,19 @@ met2 but gives met3 and met4 their full capacity, which cleared an overflow
 of 84 on the band's centre. Antenna repair follows, with a margin of 30% for
 the wire that detailed routing adds. The stage fails on any overflow left.
 
+The SRAM's address and mask pins (``addr0``, ``addr1``, ``wmask0``) carry a
+0.04 ns transition limit in the kit's Liberty, the top of the macro's
+characterized input slew. No sky130hd cell meets it at ss (``buf_12`` into one
+pin alone gives 0.042 ns), so the flow's copy of the Liberty holds these pins
+to 0.10 ns, and the global-route stage gives every pin over 0.054 ns a
+``buf_12`` of its own in front of it. On the final database of run clean-05
+the worst of these pins reads @SRAM_SS@ ns at ss and @SRAM_FF@ ns at ff
+(``checks/sram_pins.tcl``, kit's RC rules, limits 0.10 ns at ss and the kit's
+0.04 ns at ff). At ss every driven pin lies above 0.04 ns, so the macro's
+setup and hold there are taken from its tables outside their characterized
+range. Sign-off waives the kit's limit on these pins at every corner, because
+its list of such pins has no corner, and the own check holds them instead.
+
 The route stage (``flow/route.tcl``) places decap and fill, routes in detail
 (16 iterations at most), and writes the routed database before the antenna
 rounds. Each round (``flow/antennas.tcl``) puts diodes in the fill's place

@@ -113,6 +113,11 @@ clean-03         e5b4941   sign-off   +0.075     0           +0.030     --      
 clean-04         e5b4941   det. rte   +0.139     0           -0.043     --        86      --
 clean-04 (3rd)   e5b4941   ECO        +0.009     0           +0.050     --        42      --
 clean-04         e5b4941   sign-off   +0.009     0           +0.050     --        0       694,277
+clean-05         0c76a10   placement  +0.017     0           +0.014     --        --      --
+clean-05         0c76a10   glob. rte  -1.191     -45.4       -0.051     0         --      --
+clean-05         0c76a10   det. rte   -0.722     -7.4        -0.040     --        104     --
+clean-05 (1st)   0c76a10   ECO        -2.068     -126.6      +0.050     --        217     --
+clean-05 (2nd)   0c76a10   ECO        +0.023     0           +0.050     --        63      --
 ===============  ========  =========  =========  ==========  =========  ========  ======  ==============
 
 The records are:
@@ -190,6 +195,10 @@ The records are:
 * ``clean-04.rst``: the sample rebuilt by make with the coarser gate
   clones of trial cts-13 d and the sample ECO rounds' open nets routed
   again; SIGNOFF PASS, idle power 13.88 %; production rounds started.
+* ``clean-05.rst``: the sample rebuilt by make from an empty folder on the
+  mended RTL (FIFO reset handshake, sideband beat at a core reset), with
+  115 um gaps (aspect 1.40) and the SRAM's address and mask pins buffered;
+  through the second ECO round, setup +0.023 ns.
 * ``formal-03.rst``: the wrong copy of mutant 4, on which PDR did not end
   in a CI run, found by a bounded search in frame 59.
 * ``prod-03.rst``: the production revision's closing rounds 4 to 7 on
