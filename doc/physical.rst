@@ -212,12 +212,10 @@ The SRAM's address and mask pins (``addr0``, ``addr1``, ``wmask0``) carry a
 characterized input slew. No sky130hd cell meets it at ss (``buf_12`` into one
 pin alone gives 0.042 ns), so the flow's copy of the Liberty holds these pins
 to 0.10 ns, and the global-route stage gives every pin over 0.054 ns a
-``buf_12`` of its own in front of it. On the final database of run clean-05
-the worst of these pins reads @SRAM_SS@ ns at ss and @SRAM_FF@ ns at ff
-(``checks/sram_pins.tcl``, kit's RC rules, limits 0.10 ns at ss and the kit's
-0.04 ns at ff). At ss every driven pin lies above 0.04 ns, so the macro's
-setup and hold there are taken from its tables outside their characterized
-range. Sign-off waives the kit's limit on these pins at every corner, because
+``buf_12`` of its own in front of it. ``checks/sram_pins.tcl`` holds them
+to 0.10 ns at ss and to the kit's 0.04 ns at ff, with the kit's RC rules.
+At ss no driven pin can reach 0.04 ns, so the macro's setup and hold there
+are taken from its tables outside their characterized range. Sign-off waives the kit's limit on these pins at every corner, because
 its list of such pins has no corner, and the own check holds them instead.
 
 The route stage (``flow/route.tcl``) places decap and fill, routes in detail
