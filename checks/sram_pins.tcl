@@ -22,7 +22,12 @@ if {![dict exists $limits $corner]} {
 if {![file readable $::env(CHECK_DATABASE)]} {
     error "$::env(CHECK_DATABASE) not found"
 }
-source flow/setup.tcl
+# One corner only, so that each pin's slew is that corner's
+set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set cell_lib [dict get {slow sky130_fd_sc_hd__ss_100C_1v60.lib fast sky130_fd_sc_hd__ff_n40C_1v95.lib} $corner]
+read_liberty $cell_libs/$cell_lib
+read_liberty $::env(FLOW_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+set_thread_count $::env(FLOW_THREADS)
 source flow/rc.tcl
 read_db $::env(CHECK_DATABASE)
 if {[ord::get_db_block] eq "NULL"} {
@@ -35,7 +40,7 @@ read_sdc constraints/func.sdc
 file mkdir $::env(CHECK_OUT)
 set spef $::env(CHECK_OUT)/sram_pins_$corner.spef
 rc_extract [dict get $rules $corner] $spef
-read_spef -corner $corner $spef
+read_spef $spef
 
 # Worst slew over each bank's pins
 set pins [get_pins -quiet {u_bank_*.u_macro/addr0* u_bank_*.u_macro/addr1* u_bank_*.u_macro/wmask0*}]
@@ -49,11 +54,15 @@ set over 0
 set driven 0
 foreach pin $pins {
     set net [get_nets -quiet -of_objects $pin]
-    if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == output"]] == 0} {
+    if {$net eq ""} {
+        continue
+    }
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] == 0 || [string match *conb* [get_property [get_cells -of_objects $drivers] ref_name]]} {
         continue
     }
     incr driven
-    set slew [sta::time_sta_ui [get_property $pin slew_max]]
+    set slew [get_property $pin slew_max]
     if {$slew > $worst} {
         set worst $slew
         set worst_pin [get_full_name $pin]
