@@ -50,6 +50,9 @@ item below is listed in `signoff/pending` with its figure.
   against 26. Survivors 1, 4 and 22 are proved to change no output
   (`make proofs`) and 34 is shown so by the reciprocal's unit bench
   (`release_mutants`).
+- SRAM address and mask pins over their bounds on the second ECO round:
+  8 of 100 over 0.10 ns at ss (worst 0.252 ns) and 19 over 0.04 ns at ff
+  (worst 0.105 ns), which no stage repairs (`sram_pin_bound`).
 - The kit's 0.04 ns limit on the SRAM's address and mask pins is waived at
   every corner in sign-off, since its list of such pins has no corner; the
   own check `checks/sram_pins.tcl` holds them instead (`sram_pin_slew`,
@@ -96,7 +99,7 @@ with the run or commit that gave each.
 | clock insertion, clk_core, ss | 3.5 ns | not yet measured on clean-05 (tree target 5.271 ns); 5.164 ns on the tree of its first placement, 5.032 ns on clean-04 | `checks/clock_check.tcl` |
 | clock skew, clk_core, ss / ff | 0.7 ns | 0.587 / 0.238 ns on the tree of clean-05's first placement; 0.544 / 0.216 ns on clean-04 | `checks/clock_check.tcl` |
 | flops behind clock gates, hold buffers, scan shift, idle power | 90%, under 8%, all chains, at most 15% | not yet measured on clean-05; 96.6%, 0.39%, 9 of 9, 13.88% on clean-04 | own checks on the final database of clean-04 |
-| SRAM address and mask pin slew | 0.10 ns at ss, 0.04 ns at ff | not yet measured on the final database of clean-05 (100 pins buffered at global route) | `checks/sram_pins.tcl` |
+| SRAM address and mask pin slew | 0.10 ns at ss, 0.04 ns at ff | on the second ECO round of clean-05: 8 of 100 driven pins over at ss (worst 0.252 ns), 19 over at ff (worst 0.105 ns); final database not yet measured | `checks/sram_pins.tcl` |
 | setup and hold, every mode and corner, flow | met | +0.023 ns at ss, +0.050 ns at ff after the second ECO round (kit's corner extractions) | run clean-05 |
 | sign-off of the sample | SIGNOFF PASS | not yet run on clean-05; SIGNOFF PASS with 29 passed on clean-04 (RTL before 0c76a10, 70 um gaps) | runs/signoff.csv |
 | production revision: sign-off and idle power | SIGNOFF PASS, at most 15% | not built on clean-05; SIGNOFF PASS with 30 passed and 17.63% on clean-03 (RTL before 0c76a10, an earlier tree) | runs prod-03, clean-03 |
