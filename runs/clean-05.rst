@@ -37,8 +37,9 @@ far outside the macro's characterized input slew of 0.04 ns.
 =====
 
 Make built the sample from synthesis to GDS in an empty folder at eleven
-threads (``make final FLOW_BUILD=build/flow THREADS=11``). The following
-table gives each stage.
+threads (``make final FLOW_BUILD=build/flow THREADS=11``; synthesis by an
+earlier ``make synth`` in the same folder). The following table gives each
+stage.
 
 ==============  ========  =============================================
 Stage           Time      Result
@@ -57,6 +58,11 @@ eco             2,349 s   before -0.861 ns; sized +0.056 ns; after the
                           route -2.068 ns, TNS -126.6 ns, hold +0.050 ns
 eco2            2,558 s   before -2.068 ns; sized +0.057 ns; after the
                           route +0.023 ns, hold +0.050 ns
+eco3            2,652 s   8 slew and 2 capacitance pins before; after
+                          +0.053 ns, hold +0.050 ns, 10 slew pins over
+                          (the flow's SRAM pin limit included), 0 open
+patch, gds      about     29 nets patched at the turned banks' stubs
+                3 min
 ==============  ========  =============================================
 
 Setup at global route read 1.0 ns worse than on the tree of run clean-04
@@ -77,8 +83,13 @@ against 62% (west 56.5%, centre 51.7%).
 4 Not done
 ==========
 
-- The third ECO round, the patch, the GDS, the own checks on the final
-  database and the sign-off had not ended when this record was written.
+- The own checks on the final database and the sign-off were started
+  when make ended and had not ended when this record was written.
+- On the second round's database ``checks/sram_pins.tcl`` failed: at ss 8
+  of 100 driven pins over 0.10 ns (worst 0.252 ns at
+  ``u_bank_est1.u_macro/addr0[6]``), at ff 19 over 0.04 ns (worst 0.105
+  ns). No stage repairs the fast corner's bound, since the flow's SRAM
+  Liberty serves both corners at 0.10 ns.
 - The production revision was not built on this sample.
 - A resized driver may be legalised far from its loads in an ECO round
   (``place15704``, 200 um). The round's legalisation has no bound on it.

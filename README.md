@@ -10,7 +10,7 @@ variances, C/N0 and lock flags go to the navigation processor through an
 asynchronous FIFO. It is built in sky130 (sky130_fd_sc_hd cells and eight
 `sky130_sram_1kbyte_1rw1r_32x256_8` macros) for 81.84 MHz at ss_100C_1v60.
 
-![Layout of the sample after its second ECO round (run clean-05)](runs/clean-05.png)
+![Final layout of the sample (run clean-05)](runs/clean-05.png)
 
 ## Status
 
@@ -20,11 +20,11 @@ record's sideband beat kept across a core reset that acts after its FIFO
 write), in an outline of 2.150 by 1.540 mm (aspect 1.40, from 115 um gaps
 between the banks), with the SRAM's address and mask pins buffered and held
 to 0.10 ns of transition. Make built it from an empty folder in run
-clean-05 (runs/clean-05.rst) through the second ECO round, which reads
-setup +0.023 ns at ss and hold +0.050 ns at ff against the kit's corner
-extractions. Its third ECO round, patch and GDS, the own checks on its
-final database and its sign-off had not ended when this README was
-written, so **the committed flow's sample has no sign-off yet**. The last
+clean-05 (runs/clean-05.rst) to GDS. Its third ECO round reads setup
++0.053 ns at ss and hold +0.050 ns at ff against the kit's corner
+extractions. The own checks on its final database and its sign-off had not
+ended when this README was written, so **the committed flow's sample has no
+sign-off yet**. The last
 recorded sample sign-off, SIGNOFF PASS with 29 checks passed (run clean-04,
 runs/signoff.csv), is of the RTL before commit 0c76a10 and the 70 um gaps.
 The function checks of sign-off pass on the RTL and testbench of commit
@@ -100,7 +100,7 @@ with the run or commit that gave each.
 | clock skew, clk_core, ss / ff | 0.7 ns | 0.587 / 0.238 ns on the tree of clean-05's first placement; 0.544 / 0.216 ns on clean-04 | `checks/clock_check.tcl` |
 | flops behind clock gates, hold buffers, scan shift, idle power | 90%, under 8%, all chains, at most 15% | not yet measured on clean-05; 96.6%, 0.39%, 9 of 9, 13.88% on clean-04 | own checks on the final database of clean-04 |
 | SRAM address and mask pin slew | 0.10 ns at ss, 0.04 ns at ff | on the second ECO round of clean-05: 8 of 100 driven pins over at ss (worst 0.252 ns), 19 over at ff (worst 0.105 ns); final database not yet measured | `checks/sram_pins.tcl` |
-| setup and hold, every mode and corner, flow | met | +0.023 ns at ss, +0.050 ns at ff after the second ECO round (kit's corner extractions) | run clean-05 |
+| setup and hold, every mode and corner, flow | met | +0.053 ns at ss, +0.050 ns at ff after the third ECO round (kit's corner extractions) | run clean-05 |
 | sign-off of the sample | SIGNOFF PASS | not yet run on clean-05; SIGNOFF PASS with 29 passed on clean-04 (RTL before 0c76a10, 70 um gaps) | runs/signoff.csv |
 | production revision: sign-off and idle power | SIGNOFF PASS, at most 15% | not built on clean-05; SIGNOFF PASS with 30 passed and 17.63% on clean-03 (RTL before 0c76a10, an earlier tree) | runs prod-03, clean-03 |
 | hand-off views | built and checked | not yet built on clean-05; 7 of 7 passed on clean-04 and prod-03 | `make views`, `make production-views` |
