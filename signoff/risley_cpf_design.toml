@@ -98,7 +98,7 @@ reason = "FIFO record pointers in Gray code, each through a cpf_sync; a Gray cod
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_fifo.read_running", "u_fifo.u_sync_read_reset.q"]
+from   = ["u_fifo.read_running", "u_fifo.u_sync_read_reset.q_reg"]
 reason = "the FIFO's reset handshake: the read side's request into the write side, and the write side's copy of it back into the read side, each through a cpf_sync"
 
 [[crossing]]
