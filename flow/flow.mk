@@ -92,7 +92,9 @@ flow-check: $(FLOW_BUILD)/place.odb
 CLOCK_DB  ?= $(FLOW_BUILD)/cts.odb
 CLOCK_OUT ?= $(FLOW_BUILD)
 
-clock-check: $(FLOW_BUILD)/cts.odb
+# No stage is a prerequisite: a stage's hash holds the thread count, so a
+# check called with another count would build the flow again
+clock-check:
 	@mkdir -p $(CLOCK_OUT)
 	FLOW_CLOCK_DB=$(CLOCK_DB) $(FLOW_OPENROAD) checks/clock_check.tcl > $(CLOCK_OUT)/clock_check.rpt 2>&1; \
 		status=$$?; cat $(CLOCK_OUT)/clock_check.rpt; exit $$status
