@@ -80,16 +80,51 @@ The floorplan check passes on the placement (outline aspect 1.397, gaps
 115 um, utilization 44.2%); after the tree the east section reads 66.5%
 against 62% (west 56.5%, centre 51.7%).
 
+
+The sign-off of the final database, with make signoff's command
+(``signoff run signoff/risley_cpf.toml -D flow=build/flow -j 10 --record``)::
+
+    figures: ... cell_area_um2=7.2199e+05 wire_length_um=4.1583e+06 power_mw=102.28 ... setup_slack_ns=0.054284 hold_slack_ns=0.050201 ...
+    SIGNOFF FAIL risley_cpf (not signed off): 27 passed; failed: crossings, electrical
+
+The crossing entry named the handshake's write-side flop without the
+``_reg`` that the netlist gives it; with the name mended, ``signoff run
+--only crossings`` on the same database passes 8 of 8. The electrical check
+fails on one pin at ss: ``u_bank_config.u_macro/din0[10]`` at 1.579 ns
+against 1.5 ns in every mode. The own checks on the final database are
+given in the following table (``make`` targets of ``make signoff``, four
+threads).
+
+==============================  =================  =========  ======
+Check                           clean-05           Limit      Result
+==============================  =================  =========  ======
+idle power / full load          14.11 % (6.755 of  15 %       pass
+                                47.886 mW)
+clk_core insertion at ss        5.364 ns           3.5 ns     miss
+clk_core skew at ss / ff        0.660 / 0.244 ns   0.7 ns     pass
+flops behind clock gates        96.6 %             90 %       pass
+scan shift, nine chains         pass               --         pass
+hold buffers                    0.38 %             8 %        pass
+SRAM pins at ss                 9 of 100 over,     0.10 ns    miss
+                                worst 0.664 ns
+SRAM pins at ff                 19 of 100 over,    0.04 ns    miss
+                                worst 0.284 ns
+east section, tree / routing    66.5 / 69.1 %      62 %       miss
+west, centre after routing      59.0 / 55.4 %      62 %       pass
+==============================  =================  =========  ======
+
 4 Not done
 ==========
 
-- The own checks on the final database and the sign-off were started
-  when make ended and had not ended when this record was written.
-- On the second round's database ``checks/sram_pins.tcl`` failed: at ss 8
-  of 100 driven pins over 0.10 ns (worst 0.252 ns at
-  ``u_bank_est1.u_macro/addr0[6]``), at ff 19 over 0.04 ns (worst 0.105
-  ns). No stage repairs the fast corner's bound, since the flow's SRAM
-  Liberty serves both corners at 0.10 ns.
+- The electrical miss at ``u_bank_config.u_macro/din0[10]`` and the SRAM
+  address and mask pins over their bounds (the worst, ``u_bank_cov0``'s
+  ``addr1[4]``, at 0.664 ns at ss) need an ECO round; none was run.
 - The production revision was not built on this sample.
 - A resized driver may be legalised far from its loads in an ECO round
   (``place15704``, 200 um). The round's legalisation has no bound on it.
+- The own checks were first started with four threads against a build of
+  eleven; ``make clock-check`` then had the tree stage as a prerequisite,
+  whose hash holds the thread count, and make rebuilt the floorplan and
+  power grid and started the placement before it was stopped. The stages
+  from the placement on were kept, and the check no longer has a stage as
+  prerequisite.

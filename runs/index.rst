@@ -119,6 +119,7 @@ clean-05         0c76a10   det. rte   -0.722     -7.4        -0.040     --      
 clean-05 (1st)   0c76a10   ECO        -2.068     -126.6      +0.050     --        217     --
 clean-05 (2nd)   0c76a10   ECO        +0.023     0           +0.050     --        63      --
 clean-05 (3rd)   0c76a10   ECO        +0.053     0           +0.050     --        123     --
+clean-05         0c76a10   sign-off   +0.054     0           +0.050     --        0       721,990
 ===============  ========  =========  =========  ==========  =========  ========  ======  ==============
 
 The records are:
@@ -199,7 +200,8 @@ The records are:
 * ``clean-05.rst``: the sample rebuilt by make from an empty folder on the
   mended RTL (FIFO reset handshake, sideband beat at a core reset), with
   115 um gaps (aspect 1.40) and the SRAM's address and mask pins buffered;
-  to GDS, third ECO round setup +0.053 ns; sign-off not yet run.
+  to GDS; SIGNOFF FAIL (one SRAM data pin at 1.579 ns, a crossing
+  entry's name), setup +0.054 ns, idle power 14.11 %.
 * ``formal-03.rst``: the wrong copy of mutant 4, on which PDR did not end
   in a CI run, found by a bounded search in frame 59.
 * ``prod-03.rst``: the production revision's closing rounds 4 to 7 on

@@ -20,13 +20,16 @@ record's sideband beat kept across a core reset that acts after its FIFO
 write), in an outline of 2.150 by 1.540 mm (aspect 1.40, from 115 um gaps
 between the banks), with the SRAM's address and mask pins buffered and held
 to 0.10 ns of transition. Make built it from an empty folder in run
-clean-05 (runs/clean-05.rst) to GDS. Its third ECO round reads setup
-+0.053 ns at ss and hold +0.050 ns at ff against the kit's corner
-extractions. The own checks on its final database and its sign-off had not
-ended when this README was written, so **the committed flow's sample has no
-sign-off yet**. The last
-recorded sample sign-off, SIGNOFF PASS with 29 checks passed (run clean-04,
-runs/signoff.csv), is of the RTL before commit 0c76a10 and the 70 um gaps.
+clean-05 (runs/clean-05.rst) to GDS, and its sign-off reads **SIGNOFF
+FAIL** with 27 checks passed (recorded in runs/signoff.csv): setup +0.054 ns
+at ss, hold +0.050 ns at ff, DRC, LVS, routing, antennas, IR drop, gate-level
+runs, equivalence and the RTL proof pass. It failed crossings, on an entry
+that named a flop without the netlist's `_reg` (mended since; `signoff run
+--only crossings` on the same database passes 8 of 8), and electrical, on
+one SRAM data pin at ss (`u_bank_config.u_macro/din0[10]`, 1.579 ns against
+1.5 ns), which needs an ECO round that was not run. The last sample sign-off
+that read SIGNOFF PASS (29 passed, run clean-04) is of the RTL before
+commit 0c76a10 and the 70 um gaps.
 The function checks of sign-off pass on the RTL and testbench of commit
 2ced040 in the rehearsal of the test command below (bench 16 of 16 items,
 coverage 99.76% of lines and 99.26% of branches, mutants 26 of 30 and 20
@@ -36,13 +39,14 @@ The design is **not signed off** as the specification (Risley-CPF block
 implementation specification, Verification and sign-off) defines it. Each
 item below is listed in `signoff/pending` with its figure.
 
-- Sign-off of the committed flow's sample, and its own checks on the final
-  database (`sample_signoff`).
+- Sign-off of the committed flow's sample: electrical fails on one SRAM
+  data pin at ss (1.579 ns against 1.5 ns; `sample_signoff`).
 - The production revision, not built on this sample (`production_rebuild`,
   `idle_power_prod`).
-- Clock insertion: 5.16 ns at ss against 3.5 ns on the tree of this
-  outline's first placement, 5.032 ns on run clean-04 (`clock_insertion`).
-- East band section after the tree: 66.5% against 62% (`section_density`).
+- Clock insertion: 5.364 ns at ss against 3.5 ns on the final database
+  (`clock_insertion`).
+- East band section: 66.5% after the tree and 69.1% after routing against
+  62% (`section_density`).
 - scan_en's budget in the flow's constraints (-1.85 ns on run eco-01's
   database, which sign-off does not time; `scan_enable_budget`).
 - A release run (`signoff run --release`) fails the mutant check: at a
@@ -50,9 +54,9 @@ item below is listed in `signoff/pending` with its figure.
   against 26. Survivors 1, 4 and 22 are proved to change no output
   (`make proofs`) and 34 is shown so by the reciprocal's unit bench
   (`release_mutants`).
-- SRAM address and mask pins over their bounds on the second ECO round:
-  8 of 100 over 0.10 ns at ss (worst 0.252 ns) and 19 over 0.04 ns at ff
-  (worst 0.105 ns), which no stage repairs (`sram_pin_bound`).
+- SRAM address and mask pins over their bounds on the final database: 9
+  of 100 over 0.10 ns at ss (worst 0.664 ns) and 19 over 0.04 ns at ff
+  (worst 0.284 ns) (`sram_pin_bound`).
 - The kit's 0.04 ns limit on the SRAM's address and mask pins is waived at
   every corner in sign-off, since its list of such pins has no corner; the
   own check `checks/sram_pins.tcl` holds them instead (`sram_pin_slew`,
@@ -90,18 +94,18 @@ with the run or commit that gave each.
 | release run of the sample | SIGNOFF PASS | SIGNOFF FAIL on mutants alone (25 of 30 by the main bench) on the RTL before 0c76a10; not run since | run clean-03 |
 | MAC lane equal to its previous form | proved | three-stage lane against the two-stage lane: four SAT miters proved for every state and input (normalized multiply operands; the half-product identity is checked by co-simulation only), 10 M random issues agree | `make -C tests/lane` on commit e5b4941 |
 | four-state reset check | no control output unknown after reset | pass (side_valid judged from the falling edge after the fourth rising edge) | CI rehearsal on 2ced040 |
-| gate-level runs, netlist equivalence, RTL proof | pass | not yet run on clean-05; passed on the RTL before 0c76a10 | sign-off run of eco-01 |
+| gate-level runs, netlist equivalence, RTL proof | pass | pass (24 of 24, 6 of 6, 7 of 7 items) | sign-off of clean-05 |
 | outline aspect | about 1.4 (plan 1.3 to 1.5) | 1.397 (die 2,150.04 x 1,539.52 um; 1.28 on run clean-04) | `checks/floorplan_check.tcl` on the placement of clean-05 |
 | utilization at placement | 45% over usable area | 44.2% | `checks/floorplan_check.tcl` on the placement of clean-05 |
 | band section density after the tree | at most 62% | 56.5 / 51.7 / 66.5% | `checks/floorplan_check.tcl` on the tree of clean-05 |
-| band section density after routing | at most 62% | not yet measured on clean-05; 57.2 / 53.0 / 66.0% on clean-04 | `checks/floorplan_check.tcl` |
+| band section density after routing | at most 62% | 59.0 / 55.4 / 69.1% | `checks/floorplan_check.tcl` on the final database of clean-05 |
 | setup at placement, func, ss | WNS at least -0.61 ns | +0.017 ns | run clean-05 |
-| clock insertion, clk_core, ss | 3.5 ns | not yet measured on clean-05 (tree target 5.271 ns); 5.164 ns on the tree of its first placement, 5.032 ns on clean-04 | `checks/clock_check.tcl` |
-| clock skew, clk_core, ss / ff | 0.7 ns | 0.587 / 0.238 ns on the tree of clean-05's first placement; 0.544 / 0.216 ns on clean-04 | `checks/clock_check.tcl` |
-| flops behind clock gates, hold buffers, scan shift, idle power | 90%, under 8%, all chains, at most 15% | not yet measured on clean-05; 96.6%, 0.39%, 9 of 9, 13.88% on clean-04 | own checks on the final database of clean-04 |
-| SRAM address and mask pin slew | 0.10 ns at ss, 0.04 ns at ff | on the second ECO round of clean-05: 8 of 100 driven pins over at ss (worst 0.252 ns), 19 over at ff (worst 0.105 ns); final database not yet measured | `checks/sram_pins.tcl` |
-| setup and hold, every mode and corner, flow | met | +0.053 ns at ss, +0.050 ns at ff after the third ECO round (kit's corner extractions) | run clean-05 |
-| sign-off of the sample | SIGNOFF PASS | not yet run on clean-05; SIGNOFF PASS with 29 passed on clean-04 (RTL before 0c76a10, 70 um gaps) | runs/signoff.csv |
+| clock insertion, clk_core, ss | 3.5 ns | 5.364 ns | `checks/clock_check.tcl` on the final database of clean-05 |
+| clock skew, clk_core, ss / ff | 0.7 ns | 0.660 / 0.244 ns | `checks/clock_check.tcl` on the final database of clean-05 |
+| flops behind clock gates, hold buffers, scan shift, idle power | 90%, under 8%, all chains, at most 15% | 96.6%, 0.38%, 9 of 9, 14.11% (6.755 of 47.886 mW) | own checks on the final database of clean-05 |
+| SRAM address and mask pin slew | 0.10 ns at ss, 0.04 ns at ff | 9 of 100 driven pins over at ss (worst 0.664 ns), 19 over at ff (worst 0.284 ns) | `checks/sram_pins.tcl` on the final database of clean-05 |
+| setup and hold, every mode and corner, sign-off | met | +0.054 ns at ss, +0.050 ns at ff | sign-off of clean-05 |
+| sign-off of the sample | SIGNOFF PASS | SIGNOFF FAIL, 27 passed: crossings (entry name, mended since) and electrical (one SRAM data pin at 1.579 ns against 1.5 ns at ss) | sign-off of clean-05, runs/signoff.csv |
 | production revision: sign-off and idle power | SIGNOFF PASS, at most 15% | not built on clean-05; SIGNOFF PASS with 30 passed and 17.63% on clean-03 (RTL before 0c76a10, an earlier tree) | runs prod-03, clean-03 |
 | hand-off views | built and checked | not yet built on clean-05; 7 of 7 passed on clean-04 and prod-03 | `make views`, `make production-views` |
 
