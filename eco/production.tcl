@@ -368,6 +368,10 @@ proc mend_electrical {block frozen target pass} {
         lappend pins {*}[macro_output_pins $block 0.95]
     }
     foreach {name ratio} $pins {
+        # SRAM address and mask pins are left to buffer_sram_pins
+        if {[regexp {^u_bank_[a-z0-9]+\.u_macro/(addr0|addr1|wmask0)\[} $name]} {
+            continue
+        }
         set iterm [find_iterm $block $name]
         if {$iterm eq "NULL"} {
             continue
@@ -459,9 +463,88 @@ proc mend_electrical {block frozen target pass} {
     return [dict size $nets]
 }
 
+# SRAM address and mask pins
+# The flow's SRAM view holds addr0, addr1 and wmask0 to 0.10 ns, and the
+# sign-off's own check to 0.10 ns at ss and the kit's 0.04 ns at ff
+# (checks/sram_pins.tcl). A buf_8 halfway between a driver and its loads'
+# centre left such a pin 400 um from its buffer (run clean-05, third ECO
+# round: u_bank_cov0.u_macro/addr1[4] from 0.10 to 0.66 ns). Each of these
+# pins over the target at ss (0.07 ns, so that the fast corner's wire and
+# drive stay under 0.04 ns) gets a buf_12 of its own 4 um in front of the
+# pin, as in flow/grt.tcl, which the legaliser places close by. A pin that
+# a buffer within 20 um already drives alone is left and counted: a larger
+# size would be legalised among locked neighbours up to 100 um away.
+set sram_pin_target [setting ECO_SRAM_PIN_TARGET 0.07]
+proc sram_pin_location {iterm} {
+    set macro [$iterm getInst]
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set box [$macro getBBox]
+    set gap [ord::microns_to_dbu 4.0]
+    set best ""
+    foreach {distance point} [list \
+        [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - $gap}] $y] \
+        [expr {[$box xMax] - $x}] [list [expr {[$box xMax] + $gap}] $y] \
+        [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - $gap}]] \
+        [expr {[$box yMax] - $y}] [list $x [expr {[$box yMax] + $gap}]]] {
+        if {$best eq "" || $distance < $best} {
+            set best $distance
+            set location $point
+        }
+    }
+    return [list $x $y {*}$location]
+}
+
+proc buffer_sram_pins {block target pass} {
+    set buffered 0
+    set left 0
+    set worst 0.0
+    foreach pin [get_pins {u_bank_*.u_macro/addr0* u_bank_*.u_macro/addr1* u_bank_*.u_macro/wmask0*}] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+            continue
+        }
+        set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $drivers] == 0 || [string match *conb* [get_property [get_cells -of_objects $drivers] ref_name]]} {
+            continue
+        }
+        set slew [get_property $pin slew_max]
+        set worst [expr {max($worst, $slew)}]
+        if {$slew <= $target} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        set db_net [$iterm getNet]
+        if {[$db_net isDoNotTouch]} {
+            incr left
+            continue
+        }
+        lassign [sram_pin_location $iterm] pin_x pin_y x y
+        set driver [sta::sta_to_db_pin [lindex $drivers 0]]
+        set driver_inst [$driver getInst]
+        set driver_master [[$driver_inst getMaster] getName]
+        lassign [$driver_inst getLocation] driver_x driver_y
+        set distance [ord::dbu_to_microns [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]]
+        set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+        if {$loads == 1 && $distance <= 20.0 && [string match sky130_fd_sc_hd__buf_* $driver_master]} {
+            incr left
+            continue
+        }
+        incr buffered
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_12 -net [get_full_name $net] -load_pins $pin \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name production_sram_buffer_${pass}_$buffered -net_name production_sram_net_${pass}_$buffered
+    }
+    puts [format "production: SRAM address and mask pins, worst %.3f ns at ss: %d over %.2f ns buffered, %d left" \
+        $worst $buffered $target $left]
+}
+
 # One pass only: a buffered net keeps its whole extracted wire on the
 # driver's side until it is routed again, so a second pass would buffer it
-# twice. The second round mends what is left.
+# twice. The second round mends what is left. The SRAM pins come first, so
+# that the general pass sees their new buffers as loads.
+buffer_sram_pins $block $sram_pin_target 1
 set_max_transition $slew_target [current_design]
 mend_electrical $block $frozen $slew_target 1
 read_parasitics $from $func_sdc

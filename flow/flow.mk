@@ -69,7 +69,7 @@ define flow_units
 		>> $(FLOW_BUILD)/$(1)_units.log 2>&1
 endef
 
-.PHONY: synth floorplan pdn place cts grt route eco eco2 eco3 patch final flow-ci flow-check clock-check flow-clean flow-always
+.PHONY: synth floorplan pdn place cts grt route eco eco2 eco3 eco4 patch final flow-ci flow-check clock-check flow-clean flow-always
 
 synth:     $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -81,6 +81,7 @@ route:     $(FLOW_BUILD)/route.odb
 eco:       $(FLOW_BUILD)/eco.odb
 eco2:      $(FLOW_BUILD)/eco2.odb
 eco3:      $(FLOW_BUILD)/eco3.odb
+eco4:      $(FLOW_BUILD)/eco4.odb
 patch:     $(FLOW_BUILD)/patch.odb
 final:     $(FLOW_BUILD)/final.gds
 
@@ -202,13 +203,27 @@ $(FLOW_BUILD)/eco2.odb: $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco2.hash
 # the sample's own constraints, with 15% of margin on their 1.5 ns
 # transition limit. The production revision starts from the second round.
 ECO3_SETTINGS := ECO_CLOSING=1 ECO_FUNC_SDC=constraints/func.sdc ECO_FLOW_SDC=constraints/flow.sdc ECO_SLEW_TARGET=1.275
+# The closing rounds may take their own thread count, so that they can run
+# beside the production rounds
+ECO3_THREADS  ?= $(ROUTE_THREADS)
 
 $(FLOW_BUILD)/eco3.hash: flow-always
-	$(call flow_hash,eco/production.tcl flow/antennas.tcl flow/margins.tcl flow/rc.tcl flow/setup.tcl $(FLOW_SDC) constraints/func.sdc,$(ROUTE_THREADS) $(ECO3_SETTINGS))
+	$(call flow_hash,eco/production.tcl flow/antennas.tcl flow/margins.tcl flow/rc.tcl flow/setup.tcl $(FLOW_SDC) constraints/func.sdc,$(ECO3_THREADS) $(ECO3_SETTINGS))
 
 $(FLOW_BUILD)/eco3.odb: $(FLOW_BUILD)/eco2.odb $(FLOW_BUILD)/eco3.hash
-	$(call flow_run,eco3,env FLOW_THREADS=$(ROUTE_THREADS) ECO_FROM=eco2 ECO_TO=eco3 $(ECO3_SETTINGS) FLOW_OUT=$(FLOW_BUILD) $(FLOW_OPENROAD) eco/production.tcl)
+	$(call flow_run,eco3,env FLOW_THREADS=$(ECO3_THREADS) ECO_FROM=eco2 ECO_TO=eco3 $(ECO3_SETTINGS) FLOW_OUT=$(FLOW_BUILD) $(FLOW_OPENROAD) eco/production.tcl)
 	$(call flow_image,eco3)
+
+# A fourth round, the same as the third, for what the third round's routes
+# and diodes cost: in run clean-05 its antenna repair put 11 diodes on the
+# net of u_bank_config.u_macro/din0[10], whose slew went from 1.18 to
+# 1.58 ns against the 1.5 ns limit, with no round after it
+$(FLOW_BUILD)/eco4.hash: flow-always
+	$(call flow_hash,eco/production.tcl flow/antennas.tcl flow/margins.tcl flow/rc.tcl flow/setup.tcl $(FLOW_SDC) constraints/func.sdc,$(ECO3_THREADS) $(ECO3_SETTINGS))
+
+$(FLOW_BUILD)/eco4.odb: $(FLOW_BUILD)/eco3.odb $(FLOW_BUILD)/eco4.hash
+	$(call flow_run,eco4,env FLOW_THREADS=$(ECO3_THREADS) ECO_FROM=eco3 ECO_TO=eco4 $(ECO3_SETTINGS) FLOW_OUT=$(FLOW_BUILD) $(FLOW_OPENROAD) eco/production.tcl)
+	$(call flow_image,eco4)
 
 # Metal patch at the turned banks' met4 pin stubs (flow/pin_patch.py), on
 # any routed database: $(1) the folder, $(2) the stage before, $(3) the
@@ -226,8 +241,8 @@ PATCH_SCRIPTS := flow/pin_patch.py flow/extract.tcl flow/rc.tcl flow/setup.tcl
 $(FLOW_BUILD)/patch.hash: flow-always
 	$(call flow_hash,$(PATCH_SCRIPTS),$(FLOW_THREADS))
 
-$(FLOW_BUILD)/patch.odb: $(FLOW_BUILD)/eco3.odb $(FLOW_BUILD)/patch.hash
-	$(call flow_patch,$(FLOW_BUILD),eco3,patch,)
+$(FLOW_BUILD)/patch.odb: $(FLOW_BUILD)/eco4.odb $(FLOW_BUILD)/patch.hash
+	$(call flow_patch,$(FLOW_BUILD),eco4,patch,)
 	$(call flow_image,patch)
 
 # =============================================================================
