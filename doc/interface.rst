@@ -171,7 +171,9 @@ navigation processor see a loss.
 An epoch accepted into an empty block has ``side_valid`` high when sampled at
 the 105th or 106th rising edge of ``clk_core`` after its transfer, as the
 engine's slot phase falls, for LANES = 4 to 6, and 56 edges later for
-LANES = 2 and 3. Its record is written to the FIFO two edges earlier.
+LANES = 2 and 3. An epoch that ends its estimator window (``window_end`` set
+in its record) takes 31 edges more, for the estimator's window-end job.
+Its record is written to the FIFO two edges earlier.
 Latency under load is not specified.
 
 4 Sideband
