@@ -50,7 +50,8 @@ function:
 # not. The band sections are a target of the sample alone, after the tree
 # and after routing.
 PRODUCTION_CONFIG := signoff/risley_cpf_prod.toml
-REVISION_CHECKS   := clock-check gating-check scan-check hold-check power-check sram-pin-check
+REVISION_CHECKS   := clock-check gating-check scan-check hold-check power-check sram-pin-check \
+                     scan-enable-check
 
 signoff: final production
 	@status=0; \
@@ -71,7 +72,7 @@ signoff: final production
 CHECK_DATABASE ?= build/flow/place.odb
 CHECK_OUT      ?= build/checks/$(notdir $(basename $(CHECK_DATABASE)))
 
-.PHONY: scan-check gating-check hold-check power-check section-check sram-pin-check
+.PHONY: scan-check gating-check hold-check power-check section-check sram-pin-check scan-enable-check
 
 # Band sections after the tree and after routing
 section-check:
@@ -102,6 +103,13 @@ sram-pin-check:
 			openroad -no_init -exit checks/sram_pins.tcl || status=1; \
 	done; \
 	exit $$status
+
+# Paths from scan_en and test_mode against the flow constraints' 24 ns, on
+# the maximum RC extraction at ss
+scan-enable-check:
+	@mkdir -p $(CHECK_OUT)
+	CHECK_DATABASE=$(CHECK_DATABASE) CHECK_OUT=$(CHECK_OUT) FLOW_VIEWS=$(FLOW_VIEWS) FLOW_THREADS=$(FLOW_THREADS) \
+		openroad -no_init -exit checks/scan_enable.tcl
 
 # Physical flow
 include flow/flow.mk

@@ -141,8 +141,9 @@ took 39 minutes and ended `ci: 10 passed, 0 failed`.
 
 `make signoff` builds the whole flow to GDS and the production revision,
 runs the project's own checks on each revision's final database (clock
-insertion and skew, clock gating, scan shift, hold buffers, idle power and
-the SRAM address and mask pins' slew, and on the sample the band sections
+insertion and skew, clock gating, scan shift, hold buffers, idle power,
+the SRAM address and mask pins' slew and the test controls' 24 ns budget
+in the flow mode, and on the sample the band sections
 after the tree and after routing), and then `signoff run` on
 `signoff/risley_cpf.toml` and `signoff/risley_cpf_prod.toml`, each with
 `--record`. A failed check stops none of the others, and `make signoff`
@@ -166,7 +167,7 @@ for each corner, netlists and SDC) of each revision and check them with
 | `constraints/` | SDC for the modes `func`, `idle`, `shift` and the flow; `production/` for the production revision |
 | `eco/` | production revision's ECO script and make rules |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and `flow.mk` |
-| `checks/` | floorplan, clock, gating, scan-shift, hold-buffer, idle-power, SRAM pin slew and four-state reset checks |
+| `checks/` | floorplan, clock, gating, scan-shift, hold-buffer, idle-power, SRAM pin slew, test-control budget and four-state reset checks |
 | `signoff/` | sign-off configurations of both revisions, their shared settings, locked limits and the pending list |
 | `doc/` | specification, interface, micro-architecture, physical design, review |
 | `runs/` | run table and records |
@@ -180,13 +181,16 @@ Stages are redone when the content of their inputs changes. `make synth`,
 `build/flow/production`, ending with the same patch
 (`PRODUCTION_THREADS`, default the route's). `make scan-check`, `make gating-check`, `make clock-check`,
 `make hold-check`, `make power-check` and `make section-check` run the
-project's own checks on a database, and `make sram-pin-check` the SRAM
-address and mask pins' slew at each corner. The route and ECO stages take their own
+project's own checks on a database, `make sram-pin-check` the SRAM
+address and mask pins' slew at each corner, and `make scan-enable-check`
+the paths from `scan_en` and `test_mode` against the flow constraints'
+24 ns at ss on the maximum RC extraction (`checks/scan_enable.tcl`; sign-off
+sets both pins by case analysis and does not time them). The route and ECO stages take their own
 thread count (`ROUTE_THREADS`, default the flow's).
 
 The checks it makes are not
 repeated by any script here; the project's own scripts cover only what it
 does not measure (scan shift, clock gating, clock insertion and skew,
 hold-buffer share, idle power ratio, floorplan, outline and scan targets,
-the SRAM address and mask pins' slew, the hand-off views, the four-state
+the SRAM address and mask pins' slew, the test controls' budget, the hand-off views, the four-state
 reset check).
