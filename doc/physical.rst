@@ -251,8 +251,16 @@ does not report and ``repair_design`` did not mend. It runs the production
 ECO's closing round (``eco/production.tcl``, section 7.2) under the
 sample's own constraints with a transition target of 1.275 ns, 15% under
 the 1.5 ns limit, and buffers every SRAM output at 95% of its limit or
-more. A metal patch (``flow/pin_patch.py``, ``make patch``) follows on the
-third round's database, and its result is the final one. A turned bank's
+more. Ahead of its general repair, the round gives every driven SRAM
+address and mask pin over 0.07 ns at ss a ``buf_12`` of its own, 4 um in
+front of the pin; a pin that a buffer within 20 um drives alone is left as
+it is. A fourth round (``make eco4``), the same script on the third
+round's result, mends what the third round's routes and diodes cost: in
+run clean-05, which had no fourth round, the third round's antenna repair
+took the net of ``u_bank_config.u_macro/din0[10]`` from 1.18 to 1.58 ns
+against the 1.5 ns limit. A metal patch (``flow/pin_patch.py``, ``make
+patch``) follows on the fourth round's database, and its result is the
+final one. A turned bank's
 met4 pin stub runs from the macro's obstruction out to its edge, 0.62 um
 long, and the router reaches it from a met3 track off the stub's centre
 line. It leaves the stub's access point along the gap between the edge and
@@ -463,7 +471,9 @@ such a buffer, a new one takes only the loads over the limit where they are
 some of the net's loads. They also buffer every SRAM output whose net
 reaches 95% of the SRAM's capacitance limit in the extraction, because this
 version's violator list left out an output that its verbose report and
-sign-off both read over the limit (28.23 fF against 27.56 fF). These rules came in one by one: the
+sign-off both read over the limit (28.23 fF against 27.56 fF). Every round,
+closing or not, first buffers the SRAM address and mask pins over 0.07 ns
+at ss, as the sample's third round does (section 4). These rules came in one by one: the
 size-0 rule from round 5, the buffer for late loads from round 6 and the
 SRAM outputs in round 7 (runs/prod-03.rst). The last round's database then
 takes the sample's metal patch at the turned banks (``flow/pin_patch.py``,
@@ -472,8 +482,11 @@ section 4).
 7.3 Result
 ----------
 
-The revision's database is that of the seventh round with the metal patch
-(run prod-03). Its sign-off, run in full, read **SIGNOFF PASS** with 30
+The committed flow's revision has not been built on the sample of the
+current RTL and outline (``production_rebuild`` in ``signoff/pending``).
+The last revision built, in run prod-03 on the RTL before commit 0c76a10,
+the earlier outline and rounds without the SRAM pin buffers, is the seventh
+round's database with the metal patch. Its sign-off, run in full, read **SIGNOFF PASS** with 30
 checks passed. The frozen check (ports, logic, clock trees, pins, pin order,
 outline), equivalence with the synthesized netlist, the RTL proof, the
 testbench on the netlists, crossings, constraints, electrical rules at

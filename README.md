@@ -175,7 +175,7 @@ for each corner, netlists and SDC) of each revision and check them with
 
 Stages are redone when the content of their inputs changes. `make synth`,
 `make floorplan`, `make pdn`, `make place`, `make cts`, `make grt`,
-`make route`, `make eco`, `make eco2`, `make eco3`, `make patch` and `make final` (database, SPEF and GDS) build into
+`make route`, `make eco`, `make eco2`, `make eco3`, `make eco4`, `make patch` and `make final` (database, SPEF and GDS) build into
 `build/flow`, and `make production` builds the production revision from
 `build/flow/eco2.odb` (the sample's second ECO round) into
 `build/flow/production`, ending with the same patch
