@@ -51,18 +51,30 @@ foreach port {scan_en test_mode} {
         set status 1
         continue
     }
-    set path [lindex $paths 0]
-    set slack [get_property $path slack]
-    if {$slack eq "" || ![string is double -strict $slack]} {
-        puts "check: scan enable $port: slack '$slack' not a number"
+    # One path for each path group (each clock and the unclocked ends of the
+    # maximum delay): the worst of them
+    set slack ""
+    set end ""
+    set bad 0
+    foreach path $paths {
+        set path_slack [get_property $path slack]
+        if {$path_slack eq "" || ![string is double -strict $path_slack]} {
+            puts "check: scan enable $port: slack '$path_slack' not a number"
+            set bad 1
+            break
+        }
+        set path_end [get_full_name [get_property $path endpoint]]
+        puts [format "check: scan enable %-9s group worst %+.3f ns at %s" $port $path_slack $path_end]
+        if {$slack eq "" || $path_slack < $slack} {
+            set slack $path_slack
+            set end $path_end
+        }
+    }
+    if {$bad} {
         set status 1
         continue
     }
-    set end [get_full_name [get_property $path endpoint]]
-    set arrival [get_property $path arrival]
-    set required [get_property $path required]
-    puts [format "check: scan enable %-9s worst slack %+.3f ns at %s (arrival %.3f, required %.3f ns)" \
-        $port $slack $end $arrival $required]
+    puts [format "check: scan enable %-9s worst slack %+.3f ns at %s, %d groups" $port $slack $end [llength $paths]]
     if {$slack < $margin} {
         set status 1
     }
