@@ -217,6 +217,12 @@ to 0.10 ns at ss and to the kit's 0.04 ns at ff, with the kit's RC rules.
 At ss no driven pin can reach 0.04 ns, so the macro's setup and hold there
 are taken from its tables outside their characterized range. Sign-off waives the kit's limit on these pins at every corner, because
 its list of such pins has no corner, and the own check holds them instead.
+On the final database of run clean-05, built before the closing ECO
+rounds buffered these pins (the third round, below), they reach up to
+0.664 ns at ss (9 of 100 driven pins over 0.10 ns) and 0.284 ns at ff (19
+over 0.04 ns), so at those pins the macro's setup and hold lie outside its
+characterized range at both corners; both misses are listed in
+``signoff/pending``. The committed flow's result has not been measured.
 
 The route stage (``flow/route.tcl``) places decap and fill, routes in detail
 (16 iterations at most), and writes the routed database before the antenna
