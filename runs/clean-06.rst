@@ -56,7 +56,14 @@ route           8,070 s   setup -0.722 ns, TNS -7.4 ns, hold -0.040 ns,
                           104 markers, 34 antenna nets left
 eco             2,769 s   before -0.861 ns; sized +0.056 ns; after the
                           route -2.068 ns, TNS -126.6 ns, hold +0.050 ns
+                          (as clean-05), 217 markers
+eco2            2,993 s   before -2.068 ns; sized +0.057 ns; after the
+                          route +0.023 ns, hold +0.050 ns, 63 markers
                           (as clean-05)
+eco3            --        not ended when this record was written: 21
+                          SRAM pins over 0.07 ns buffered (worst 0.252 ns
+                          at ss on the second round's extraction), 8 slew
+                          and 2 capacitance violations before
 ==============  ========  =============================================
 
 The test command's rehearsal ran in an empty clone of commit 1ba6927 with
@@ -86,7 +93,8 @@ and the check stops with exit 1.
 3 Not done
 ==========
 
-- The run did not reach the final database in the session's time, so the
+- The run did not reach the final database: the third round had not
+  ended when this record was written, so the
   third and fourth ECO rounds, the patch, the GDS, the sign-off and the own
   checks of the committed flow's sample are not run, and the closing
   rounds' SRAM pin buffers are not measured on a routed result.

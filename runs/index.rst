@@ -121,6 +121,8 @@ clean-05 (2nd)   0c76a10   ECO        +0.023     0           +0.050     --      
 clean-05 (3rd)   0c76a10   ECO        +0.053     0           +0.050     --        123     --
 clean-05         0c76a10   sign-off   +0.054     0           +0.050     --        0       721,990
 clean-06         0c76a10   det. rte   -0.722     -7.4        -0.040     --        104     --
+clean-06 (1st)   0c76a10   ECO        -2.068     -126.6      +0.050     --        217     --
+clean-06 (2nd)   0c76a10   ECO        +0.023     0           +0.050     --        63      --
 ===============  ========  =========  =========  ==========  =========  ========  ======  ==============
 
 The records are:
@@ -205,7 +207,7 @@ The records are:
   entry's name), setup +0.054 ns, idle power 14.11 %.
 * ``clean-06.rst``: the sample rebuilt by make from an empty folder with
   the closing rounds' SRAM pin buffers and a fourth ECO round; every stage
-  through the route equal to clean-05's; not run to its end.
+  through the second ECO round equal to clean-05's; not run to its end.
 * ``formal-03.rst``: the wrong copy of mutant 4, on which PDR did not end
   in a CI run, found by a bounded search in frame 59.
 * ``prod-03.rst``: the production revision's closing rounds 4 to 7 on

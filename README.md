@@ -24,8 +24,9 @@ transition at ss. Since commit fb38bef the closing rounds give each such
 pin over 0.07 ns a `buf_12` of its own in front of the pin, and a fourth
 ECO round follows the third. The committed flow has not been run to its
 final database. Run clean-06 (runs/clean-06.rst) built it from an empty
-folder through its first ECO round, with every stage equal to run clean-05's so
-far, and was stopped there by the end of the session's time.
+folder through its second ECO round, with every stage equal to run
+clean-05's so far; its third round had not ended when this status was
+written.
 
 The last sample sign-off, of run clean-05 (the flow before commit fb38bef,
 with three ECO rounds), reads **SIGNOFF FAIL** with 27 checks passed
