@@ -9,7 +9,7 @@ Risley-CPF integration notes
 1 Placement in the chip
 =======================
 
-Risley-CPF is a hard block of 2.150 mm by 1.540 mm (run clean-05). The
+Risley-CPF is a hard block of 2.150 mm by 1.540 mm (runs clean-05, clean-06). The
 correlator stream and the sideband enter and leave on the west edge, the
 navigation stream on the east edge, and clocks, resets and test pins on the
 south edge. The correlator bank should therefore sit west of the block and the

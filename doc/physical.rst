@@ -49,7 +49,7 @@ A (mm2)        H (um)       Aspect    Band (um)
 0.60           1,567        1.36      557
 =============  ===========  ========  ===========
 
-The netlist of run clean-05 measures A = 551,548 um2 with its scan flops.
+The netlist of runs clean-05 and clean-06 measures A = 551,548 um2 with its scan flops.
 The core is then 2,129.80 um by 1,517.76 um (aspect 1.403, band 508.2 um)
 and the die 2,150.04 um by 1,539.52 um (aspect 1.397).
 
@@ -217,12 +217,17 @@ to 0.10 ns at ss and to the kit's 0.04 ns at ff, with the kit's RC rules.
 At ss no driven pin can reach 0.04 ns, so the macro's setup and hold there
 are taken from its tables outside their characterized range. Sign-off waives the kit's limit on these pins at every corner, because
 its list of such pins has no corner, and the own check holds them instead.
-On the final database of run clean-05, built before the closing ECO
-rounds buffered these pins (the third round, below), they reach up to
-0.664 ns at ss (9 of 100 driven pins over 0.10 ns) and 0.284 ns at ff (19
-over 0.04 ns), so at those pins the macro's setup and hold lie outside its
-characterized range at both corners; both misses are listed in
-``signoff/pending``. The committed flow's result has not been measured.
+On the final database of run clean-06, after the closing rounds' pin
+buffers, they reach up to 0.109 ns at ss (9 of 100 driven pins over
+0.10 ns) and 0.048 ns at ff (18 over 0.04 ns). At ff those 18 pins lie
+outside the macro's characterized input slew as well, so that at them
+the macro's setup and hold are taken from its tables outside their
+characterized range at both corners. Each closing round buffers the pins
+over 0.07 ns, but after its route they read 0.10 to 0.11 ns again (run
+clean-06): on the final database the ``buf_12`` in front of each of the 9
+pins over 0.10 ns at ss stands 87 to 152 um from its pin, not the 4 um
+asked, so that the next round buffers the pin again. Both misses are
+listed in ``signoff/pending``.
 
 The route stage (``flow/route.tcl``) places decap and fill, routes in detail
 (16 iterations at most), and writes the routed database before the antenna

@@ -32,7 +32,7 @@ there equals clean-05's: the same cell area at the floorplan, setup
 and 187 hold buffers, setup -0.852 ns after the global-route stage's
 repair. The detailed route had run for one minute when make was stopped
 and started again with ``make final THREADS=11 ROUTE_THREADS=15``, so
-that the route and the four ECO rounds take every core. The route at
+that the route and the first two ECO rounds take every core. The route at
 fifteen threads read the same figures as clean-05's at eleven (42
 violations after the detailed route, 104 markers, setup -0.722 ns, TNS
 -7.371 ns, hold -0.040 ns). This machine is slower than that of
@@ -40,7 +40,12 @@ clean-05: the global route's second session took 308 against 220 s at
 the same thread count, and the route 8,070 s at fifteen threads against
 5,961 s at eleven. The placement and the tree (2,071 and 871 s) ran
 while the test command's rehearsal ran on the other four cores. The
-stages are given in the following table.
+session ended in the third round's route. The build folder survived it,
+and the next session ran ``make final THREADS=11 ROUTE_THREADS=15
+ECO3_THREADS=7``, which found every stage through the second round up to
+date and ran the third and fourth rounds, the patch and the GDS at seven
+threads, while the production revision's rounds ran at eight threads on
+the other cores. The stages are given in the following table.
 
 ==============  ========  =============================================
 Stage           Time      Result
@@ -60,10 +65,19 @@ eco             2,769 s   before -0.861 ns; sized +0.056 ns; after the
 eco2            2,993 s   before -2.068 ns; sized +0.057 ns; after the
                           route +0.023 ns, hold +0.050 ns, 63 markers
                           (as clean-05)
-eco3            --        not ended when this record was written: 21
-                          SRAM pins over 0.07 ns buffered (worst 0.252 ns
-                          at ss on the second round's extraction), 8 slew
-                          and 2 capacitance violations before
+eco3            5,313 s   21 SRAM pins over 0.07 ns buffered (worst
+                          0.252 ns at ss on the second round's
+                          extraction); before +0.023 ns, 8 slew and 2
+                          capacitance violations; after the route
+                          +0.054 ns, hold +0.050 ns, 9 slew violations
+                          (``din0[10]`` at 1.58 ns, eight SRAM pins at
+                          0.10 to 0.11 ns), 123 markers
+eco4            6,144 s   20 SRAM pins over 0.07 ns buffered (worst
+                          0.110 ns), one net buffered; after the route
+                          +0.054 ns, hold +0.050 ns, 9 slew violations
+                          (SRAM pins at 0.10 to 0.11 ns), 123 markers
+patch, gds      392 s     33 markers at the turned banks on 29 nets
+                          patched; 0 left, 0 new
 ==============  ========  =============================================
 
 The test command's rehearsal ran in an empty clone of commit 1ba6927 with
@@ -90,12 +104,91 @@ margin that is not a number the check stops with an error; on the power
 grid stage's database, which has no wires, the extraction gives nothing
 and the check stops with exit 1.
 
-3 Not done
+3 Closing rounds and patch
+==========================
+
+The third round's pin pass buffered 21 SRAM address and mask pins, and the
+fourth round's 20 more behind them, since after each route the pins read
+0.10 to 0.11 ns again on that round's extraction. The fourth round's
+general pass mended the net of ``u_bank_config.u_macro/din0[10]`` (1.58 ns
+after the third round's diodes) with one buffer. Each round ran three
+diode rounds on two to five nets. The router's count of 123 markers after
+each round holds the markers of every detailed route of the session; the
+patch found 33 markers at the turned banks on 29 nets, patched all 29
+nets, and left no marker and no new one.
+
+4 Sign-off
 ==========
 
-- The run did not reach the final database: the third round had not
-  ended when this record was written, so the
-  third and fourth ECO rounds, the patch, the GDS, the sign-off and the own
-  checks of the committed flow's sample are not run, and the closing
-  rounds' SRAM pin buffers are not measured on a routed result.
-- The production revision was not built.
+``signoff run signoff/risley_cpf.toml -D flow=build/flow -j 6 --out
+build/signoff/full --record`` on the final database (2,270 s, beside the
+own checks and the production rounds)::
+
+    SIGNOFF PASS risley_cpf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures (``runs/signoff.csv``): setup +0.055 ns in ``func`` at ss, hold
++0.050 ns, cell area 722,811 um2, wire 4.154 m, 102.3 mW, 0 routing markers,
+and the DRC and LVS checks pass.
+
+5 Own checks
+============
+
+The own checks of ``make signoff`` were run on the final database with
+the targets of ``make signoff`` (``make -k clock-check gating-check
+scan-check hold-check power-check sram-pin-check scan-enable-check
+section-check`` with ``CHECK_DATABASE=build/flow/final.odb``), not by
+``make signoff`` itself, which would have waited for the production
+revision:
+
+==========================  =========================  ==========================
+Check                       Target                     Result
+==========================  =========================  ==========================
+clock insertion, clk_core   3.5 ns at ss               5.364 ns, FAIL
+clock skew, clk_core        0.7 ns                     0.660 ns ss, 0.244 ns ff
+clk_nav                     3.5 ns, 0.7 ns             1.806 ns, 0.232 ns
+flops behind clock gates    90%                        96.6%
+scan shift                  all chains                 9 of 9, 8,024 flops
+hold buffers                under 8% of cell area      264, 0.37%
+idle power                  15% of full load           14.10% (6.754 of
+                                                       47.899 mW)
+SRAM address and mask pins  0.10 ns at ss              9 of 100 over, worst
+                                                       0.109 ns
+                                                       (``u_bank_cov2`` addr1[5]),
+                                                       FAIL
+                            0.04 ns at ff              18 of 100 over, worst
+                                                       0.048 ns
+                                                       (``u_bank_cov2`` addr0[0]),
+                                                       FAIL
+test controls, flow mode    slack 0 on 24 ns           +1.943 ns at
+                                                       ``_129673__clone6/SCE``
+                                                       (``test_mode`` +5.326 ns)
+band sections, tree         62%                        56.5 / 51.7 / 66.5%, FAIL
+band sections, route        62%                        59.0 / 55.4 / 69.1%, FAIL
+outline aspect              1.3 to 1.5                 1.397
+==========================  =========================  ==========================
+
+The closing rounds' pin buffers took the worst SRAM pin from 0.664 to
+0.109 ns at ss and from 0.284 to 0.048 ns at ff against clean-05's final
+database, but left 9 and 18 pins over their bounds. A session on the
+final database read the driver of each of the 9 pins over 0.10 ns at ss:
+each is a round's ``buf_12`` with the pin as its only load, 87 to 152 um
+from the pin (Manhattan, cell origin to pin) where the pass asks for 4 um,
+so that the next round counts it as far and buffers the pin again. For
+example ``u_bank_cov2.u_macro/addr1[5]`` at (951.1, 41.0) um is driven
+from (1044.2, 46.2) um, in the gap east of the bank. The clock and band
+section figures equal clean-05's, since the tree and the placement are
+the same.
+
+6 Not done
+==========
+
+- ``make signoff`` was not run to its end, since the production revision
+  had not been built; its own checks and the sample's sign-off were run
+  with its commands.
+- The production revision (section 7 of the physical design document) was
+  started from this run's second round at eight threads beside the third
+  and fourth rounds. Its first round took 9,319 s and read setup
+  -1.674 ns, TNS -5.6 ns, hold +0.028 ns, 744 pins over the 1.0 ns limit
+  and 30 capacitance violations, before the rounds that repair them; the
+  seven rounds were not finished in the session, so the revision is not
+  signed off on this sample.

@@ -123,6 +123,9 @@ clean-05         0c76a10   sign-off   +0.054     0           +0.050     --      
 clean-06         0c76a10   det. rte   -0.722     -7.4        -0.040     --        104     --
 clean-06 (1st)   0c76a10   ECO        -2.068     -126.6      +0.050     --        217     --
 clean-06 (2nd)   0c76a10   ECO        +0.023     0           +0.050     --        63      --
+clean-06 (3rd)   0c76a10   ECO        +0.054     0           +0.050     --        123     --
+clean-06 (4th)   0c76a10   ECO        +0.054     0           +0.050     --        123     --
+clean-06         0c76a10   sign-off   +0.055     0           +0.050     --        0       722,811
 ===============  ========  =========  =========  ==========  =========  ========  ======  ==============
 
 The records are:
@@ -207,7 +210,9 @@ The records are:
   entry's name), setup +0.054 ns, idle power 14.11 %.
 * ``clean-06.rst``: the sample rebuilt by make from an empty folder with
   the closing rounds' SRAM pin buffers and a fourth ECO round; every stage
-  through the second ECO round equal to clean-05's; not run to its end.
+  through the second ECO round equal to clean-05's; to GDS; SIGNOFF PASS
+  (29 passed), with the clock insertion, the east band section and the
+  SRAM pin bounds missed by the own checks.
 * ``formal-03.rst``: the wrong copy of mutant 4, on which PDR did not end
   in a CI run, found by a bounded search in frame 59.
 * ``prod-03.rst``: the production revision's closing rounds 4 to 7 on

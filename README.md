@@ -10,7 +10,7 @@ variances, C/N0 and lock flags go to the navigation processor through an
 asynchronous FIFO. It is built in sky130 (sky130_fd_sc_hd cells and eight
 `sky130_sram_1kbyte_1rw1r_32x256_8` macros) for 81.84 MHz at ss_100C_1v60.
 
-![Final layout of the sample (run clean-05)](runs/clean-05.png)
+![Final layout of the sample (run clean-06)](runs/clean-06.png)
 
 ## Status
 
@@ -20,57 +20,50 @@ record's sideband beat kept across a core reset that acts after its FIFO
 write), in an outline of 2.150 by 1.540 mm (aspect 1.40, from 115 um gaps
 between the banks), with the SRAM's address and mask pins buffered at the
 global route and again in the closing ECO rounds, and held to 0.10 ns of
-transition at ss. Since commit fb38bef the closing rounds give each such
-pin over 0.07 ns a `buf_12` of its own in front of the pin, and a fourth
-ECO round follows the third. The committed flow has not been run to its
-final database. Run clean-06 (runs/clean-06.rst) built it from an empty
-folder through its second ECO round, with every stage equal to run
-clean-05's so far; its third round had not ended when this status was
-written.
+transition at ss. The closing rounds give each such pin over 0.07 ns a
+`buf_12` of its own in front of the pin, and a fourth ECO round follows
+the third. Run clean-06 (runs/clean-06.rst) built the sample with `make
+final` from an empty folder to GDS, over two sessions between which the
+build folder survived.
 
-The last sample sign-off, of run clean-05 (the flow before commit fb38bef,
-with three ECO rounds), reads **SIGNOFF FAIL** with 27 checks passed
-(recorded in runs/signoff.csv): setup +0.054 ns at ss, hold +0.050 ns at
-ff, DRC, LVS, routing, antennas, IR drop, gate-level runs, equivalence and
-the RTL proof pass. It failed crossings, on an entry that named a flop
-without the netlist's `_reg` (mended since; `signoff run --only crossings`
-on the same database passes 8 of 8), and electrical, on one SRAM data pin
-at ss (`u_bank_config.u_macro/din0[10]`, 1.579 ns against 1.5 ns), after
-the third round's diodes, which the fourth round is for. The last sample
-sign-off that read SIGNOFF PASS (29 passed, run clean-04) is of the RTL
-before commit 0c76a10 and the 70 um gaps.
+The sample's sign-off on that final database reads **SIGNOFF PASS** with
+29 checks passed (recorded in runs/signoff.csv): setup +0.055 ns at ss,
+hold +0.050 ns at ff, DRC, LVS, routing, antennas, electrical, IR drop,
+gate-level runs, equivalence and the RTL proof. The project's own checks
+on the same database pass clock skew, clock gating, scan shift, hold
+buffers, idle power and the test controls' budget, and fail three
+targets: clock insertion, the east band section and the SRAM address and
+mask pins' bounds (below).
 The function checks of sign-off pass on the RTL and testbench of commit
 2ced040 in the rehearsal of the test command below (bench 16 of 16 items,
 coverage 99.76% of lines and 99.26% of branches, mutants 26 of 30 and 20
 of 20), and again on commit 1ba6927, whose RTL and testbench are the same,
-in the test command's steps before the flow (runs/clean-06.rst).
+in the test command's steps before the flow (runs/clean-06.rst), and in
+the sign-off of clean-06.
 
 The design is **not signed off** as the specification (Risley-CPF block
 implementation specification, Verification and sign-off) defines it. Each
 item below is listed in `signoff/pending` with its figure.
 
-- Sign-off of the committed flow's sample: not run, since the flow has
-  not reached its final database; clean-05's reads SIGNOFF FAIL on one
-  SRAM data pin at ss (1.579 ns against 1.5 ns; `sample_signoff`).
-- The production revision, not built on the current sample
-  (`production_rebuild`, `idle_power_prod`).
+- The production revision, not built to its end on the current sample:
+  its first round on clean-06 took 9,319 s, and its later rounds did not
+  end in the session (`production_rebuild`, `idle_power_prod`).
 - Clock insertion: 5.364 ns at ss against 3.5 ns on the final database
   (`clock_insertion`).
 - East band section: 66.5% after the tree and 69.1% after routing against
   62% (`section_density`).
 - scan_en's budget in the flow's constraints, which sign-off does not
-  time: `checks/scan_enable.tcl` reads +1.962 ns on the routed database of
-  run clean-06 and has not run on a final database of the committed flow
-  (`scan_enable_budget`).
+  time: `checks/scan_enable.tcl` reads +1.943 ns on the final database of
+  run clean-06, a pass; not run on a production database of the current
+  sample (`scan_enable_budget`).
 - A release run (`signoff run --release`) fails the mutant check: at a
   release only the design's own bench counts, and it catches 25 of 30
   against 26. Survivors 1, 4 and 22 are proved to change no output
   (`make proofs`) and 34 is shown so by the reciprocal's unit bench
   (`release_mutants`).
-- SRAM address and mask pins over their bounds on clean-05's final
-  database: 9 of 100 over 0.10 ns at ss (worst 0.664 ns) and 19 over
-  0.04 ns at ff (worst 0.284 ns); not measured on a result of the closing
-  rounds' pin buffers (`sram_pin_bound`).
+- SRAM address and mask pins over their bounds on clean-06's final
+  database: 9 of 100 over 0.10 ns at ss (worst 0.109 ns) and 18 over
+  0.04 ns at ff (worst 0.048 ns) (`sram_pin_bound`).
 - The kit's 0.04 ns limit on the SRAM's address and mask pins is waived at
   every corner in sign-off, since its list of such pins has no corner; the
   own check `checks/sram_pins.tcl` holds them instead (`sram_pin_slew`,
@@ -88,8 +81,8 @@ or a failing test, given in its commit.
 The production revision `risley_cpf_prod` (hold uncertainty 60 ps, maximum
 transition 1.0 ns) is an ECO on the sample's second ECO round in seven
 rounds and the same metal patch (`eco/production.tcl`, `make production`).
-It has not been built on the sample of the current RTL and outline (runs
-clean-05 and clean-06). Its last sign-off,
+It has not been built to its end on the sample of the current RTL and
+outline (run clean-06). Its last sign-off,
 SIGNOFF PASS with 30 checks passed (runs prod-03 and clean-03), is of a
 revision built on the RTL before commit 0c76a10 and the earlier outline,
 which the committed flow no longer builds.
@@ -109,21 +102,21 @@ with the run or commit that gave each.
 | release run of the sample | SIGNOFF PASS | SIGNOFF FAIL on mutants alone (25 of 30 by the main bench) on the RTL before 0c76a10; not run since | run clean-03 |
 | MAC lane equal to its previous form | proved | three-stage lane against the two-stage lane: four SAT miters proved for every state and input (normalized multiply operands; the half-product identity is checked by co-simulation only), 10 M random issues agree | `make -C tests/lane` on commit e5b4941 |
 | four-state reset check | no control output unknown after reset | pass (side_valid judged from the falling edge after the fourth rising edge) | CI rehearsal on 2ced040 |
-| gate-level runs, netlist equivalence, RTL proof | pass | pass (24 of 24, 6 of 6, 7 of 7 items) | sign-off of clean-05 |
-| outline aspect | about 1.4 (plan 1.3 to 1.5) | 1.397 (die 2,150.04 x 1,539.52 um; 1.28 on run clean-04) | `checks/floorplan_check.tcl` on the placement of clean-05 |
+| gate-level runs, netlist equivalence, RTL proof | pass | pass (24 of 24, 6 of 6, 7 of 7 items) | sign-off of clean-06 |
+| outline aspect | about 1.4 (plan 1.3 to 1.5) | 1.397 (die 2,150.04 x 1,539.52 um; 1.28 on run clean-04) | `checks/floorplan_check.tcl` on the final database of clean-06 |
 | utilization at placement | 45% over usable area | 44.2% | `checks/floorplan_check.tcl` on the placement of clean-05 |
-| band section density after the tree | at most 62% | 56.5 / 51.7 / 66.5% | `checks/floorplan_check.tcl` on the tree of clean-05 |
-| band section density after routing | at most 62% | 59.0 / 55.4 / 69.1% | `checks/floorplan_check.tcl` on the final database of clean-05 |
+| band section density after the tree | at most 62% | 56.5 / 51.7 / 66.5% | `checks/floorplan_check.tcl` on the tree of clean-06 |
+| band section density after routing | at most 62% | 59.0 / 55.4 / 69.1% | `checks/floorplan_check.tcl` on the final database of clean-06 |
 | setup at placement, func, ss | WNS at least -0.61 ns | +0.017 ns | run clean-05 |
-| clock insertion, clk_core, ss | 3.5 ns | 5.364 ns | `checks/clock_check.tcl` on the final database of clean-05 |
-| clock skew, clk_core, ss / ff | 0.7 ns | 0.660 / 0.244 ns | `checks/clock_check.tcl` on the final database of clean-05 |
-| flops behind clock gates, hold buffers, scan shift, idle power | 90%, under 8%, all chains, at most 15% | 96.6%, 0.38%, 9 of 9, 14.11% (6.755 of 47.886 mW) | own checks on the final database of clean-05 |
-| test controls' budget, flow mode | slack of at least 0 on 24 ns from `scan_en`, `test_mode` | +1.962 ns (`scan_en` to a clock gate's SCE); not run on a final database | `checks/scan_enable.tcl` on the routed database of clean-06 |
-| SRAM address and mask pin slew | 0.10 ns at ss, 0.04 ns at ff | 9 of 100 driven pins over at ss (worst 0.664 ns), 19 over at ff (worst 0.284 ns) | `checks/sram_pins.tcl` on the final database of clean-05 |
-| setup and hold, every mode and corner, sign-off | met | +0.054 ns at ss, +0.050 ns at ff | sign-off of clean-05 |
-| sign-off of the sample | SIGNOFF PASS | SIGNOFF FAIL, 27 passed: crossings (entry name, mended since) and electrical (one SRAM data pin at 1.579 ns against 1.5 ns at ss); the committed flow's sample not yet signed off | sign-off of clean-05 (flow before fb38bef), runs/signoff.csv |
-| production revision: sign-off and idle power | SIGNOFF PASS, at most 15% | not built on clean-05; SIGNOFF PASS with 30 passed and 17.63% on clean-03 (RTL before 0c76a10, an earlier tree) | runs prod-03, clean-03 |
-| hand-off views | built and checked | not yet built on clean-05; 7 of 7 passed on clean-04 and prod-03 | `make views`, `make production-views` |
+| clock insertion, clk_core, ss | 3.5 ns | 5.364 ns | `checks/clock_check.tcl` on the final database of clean-06 |
+| clock skew, clk_core, ss / ff | 0.7 ns | 0.660 / 0.244 ns | `checks/clock_check.tcl` on the final database of clean-06 |
+| flops behind clock gates, hold buffers, scan shift, idle power | 90%, under 8%, all chains, at most 15% | 96.6%, 0.37%, 9 of 9, 14.10% (6.754 of 47.899 mW) | own checks on the final database of clean-06 |
+| test controls' budget, flow mode | slack of at least 0 on 24 ns from `scan_en`, `test_mode` | +1.943 ns (`scan_en` to a clock gate's SCE) | `checks/scan_enable.tcl` on the final database of clean-06 |
+| SRAM address and mask pin slew | 0.10 ns at ss, 0.04 ns at ff | 9 of 100 driven pins over at ss (worst 0.109 ns), 18 over at ff (worst 0.048 ns) | `checks/sram_pins.tcl` on the final database of clean-06 |
+| setup and hold, every mode and corner, sign-off | met | +0.055 ns at ss, +0.050 ns at ff | sign-off of clean-06 |
+| sign-off of the sample | SIGNOFF PASS | SIGNOFF PASS, 29 passed | sign-off of clean-06, runs/signoff.csv |
+| production revision: sign-off and idle power | SIGNOFF PASS, at most 15% | not built to its end on clean-06; SIGNOFF PASS with 30 passed and 17.63% on clean-03 (RTL before 0c76a10, an earlier tree) | runs prod-03, clean-03, clean-06 |
+| hand-off views | built and checked | not yet built on clean-06; 7 of 7 passed on clean-04 and prod-03 | `make views`, `make production-views` |
 
 ## Tools
 
@@ -165,10 +158,10 @@ after the tree and after routing), and then `signoff run` on
 `--record`. A failed check stops none of the others, and `make signoff`
 exits non-zero when any own check failed or a sign-off run did not end in
 SIGNOFF PASS, whether the item is listed in `signoff/pending` or not. It has
-not yet run to its end on the committed flow: run clean-05 built the sample
-of the flow before commit fb38bef with `make final` from an empty folder,
-and its own checks and sign-off were run with the commands of `make
-signoff`; run clean-06 did not reach the final database. `make views` and `make
+not yet run to its end on the committed flow, since the production
+revision has not been built on the current sample: run clean-06 built the
+sample with `make final`, and its own checks and sign-off were run with
+the commands of `make signoff`. `make views` and `make
 production-views` build the hand-off views (abstract LEF, a Liberty model
 for each corner, netlists and SDC) of each revision and check them with
 `checks/views_check`.
