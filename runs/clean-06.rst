@@ -179,6 +179,10 @@ from (1044.2, 46.2) um, in the gap east of the bank. The clock and band
 section figures equal clean-05's, since the tree and the placement are
 the same.
 
+``make views THREADS=11 ROUTE_THREADS=15 ECO3_THREADS=7`` built the
+sample's hand-off views from the final database, and
+``checks/views_check`` passed 7 of 7 views over 212 port bits.
+
 6 Not done
 ==========
 

@@ -116,7 +116,7 @@ with the run or commit that gave each.
 | setup and hold, every mode and corner, sign-off | met | +0.055 ns at ss, +0.050 ns at ff | sign-off of clean-06 |
 | sign-off of the sample | SIGNOFF PASS | SIGNOFF PASS, 29 passed | sign-off of clean-06, runs/signoff.csv |
 | production revision: sign-off and idle power | SIGNOFF PASS, at most 15% | not built to its end on clean-06; SIGNOFF PASS with 30 passed and 17.63% on clean-03 (RTL before 0c76a10, an earlier tree) | runs prod-03, clean-03, clean-06 |
-| hand-off views | built and checked | not yet built on clean-06; 7 of 7 passed on clean-04 and prod-03 | `make views`, `make production-views` |
+| hand-off views | built and checked | sample: 7 of 7 passed on clean-06; production: 7 of 7 on prod-03, not built on clean-06 | `make views` on clean-06, `make production-views` on prod-03 |
 
 ## Tools
 
