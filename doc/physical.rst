@@ -226,7 +226,10 @@ characterized range at both corners. Each closing round buffers the pins
 over 0.07 ns, but after its route they read 0.10 to 0.11 ns again (run
 clean-06): on the final database the ``buf_12`` in front of each of the 9
 pins over 0.10 ns at ss stands 87 to 152 um from its pin, not the 4 um
-asked, so that the next round buffers the pin again. Both misses are
+asked: these pins face the core's edge across the bank's write channel,
+which the hard placement blockage over the bank covers, so that the
+legaliser puts the buffer in the gap beside the bank, and the next round
+buffers the pin again. Both misses are
 listed in ``signoff/pending``.
 
 The route stage (``flow/route.tcl``) places decap and fill, routes in detail

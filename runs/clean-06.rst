@@ -175,7 +175,12 @@ each is a round's ``buf_12`` with the pin as its only load, 87 to 152 um
 from the pin (Manhattan, cell origin to pin) where the pass asks for 4 um,
 so that the next round counts it as far and buffers the pin again. For
 example ``u_bank_cov2.u_macro/addr1[5]`` at (951.1, 41.0) um is driven
-from (1044.2, 46.2) um, in the gap east of the bank. The clock and band
+from (1044.2, 46.2) um, in the gap east of the bank. The same session read
+the placement blockages: a hard one over ``u_bank_cov2`` from x = 527.6 to
+1,027.4 um and from the core's edge (y = 10.88 um) to 448.4 um, which
+covers the bank's write channel in front of these pins, and soft ones
+over the gaps (x = 1,017.4 to 1,132.4 um east of it), where the legaliser
+puts the buffers. The clock and band
 section figures equal clean-05's, since the tree and the placement are
 the same.
 
