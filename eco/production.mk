@@ -13,7 +13,11 @@ PRODUCTION_LAST    ?= round7
 PRODUCTION_SDC     := constraints/production/func.sdc constraints/production/flow.sdc \
                       constraints/production/limits.sdc constraints/func.sdc $(FLOW_SDC)
 PRODUCTION_SCRIPTS := eco/production.tcl flow/antennas.tcl flow/margins.tcl flow/rc.tcl flow/setup.tcl
-PRODUCTION_RUN      = env FLOW_OUT=$(PRODUCTION_BUILD) FLOW_THREADS=$(PRODUCTION_THREADS) $(FLOW_OPENROAD) eco/production.tcl
+# A round may take a thread count of its own (PRODUCTION_THREADS_round4=15),
+# so that rounds built at one count stand when later rounds take more cores
+production_threads = $(or $(PRODUCTION_THREADS_$(1)),$(PRODUCTION_THREADS))
+production_run     = env FLOW_OUT=$(PRODUCTION_BUILD) FLOW_THREADS=$(call production_threads,$(1)) \
+                     $(FLOW_OPENROAD) eco/production.tcl
 
 .PHONY: production production-views
 
@@ -34,10 +38,10 @@ $(PRODUCTION_BUILD)/start.odb: $(FLOW_BUILD)/eco2.odb
 # eco/production.tcl).
 define production_round
 $(PRODUCTION_BUILD)/$(2).hash: flow-always
-	$$(call flow_hash,$(PRODUCTION_SCRIPTS) $(PRODUCTION_SDC),$(PRODUCTION_THREADS) $(3))
+	$$(call flow_hash,$(PRODUCTION_SCRIPTS) $(PRODUCTION_SDC),$$(call production_threads,$(2)) $(3))
 
 $(PRODUCTION_BUILD)/$(2).odb: $(PRODUCTION_BUILD)/$(1).odb $(PRODUCTION_BUILD)/$(2).hash
-	$$(call flow_run,production_$(2),env ECO_FROM=$(1) ECO_TO=$(2) $(3) $(PRODUCTION_RUN))
+	$$(call flow_run,production_$(2),env ECO_FROM=$(1) ECO_TO=$(2) $(3) $$(call production_run,$(2)))
 endef
 $(eval $(call production_round,start,round1,ECO_CLOSING=0))
 $(eval $(call production_round,round1,round2,ECO_CLOSING=0))

@@ -189,7 +189,7 @@ Stages are redone when the content of their inputs changes. `make synth`,
 `build/flow`, and `make production` builds the production revision from
 `build/flow/eco2.odb` (the sample's second ECO round) into
 `build/flow/production`, ending with the same patch
-(`PRODUCTION_THREADS`, default the route's). `make scan-check`, `make gating-check`, `make clock-check`,
+(`PRODUCTION_THREADS`, default the route's, and `PRODUCTION_THREADS_roundN` for one round's own count; a stage's hash holds its thread count, so a stage built at one count is built again at another). `make scan-check`, `make gating-check`, `make clock-check`,
 `make hold-check`, `make power-check` and `make section-check` run the
 project's own checks on a database, `make sram-pin-check` the SRAM
 address and mask pins' slew at each corner, and `make scan-enable-check`
