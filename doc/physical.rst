@@ -496,8 +496,13 @@ section 4).
 7.3 Result
 ----------
 
-The committed flow's revision has not been built on the sample of the
-current RTL and outline (``production_rebuild`` in ``signoff/pending``).
+The committed flow's revision has not been built to its end on the sample
+of the current RTL and outline (``production_rebuild`` in
+``signoff/pending``). On that sample (run clean-06) its first two rounds
+do not converge: each round's estimate before its route reads +0.053 ns,
+and after the route setup reads -1.674 ns and then -1.026 ns at ss, with
+744 and then 531 pins over the 1.0 ns limit, the worst at inputs of the
+first round's own buffers.
 The last revision built, in run prod-03 on the RTL before commit 0c76a10,
 the earlier outline and rounds without the SRAM pin buffers, is the seventh
 round's database with the metal patch. Its sign-off, run in full, read **SIGNOFF PASS** with 30

@@ -195,9 +195,29 @@ sample's hand-off views from the final database, and
   had not been built; its own checks and the sample's sign-off were run
   with its commands.
 - The production revision (section 7 of the physical design document) was
-  started from this run's second round at eight threads beside the third
-  and fourth rounds. Its first round took 9,319 s and read setup
-  -1.674 ns, TNS -5.6 ns, hold +0.028 ns, 744 pins over the 1.0 ns limit
-  and 30 capacitance violations, before the rounds that repair them; the
-  seven rounds were not finished in the session, so the revision is not
-  signed off on this sample.
+  started from this run's second round by ``make production THREADS=11
+  ROUTE_THREADS=15 PRODUCTION_THREADS=8`` beside the third and fourth
+  rounds. Its first two rounds do not converge on this sample; each
+  round's estimate before its route (setup WNS and pins over the limit,
+  with the wires of changed nets estimated) reads well, and its route
+  then undoes it:
+
+  =========  ========  ======================  =====================  ==============
+  Round      Time      Before its route        After its route        Pins over 1.0 ns
+                                                                      (worst)
+  =========  ========  ======================  =====================  ==============
+  start      --        --                      +0.023 ns              1,810 (1.44 ns)
+  1          9,319 s   +0.053 ns, 382 over     -1.674 ns, TNS -5.6    744 (4.18 ns)
+  2          8,561 s   +0.053 ns, 337 over     -1.026 ns, TNS -51.5   531 (5.17 ns)
+  =========  ========  ======================  =====================  ==============
+
+  Hold stays at +0.028 to +0.030 ns with the revision's 0.06 ns
+  uncertainty, and the capacitance violations went from 2 to 30 and then
+  10. The worst pins after round 2 are inputs of round 1's own buffers
+  (``production_slew_buffer_1_9227853/A`` at 5.17 ns), 45 of the 541 report
+  lines are at such buffers or their nets. In each round the clock trunk
+  net ``clk_core_trunk18815`` came out of the detailed route open and was
+  routed again, after which no net was open. The third round was started
+  by make at eight threads when this record was written, and its result
+  is not part of this record. The revision is not signed off on this
+  sample.

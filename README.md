@@ -46,8 +46,10 @@ implementation specification, Verification and sign-off) defines it. Each
 item below is listed in `signoff/pending` with its figure.
 
 - The production revision, not built to its end on the current sample:
-  its first round on clean-06 took 9,319 s, and its later rounds did not
-  end in the session (`production_rebuild`, `idle_power_prod`).
+  its first two rounds on clean-06 do not converge (after round 2, setup
+  -1.026 ns at ss and 531 pins over its 1.0 ns limit, worst 5.17 ns), and
+  rounds 3 to 7 were not run to their end (`production_rebuild`,
+  `idle_power_prod`).
 - Clock insertion: 5.364 ns at ss against 3.5 ns on the final database
   (`clock_insertion`).
 - East band section: 66.5% after the tree and 69.1% after routing against
