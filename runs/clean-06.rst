@@ -215,7 +215,14 @@ sample's hand-off views from the final database, and
   uncertainty, and the capacitance violations went from 2 to 30 and then
   10. The worst pins after round 2 are inputs of round 1's own buffers
   (``production_slew_buffer_1_9227853/A`` at 5.17 ns), 45 of the 541 report
-  lines are at such buffers or their nets. In each round the clock trunk
+  lines are at such buffers or their nets. A session on round 2's
+  database and maximum RC extraction read the nets behind the worst pins:
+  ``_033721_`` (an ``xor2_4`` into that buffer alone, 102 um between its
+  pins) carries 470 fF against 49 fF at the start, ``net13575`` (a
+  ``buf_2`` into one buffer, 123 um) 473 against 117 fF and ``_033717_``
+  (two loads, 163 um) 377 against 40 fF, so that the rounds' routes of
+  these changed nets run far beyond their pins' span, as in run prod-03's
+  round 3. In each round the clock trunk
   net ``clk_core_trunk18815`` came out of the detailed route open and was
   routed again, after which no net was open. The third round was started
   by make at eight threads when this record was written, and its result
