@@ -224,7 +224,7 @@ sample's hand-off views from the final database, and
   these changed nets run far beyond their pins' span, as in run prod-03's
   round 3. In each round the clock trunk
   net ``clk_core_trunk18815`` came out of the detailed route open and was
-  routed again, after which no net was open. The third round was started
-  by make at eight threads when this record was written, and its result
-  is not part of this record. The revision is not signed off on this
+  routed again, after which no net was open. Make started the third round
+  at eight threads; it was stopped in its first minutes, ahead of the
+  session's end, and left no database. The revision is not signed off on this
   sample.
