@@ -1,7 +1,9 @@
 # -----------------------------------------------------------------------------
 # production.mk  Production revision by ECO on the routed sample
 # -----------------------------------------------------------------------------
-# Rounds of eco/production.tcl on the sample's routed database, written to
+# Rounds of eco/production.tcl on the sample's routed database, each entered
+# through eco/production_round.tcl (the global route of its changed nets
+# held to the router's first pass), written to
 # their own folder with the same file names as the sample's, so that sign-off
 # and the views read either revision alike. Each round starts from the last
 # one's result, and the final database is that of PRODUCTION_LAST with the
@@ -12,12 +14,12 @@ PRODUCTION_THREADS ?= $(ROUTE_THREADS)
 PRODUCTION_LAST    ?= round7
 PRODUCTION_SDC     := constraints/production/func.sdc constraints/production/flow.sdc \
                       constraints/production/limits.sdc constraints/func.sdc $(FLOW_SDC)
-PRODUCTION_SCRIPTS := eco/production.tcl flow/antennas.tcl flow/margins.tcl flow/rc.tcl flow/setup.tcl
+PRODUCTION_SCRIPTS := eco/production_round.tcl eco/production.tcl flow/antennas.tcl flow/margins.tcl flow/rc.tcl flow/setup.tcl
 # A round may take a thread count of its own (PRODUCTION_THREADS_round4=15),
 # so that rounds built at one count stand when later rounds take more cores
 production_threads = $(or $(PRODUCTION_THREADS_$(1)),$(PRODUCTION_THREADS))
 production_run     = env FLOW_OUT=$(PRODUCTION_BUILD) FLOW_THREADS=$(call production_threads,$(1)) \
-                     $(FLOW_OPENROAD) eco/production.tcl
+                     $(FLOW_OPENROAD) eco/production_round.tcl
 
 .PHONY: production production-views
 
