@@ -214,7 +214,7 @@ foreach inst [$block getInsts] {
         continue
     }
     if {[$master getType] ne "CORE_WELLTAP"} {
-        set added [regexp {^(place|load_slew|wire|max_cap|max_length|split|rebuffer|fanout|input|output|clkbuf|clkpad|clkleaf|clknode|clkclass|clkstage|hold|ANTENNA)_?\d+} [$inst getName]]
+        set added [regexp {^(place|load_slew|wire|max_cap|max_length|split|rebuffer|fanout|input|output|clkbuf|clkpad|clkleaf|clknode|clkgate|clkclass|clkstage|hold|ANTENNA)_?\d+} [$inst getName]]
         set added [expr {$added || [$master getName] eq "sky130_fd_sc_hd__conb_1"}]
         lappend cells [list [expr {([lindex $rect 0] + [lindex $rect 2]) / 2}] [expr {([lindex $rect 2] - [lindex $rect 0]) * ([lindex $rect 3] - [lindex $rect 1])}] $added]
     }

@@ -8,7 +8,8 @@
 # level below, grouped by location. The deepest depth hangs straight off the
 # root through clkbuf_16 arms, because its path already holds two gates. The
 # shallower depths each get a class buffer, and share one buffer a sector.
-# A gate drives its clkbuf_8 leaves, or the gates of its box, without nodes.
+# A gate drives its clkbuf_8 leaves, or the gates of its box, itself when
+# they are four or fewer, and through one clkbuf_16 otherwise.
 # Latencies are then balanced, first by stages ahead of the class buffers,
 # then by padding the early leaves.
 
@@ -20,6 +21,15 @@ set leaf_count  16
 set leaf_span   [ord::microns_to_dbu 60]
 set node_count  6
 set gate_count  12
+# A gate with more loads than this drives them through one clkbuf_16 at
+# their centre. Driving its 14 to 23 leaves over up to 240 um itself, a
+# sdlclkp_4 (the largest) saw 230 to 322 fF and gave 1.04 to 1.44 ns of
+# slew at ss on the eight heaviest gate nets of run clean-06 (152 pins over
+# the production revision's 1.0 ns, in a tree that the revision may not
+# change); with the buffer, on that run's placement, no gate output passed
+# 0.55 ns, the balancing target of clk_core fell from 5.27 to 4.61 ns and
+# its padding from 6,276 to 2,279 clkbuf_2 (runs/prod-04.rst).
+set gate_load_count 4
 set gate_span   [ord::microns_to_dbu 300]
 set sector_width [ord::microns_to_dbu 300]
 set arm_width   [ord::microns_to_dbu 500]
@@ -163,11 +173,12 @@ proc build_levels {block sinks tag} {
     return $nodes
 }
 
-# A gate that drives registers feeds its leaves directly, and one that drives
-# gates needs no buffer. A root net gets a class buffer for each gate depth
+# A gate feeds its leaves, or the gates that it drives, directly up to
+# gate_load_count of them and through one clkbuf_16 above that. A root net
+# gets a class buffer for each gate depth
 # in each sector. Returns the number of buffers added.
 proc build_tree {block net tag} {
-    global node_master node_count sector_width arm_width
+    global node_master node_count sector_width arm_width gate_load_count
     set sinks {}
     foreach iterm [$net getITerms] {
         if {![$iterm isOutputSignal]} {
@@ -181,9 +192,15 @@ proc build_tree {block net tag} {
     set driver [net_driver $net]
     if {$driver ne "" && [is_gate $driver]} {
         if {[gate_depth [$driver findITerm CLK]] == 1} {
-            foreach pin [build_leaves $block $sinks $tag] {
+            set leaves [build_leaves $block $sinks $tag]
+            if {[llength $leaves] > $gate_load_count} {
+                set leaves [list [drive_group $block $node_master "clkgate_${tag}" $leaves]]
+            }
+            foreach pin $leaves {
                 $pin connect $net
             }
+        } elseif {[llength $sinks] > $gate_load_count} {
+            [drive_group $block $node_master "clkgate_${tag}" $sinks] connect $net
         }
         return [expr {[llength [$block getInsts]] - $before}]
     }
