@@ -152,7 +152,14 @@ registers within 250 um, or at most 16 gates within 300 um. A clone never
 drives both gates and registers, and keeps the enable and the test enable of
 its original. Each clone that drives registers drives them through its own
 ``clkbuf_8`` leaves, over boxes of at most 16 registers and 60 um, which idle
-with the gate. Few clones keep the part of the tree that toggles while the
+with the gate. A gate with more than four loads (leaves, or the gates that
+it drives) drives them through one ``clkbuf_16`` at their centre, because
+the production revision may not change the tree and must meet 1.0 ns on
+it: driving 14 to 23 leaves over up to 240 um itself, a ``sdlclkp_4``, the
+largest, gave 1.04 to 1.44 ns at ss on eight gate nets of run clean-06; in
+a trial of the clock stage on that placement with the buffer, no gate
+output passed 0.55 ns and the balancing target of ``clk_core`` fell from
+5.27 to 4.61 ns (runs/prod-04.rst). Few clones keep the part of the tree that toggles while the
 block is idle small. With boxes of 64 registers in 150 um and 8 gates in
 200 um, 752 clones were fed by 265 buffers that drew 6.3 of the 8.3 mW of
 idle power (run power-01); the larger boxes give 427 clones and add about
@@ -461,6 +468,18 @@ that stay. An incremental global route is not used, because this version
 of the router takes the database's wires as blockages when it starts and
 does not free a wire destroyed later, so that in run prod-01 the nets went
 round their own old wires (a net of 517 um between its pins got 0.97 pF).
+In the production rounds that global route is held to the router's
+first pass (``eco/production_round.tcl``, which enters the script with
+``-congestion_iterations 0`` added to its global routes), because the
+router reads the cells around many changed pins as full with the wires
+that stay as blockages, and its 50 iterations against that overflow sent
+short nets far round them: on the second production round's database of
+run clean-06, 1,908 nets of the rounds' buffers got 735,408 um of global
+route with the iterations and 404,105 um without, for 267,075 um between
+their pins, and 118 against one of their 1,172 two-pin nets spanned over
+1.5 times their pins plus 30 um (runs/prod-04.rst). The sample's third and
+fourth rounds keep the iterations with which they were signed off in run
+clean-06.
 The die margin's blockages (``flow/margins.tcl``), which the sample's ECO
 took out, are put back for each global route and taken out again ahead of
 the detailed route, because without them the router took the empty ring as
@@ -498,11 +517,18 @@ section 4).
 
 The committed flow's revision has not been built to its end on the sample
 of the current RTL and outline (``production_rebuild`` in
-``signoff/pending``). On that sample (run clean-06) its first two rounds
-do not converge: each round's estimate before its route reads +0.053 ns,
-and after the route setup reads -1.674 ns and then -1.026 ns at ss, with
-744 and then 531 pins over the 1.0 ns limit, the worst at inputs of the
-first round's own buffers.
+``signoff/pending``). On run clean-06's sample its first two rounds,
+before the route of changed nets was held to the router's first pass, did
+not converge: each round's estimate before its route read +0.053 ns, and
+after the route setup read -1.674 ns and then -1.026 ns at ss, with 744 and
+then 531 pins over the 1.0 ns limit, the worst at inputs of the first
+round's own buffers. With the first pass alone, the same first round read
+-0.075 ns and 224 pins over the limit after its detailed route, 152 of
+them on clock nets, and left 440 router markers ahead of its diode rounds;
+it was not run to its end (runs/prod-04.rst). Those 152 pins are the loads
+of eight clock gates in clean-06's tree, which the revision may not
+change; the sample's tree now buffers such gates (section 3), and the
+sample is laid out again (run clean-07).
 The last revision built, in run prod-03 on the RTL before commit 0c76a10,
 the earlier outline and rounds without the SRAM pin buffers, is the seventh
 round's database with the metal patch. Its sign-off, run in full, read **SIGNOFF PASS** with 30

@@ -22,7 +22,9 @@ revision's 0.06 ns uncertainty, and the prod-02 ECO rows give the global
 route's overflow of the changed nets and the distinct router markers (its
 report repeats them once for each detailed route of the session). The
 patch rows give the router's markers on the strips along the turned banks
-after the patch (24 before). A dash marks a figure that the stage does not produce.
+after the patch (24 before). The prod-04 row gives the first round's setup
+on its detailed route, ahead of its diode rounds, with the maximum RC
+extraction, and the router's markers there. A dash marks a figure that the stage does not produce.
 
 ===============  ========  =========  =========  ==========  =========  ========  ======  ==============
 Run              RTL       Stage      WNS (ns)   TNS (ns)    Hold (ns)  Overflow  DRC     Cell area um2
@@ -126,6 +128,8 @@ clean-06 (2nd)   0c76a10   ECO        +0.023     0           +0.050     --      
 clean-06 (3rd)   0c76a10   ECO        +0.054     0           +0.050     --        123     --
 clean-06 (4th)   0c76a10   ECO        +0.054     0           +0.050     --        123     --
 clean-06         0c76a10   sign-off   +0.055     0           +0.050     --        0       722,811
+prod-04 (1st)    0c76a10   det. rte   -0.075     -0.1        --         --        440     --
+clean-07         0c76a10   tree       -0.084     -0.2        +0.040     --        --      664,646
 ===============  ========  =========  =========  ==========  =========  ========  ======  ==============
 
 The records are:
@@ -213,6 +217,12 @@ The records are:
   through the second ECO round equal to clean-05's; to GDS; SIGNOFF PASS
   (29 passed), with the clock insertion, the east band section and the
   SRAM pin bounds missed by the own checks.
+* ``prod-04.rst``: the production revision on clean-06: the global route
+  of changed nets held to the router's first pass (first round -0.075 ns
+  after its route, from -1.674), and the eight clock gates whose nets the
+  revision may not mend; a trial of the clock stage with buffered gates.
+* ``clean-07.rst``: the sample laid out again from the clock stage with
+  buffered gates; in progress.
 * ``formal-03.rst``: the wrong copy of mutant 4, on which PDR did not end
   in a CI run, found by a bounded search in frame 59.
 * ``prod-03.rst``: the production revision's closing rounds 4 to 7 on

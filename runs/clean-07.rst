@@ -1,0 +1,49 @@
+.. ---------------------------------------------------------------------------
+.. clean-07.rst  Sample laid out again from the clock stage with buffered gates
+.. ---------------------------------------------------------------------------
+
+====================================================================
+Run clean-07: sample from the clock stage on, with buffered gates
+====================================================================
+
+1 Start
+=======
+
+Commit f0d7c33 gives every clock gate with more than four loads one
+``clkbuf_16`` in front of them (``flow/clock_tree.tcl``), because eight gates
+of run clean-06's tree drove 1.04 to 1.44 ns at ss, over the production
+revision's 1.0 ns, in a tree that the revision may not change
+(runs/prod-04.rst, sections 4 and 5). The run uses clean-06's build folder:
+synthesis, floorplan, grid and placement are those of clean-06 (their
+stage hashes unchanged), and the clock stage and every stage after it are
+built again. Command::
+
+    make route THREADS=11 ROUTE_THREADS=15
+
+2 Clock stage
+=============
+
+The stage (366 s) built 2,106 tree buffers (1,934 in clean-06), balanced
+``clk_core`` to a target of 4.613 ns (5.271) with 2,279 ``clkbuf_2`` pads
+(6,276), and its figures match the trial of prod-04 at one thread:
+
+==============================  ============
+Clock stage (``cts_metrics``)   clean-07
+==============================  ============
+setup WNS / TNS at ss           -0.084 / -0.200 ns
+hold WNS at ff / ss             +0.040 / +0.242 ns
+hold buffers                    120 (0.18% of the area)
+cell area                       664,646 um2
+==============================  ============
+
+``make clock-check CLOCK_DB=build/flow/cts.odb`` (placement estimate of the
+wires) reads ``clk_core`` insertion 4.502 ns at ss, over the 3.5 ns target
+(5.364 ns on clean-06's final database), skew 0.443 ns at ss and 0.194 ns
+at ff, and ``clk_nav`` 1.790 ns and 0.234 ns, pass.
+
+3 Not done
+==========
+
+- The global route and the route were started in this session; their
+  results, the ECO rounds, the patch, the GDS, sign-off and the own checks
+  of the final database are not part of this record.

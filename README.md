@@ -14,7 +14,19 @@ asynchronous FIFO. It is built in sky130 (sky130_fd_sc_hd cells and eight
 
 ## Status
 
-The committed flow builds the sample `risley_cpf` on the RTL of commit
+The committed flow has changed since the last signed-off sample: its
+clock tree now gives each clock gate with more than four loads one
+`clkbuf_16` in front of them (commit f0d7c33), since eight gates of run
+clean-06's tree drove 1.04 to 1.44 ns of transition at ss, over the
+production revision's 1.0 ns, in a tree that the production revision may
+not change (runs/prod-04.rst). The sample of the committed flow has not been
+built to its end (`sample_rebuild` in `signoff/pending`); run clean-07
+(runs/clean-07.rst) lays it out again from the clock stage on. Everything
+below about the sample's layout is of run clean-06, built by the flow at
+commit f4247a9, which differs from the committed flow in
+`flow/clock_tree.tcl` alone.
+
+That flow builds the sample `risley_cpf` on the RTL of commit
 0c76a10 (the FIFO's navigation reset as a handshake with the core, and a
 record's sideband beat kept across a core reset that acts after its FIFO
 write), in an outline of 2.150 by 1.540 mm (aspect 1.40, from 115 um gaps
@@ -45,11 +57,17 @@ The design is **not signed off** as the specification (Risley-CPF block
 implementation specification, Verification and sign-off) defines it. Each
 item below is listed in `signoff/pending` with its figure.
 
+- The sample of the committed flow, not built to its end (run clean-07
+  in progress; `sample_rebuild`).
 - The production revision, not built to its end on the current sample:
-  its first two rounds on clean-06 do not converge (after round 2, setup
-  -1.026 ns at ss and 531 pins over its 1.0 ns limit, worst 5.17 ns), and
-  rounds 3 to 7 were not run to their end (`production_rebuild`,
-  `idle_power_prod`).
+  on clean-06 its first two rounds did not converge (after round 2, setup
+  -1.026 ns at ss and 531 pins over its 1.0 ns limit, worst 5.17 ns)
+  until the global route of changed nets was held to the router's first
+  pass (`eco/production_round.tcl`); with that, its first round read
+  -0.075 ns and 224 pins over the limit after its detailed route and was
+  not run to its end, and 152 of those pins lie behind eight clock gates of
+  clean-06's tree, which the revision may not change (run prod-04;
+  `production_rebuild`, `idle_power_prod`).
 - Clock insertion: 5.364 ns at ss against 3.5 ns on the final database
   (`clock_insertion`).
 - East band section: 66.5% after the tree and 69.1% after routing against
@@ -82,9 +100,10 @@ or a failing test, given in its commit.
 
 The production revision `risley_cpf_prod` (hold uncertainty 60 ps, maximum
 transition 1.0 ns) is an ECO on the sample's second ECO round in seven
-rounds and the same metal patch (`eco/production.tcl`, `make production`).
+rounds and the same metal patch (`eco/production.tcl`, entered through
+`eco/production_round.tcl`, `make production`).
 It has not been built to its end on the sample of the current RTL and
-outline (run clean-06). Its last sign-off,
+outline (runs clean-06 and prod-04). Its last sign-off,
 SIGNOFF PASS with 30 checks passed (runs prod-03 and clean-03), is of a
 revision built on the RTL before commit 0c76a10 and the earlier outline,
 which the committed flow no longer builds.
@@ -116,8 +135,8 @@ with the run or commit that gave each.
 | test controls' budget, flow mode | slack of at least 0 on 24 ns from `scan_en`, `test_mode` | +1.943 ns (`scan_en` to a clock gate's SCE) | `checks/scan_enable.tcl` on the final database of clean-06 |
 | SRAM address and mask pin slew | 0.10 ns at ss, 0.04 ns at ff | 9 of 100 driven pins over at ss (worst 0.109 ns), 18 over at ff (worst 0.048 ns) | `checks/sram_pins.tcl` on the final database of clean-06 |
 | setup and hold, every mode and corner, sign-off | met | +0.055 ns at ss, +0.050 ns at ff | sign-off of clean-06 |
-| sign-off of the sample | SIGNOFF PASS | SIGNOFF PASS, 29 passed | sign-off of clean-06, runs/signoff.csv |
-| production revision: sign-off and idle power | SIGNOFF PASS, at most 15% | not built to its end on clean-06; SIGNOFF PASS with 30 passed and 17.63% on clean-03 (RTL before 0c76a10, an earlier tree) | runs prod-03, clean-03, clean-06 |
+| sign-off of the sample | SIGNOFF PASS | SIGNOFF PASS, 29 passed, on clean-06 (flow of f4247a9); the committed flow's sample not built to its end | sign-off of clean-06, runs/signoff.csv; run clean-07 |
+| production revision: sign-off and idle power | SIGNOFF PASS, at most 15% | not built to its end on clean-06 (round 1 with the first-pass route: -0.075 ns, 224 pins over 1.0 ns after its route, not run to its end); SIGNOFF PASS with 30 passed and 17.63% on clean-03 (RTL before 0c76a10, an earlier tree) | runs prod-03, clean-03, clean-06, prod-04 |
 | hand-off views | built and checked | sample: 7 of 7 passed on clean-06; production: 7 of 7 on prod-03, not built on clean-06 | `make views` on clean-06, `make production-views` on prod-03 |
 
 ## Tools
@@ -177,7 +196,7 @@ for each corner, netlists and SDC) of each revision and check them with
 | `model/` | bit-exact reference model and its unit tests |
 | `tests/` | case generator, generated cases, unit benches, four-state check bench, proofs of surviving mutants (`formal/`) |
 | `constraints/` | SDC for the modes `func`, `idle`, `shift` and the flow; `production/` for the production revision |
-| `eco/` | production revision's ECO script and make rules |
+| `eco/` | production revision's ECO script, the entry of its rounds and its make rules |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and `flow.mk` |
 | `checks/` | floorplan, clock, gating, scan-shift, hold-buffer, idle-power, SRAM pin slew, test-control budget and four-state reset checks |
 | `signoff/` | sign-off configurations of both revisions, their shared settings, locked limits and the pending list |
