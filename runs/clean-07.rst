@@ -41,9 +41,18 @@ wires) reads ``clk_core`` insertion 4.502 ns at ss, over the 3.5 ns target
 (5.364 ns on clean-06's final database), skew 0.443 ns at ss and 0.194 ns
 at ff, and ``clk_nav`` 1.790 ns and 0.234 ns, pass.
 
-3 Not done
+3 Global route
+==============
+
+The global-route stage (repair at global route, then the fresh route of its
+netlist, ``grt_metrics``): setup -0.505 ns, TNS -5.8 ns at ss, hold
+-0.085 ns at ff, no overflow, seven nets over the antenna rule ahead of the
+route's repair (clean-05, with the same stages ahead of the tree: -1.191 ns,
+TNS -45.4 ns, hold -0.051 ns, no overflow).
+
+4 Not done
 ==========
 
-- The global route and the route were started in this session; their
-  results, the ECO rounds, the patch, the GDS, sign-off and the own checks
-  of the final database are not part of this record.
+- The route was started in this session; its result, the ECO rounds, the
+  patch, the GDS, sign-off and the own checks of the final database are not
+  part of this record.
