@@ -46,8 +46,8 @@ at ff, and ``clk_nav`` 1.790 ns and 0.234 ns, pass.
 
 The global-route stage (repair at global route, then the fresh route of its
 netlist, ``grt_metrics``): setup -0.505 ns, TNS -5.8 ns at ss, hold
--0.085 ns at ff, no overflow, seven nets over the antenna rule ahead of the
-route's repair (clean-05, with the same stages ahead of the tree: -1.191 ns,
+-0.085 ns at ff, no overflow, and seven nets over the antenna rule on the
+global route after its diode repair (clean-05, with the same stages ahead of the tree: -1.191 ns,
 TNS -45.4 ns, hold -0.051 ns, no overflow).
 
 4 Not done
