@@ -50,9 +50,20 @@ netlist, ``grt_metrics``): setup -0.505 ns, TNS -5.8 ns at ss, hold
 global route after its diode repair (clean-05, with the same stages ahead of the tree: -1.191 ns,
 TNS -45.4 ns, hold -0.051 ns, no overflow).
 
-4 Not done
+4 Route
+=======
+
+The route stage (5,015 s at 15 threads; 8,070 s in clean-05) ended its
+detailed route at 40 markers, found 170 nets over the antenna rule and
+left, after one diode round and its route, 127 router markers and 33 nets
+over the rule (``route_metrics``), with setup -0.119 ns, TNS -0.207 ns at ss and
+hold -0.045 ns at ff (clean-05: -0.722 ns, TNS -7.4 ns, -0.040 ns, 104
+markers). The picture of the routed database shows the same outline and
+banks as clean-06's.
+
+5 Not done
 ==========
 
-- The route was started in this session; its result, the ECO rounds, the
-  patch, the GDS, sign-off and the own checks of the final database are not
-  part of this record.
+- The first ECO stage was started after the route; its result, the later
+  ECO rounds, the patch, the GDS, sign-off and the own checks of the final
+  database are not part of this record.
