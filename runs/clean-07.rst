@@ -61,9 +61,20 @@ hold -0.045 ns at ff (clean-05: -0.722 ns, TNS -7.4 ns, -0.040 ns, 104
 markers). The picture of the routed database shows the same outline and
 banks as clean-06's.
 
-5 Not done
+5 First ECO round
+=================
+
+``make eco THREADS=11 ROUTE_THREADS=15`` (1,905 s; 2,769 s in clean-05):
+from -0.457 ns (TNS -6.347 ns) and hold -0.060 ns on the route's maximum
+and minimum extraction, 225 cells added, resized or moved (154 port
+buffers, 35 antenna buffers) and 526 nets routed again; after its route
+setup -0.028 ns (TNS -0.028 ns) at ss, hold +0.052 ns at ff, 97 router
+markers, no net over the antenna rule and no open net (``eco_metrics``;
+clean-05's first round: -2.068 ns, TNS -126.6 ns, 217 markers).
+
+6 Not done
 ==========
 
-- The first ECO stage was started after the route; its result, the later
-  ECO rounds, the patch, the GDS, sign-off and the own checks of the final
-  database are not part of this record.
+- The second to fourth ECO rounds, the patch, the GDS, sign-off and the own
+  checks of the final database were not run; the build folder holds the
+  run through ``eco.odb``.

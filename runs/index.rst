@@ -132,6 +132,7 @@ prod-04 (1st)    0c76a10   det. rte   -0.075     -0.1        --         --      
 clean-07         0c76a10   tree       -0.084     -0.2        +0.040     --        --      664,646
 clean-07         0c76a10   glob. rte  -0.505     -5.8        -0.085     0         --      --
 clean-07         0c76a10   det. rte   -0.119     -0.2        -0.045     --        127     --
+clean-07 (1st)   0c76a10   ECO        -0.028     -0.0        +0.052     --        97      --
 ===============  ========  =========  =========  ==========  =========  ========  ======  ==============
 
 The records are:

@@ -21,7 +21,8 @@ clean-06's tree drove 1.04 to 1.44 ns of transition at ss, over the
 production revision's 1.0 ns, in a tree that the production revision may
 not change (runs/prod-04.rst). The sample of the committed flow has not been
 built to its end (`sample_rebuild` in `signoff/pending`); run clean-07
-(runs/clean-07.rst) lays it out again from the clock stage on. Everything
+(runs/clean-07.rst) lays it out again from the clock stage on and has
+reached its first ECO round (setup -0.028 ns at ss). Everything
 below about the sample's layout is of run clean-06, built by the flow at
 commit f4247a9, which differs from the committed flow in
 `flow/clock_tree.tcl` alone.
